@@ -1,0 +1,397 @@
+klt_tracker interface
+=====================
+
+This document gives everything that is seen at the ports of ``klt_tracker``:
+the signals, the transfer formats, the registers, the TAP and the outcome
+wherever two requests can meet on one resource. The function behind them is
+in the specification (*klt_tracker specification*).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - west
+     - descriptor handshake
+   * - ``desc_data``
+     - in
+     - 128
+     - ``core_clk``
+     - west
+     - descriptor
+   * - ``dma_valid``, ``dma_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - west
+     - load beat handshake
+   * - ``dma_data``
+     - in
+     - 256
+     - ``core_clk``
+     - west
+     - load beat
+   * - ``dma_tag``
+     - in
+     - 4
+     - ``core_clk``
+     - west
+     - tag of the level request that the beat answers
+   * - ``dma_last``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - last beat of a stream
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - east
+     - result handshake
+   * - ``res_data``
+     - out
+     - 128
+     - ``core_clk``
+     - east
+     - result record
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - ``reg_clk``
+     - south
+     - register request, write enable
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - ``reg_clk``
+     - south
+     - write and read data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - access complete
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - ``tck``
+     - south
+     - TAP mode select and data in
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1, 1
+     - ``tck`` falling
+     - south
+     - TAP data out and its enable
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clock
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift clock
+     - south
+     - scan chain inputs and outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan and capture modes
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - 
+     - south
+     - core clock and its active-low reset
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     - 
+     - south
+     - register clock and its active-low reset
+   * - ``tck``, ``trst_n``
+     - in
+     - 1, 1
+     - 
+     - south
+     - test clock and its active-low reset
+
+A valid/ready transfer happens in each cycle in which both are high at the
+rising clock edge. The sender holds valid and data stable until the transfer.
+The block drives ``desc_ready``, ``dma_ready``, ``res_valid`` and ``reg_ack``
+from flip-flops, so they change only at clock edges.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``px``, position in level coordinates, 16 fraction bits
+   * - 63:32
+     - ``py``
+   * - 79:64
+     - feature identifier
+   * - 82:80
+     - start level
+   * - 127:83
+     - ignored
+
+``desc_ready`` is high when a slot is free, the core is out of reset and
+quarantine, and no BIST run is requested or running. The descriptor goes to
+slot 0 if both are free.
+
+Result records
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Level request
+     - Tracked or lost
+   * - 1:0
+     - kind 0
+     - kind 1 (tracked) or 2 (lost)
+   * - 2
+     - slot
+     - slot
+   * - 5:3
+     - requested level
+     - level
+   * - 7:6
+     - 0
+     - lost reason: 0 pivot, 1 window, 2 limit, 3 load (0 when tracked)
+   * - 11:8
+     - tag ``{slot, sequence}``
+     - 0
+   * - 15:12
+     - 0
+     - 0
+   * - 31:16
+     - feature identifier
+     - feature identifier
+   * - 47:32
+     - patch origin ``ox`` (integer)
+     - ``px`` bits 15:0
+   * - 63:48
+     - patch origin ``oy``
+     - ``px`` bits 31:16
+   * - 95:64
+     - 0
+     - ``py``
+   * - 103:96
+     - 0
+     - iterations at the reported level
+   * - 119:104
+     - 0
+     - gain
+   * - 127:120
+     - 0
+     - 0
+
+A level request asks the DMA for the template of the feature at the
+requested level and the 32x32 patch of the current image whose top-left
+pixel is ``(ox, oy)``. The sequence number is three bits per slot, starts at
+0 after a core reset and advances with each request of that slot. ``res_data``
+is stable while ``res_valid`` is high. Records of one slot leave in the order
+they were made. The order between the two slots is free.
+
+Load stream
+-----------
+
+A stream is 142 beats carrying the tag of its request on every beat, with
+``dma_last`` on the last beat only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - Content
+   * - 0 to 13
+     - template: beat ``b`` carries words ``8b`` to ``8b+7``, word ``8b+j`` in
+       bits ``32j+31:32j``. Word 111 is ignored.
+   * - 14 to 141
+     - patch: beat ``14+q`` carries rows ``2*(q>>3)`` and ``2*(q>>3)+1``,
+       columns ``4*(q&7)`` to ``4*(q&7)+3``. Bits 63:0 hold the upper row's
+       first column pair, 127:64 its second pair, 191:128 and 255:192 the
+       lower row's pairs. Each pair is one patch word.
+
+A beat whose tag matches a request outstanding at the start of its cycle is
+written. Any other beat is consumed and dropped. A request is outstanding
+from the cycle after its record is accepted at the result port until its
+stream ends. A stream that ends early (``dma_last`` before beat 141) or that
+reaches beat 141 without ``dma_last`` ends the request and loses the feature
+(reason ``load``); later beats of that tag are dropped.
+
+``dma_ready`` is high whenever the core is out of reset and no BIST run is
+running, also in quarantine, so that stale streams drain. The only exception
+is the template: after each template beat that is written, ``dma_ready`` is
+low for 7 cycles while its eight words go into the template macro.
+
+Registers
+---------
+
+An access completes in the cycle in which ``reg_ack`` is high, for one cycle,
+with ``reg_rdata`` valid in that cycle. ``reg_req``, ``reg_we``, ``reg_addr``
+and ``reg_wdata`` stay stable until then. A request held high after the
+acknowledge starts the next access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4B4C5401
+     - block identifier
+   * - 0x004
+     - ``STATUS``
+     - read
+     - 
+     - 0 core in reset, 1 quarantine, 2 slot 0 busy, 3 slot 1 busy, 4 load
+       active, 5 BIST requested or running
+   * - 0x010
+     - ``CTRL``
+     - write
+     - 0
+     - 0 ``restart``: leaves quarantine. Reads as 0.
+   * - 0x014
+     - ``THRESH``
+     - read, write
+     - 0x000800
+     - 23:0 convergence threshold, 16 fraction bits
+   * - 0x018
+     - ``ITER_LIMIT``
+     - read, write
+     - 16
+     - 7:0 iterations allowed at one level
+   * - 0x01C
+     - ``SOLVE_CYCLES``
+     - read
+     - 0
+     - 15:0 cycles from the snapshot to the updated parameters, last solve
+   * - 0x020
+     - ``ITER_COUNT``
+     - read
+     - 0
+     - 31:0 iterations completed, both slots (wraps)
+   * - 0x024
+     - ``STALL_MAX``
+     - read
+     - 0
+     - 15:0 longest sampler stall caused by one load: the cycles, from the
+       first patch beat written to the next sample issued, in which the
+       sampler had a sample to issue and issued none
+
+``ID`` and ``STATUS`` are answered in the register domain within 2
+``reg_clk`` cycles. ``STATUS`` is a synchronized copy and lags the core by up
+to 3 ``reg_clk`` cycles. Accesses to the registers from 0x010 up
+are carried out in the core by a four-phase handshake, and acknowledged
+within 12 ``reg_clk`` cycles while the core is out of reset. While the core
+is in reset such an access waits, and is carried out when the core leaves
+reset. Other addresses read 0 and ignore writes.
+
+TAP
+---
+
+The instruction register is four bits and captures 0001. After
+Test-Logic-Reset it holds IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1B7AC001
+   * - BIST_CTRL
+     - 0100
+     - 2 bits: 0 ``start``, 1 ``background``
+   * - BIST_STATUS
+     - 0101
+     - 91 bits: 0 ``done``, 10:1 pass of macros 0 to 9, then the 8-bit first
+       failing address of macro ``i`` in bits ``11+8i+7:11+8i``
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+Macros 0 to 3 are lane 0's patch banks 0 to 3, 4 to 7 lane 1's, 8 and 9 the
+templates of slots 0 and 1. A failing address is 0 for a macro that passed.
+``tdo`` changes on the falling edge of ``tck`` and ``tdo_en`` is high in
+Shift-IR and Shift-DR. BIST_CTRL holds its value in its update stage until
+the next Update-DR, TRST or Test-Logic-Reset, which clear it.
+
+BIST_STATUS shows ``done`` 0 from every Update-DR of BIST_CTRL until the run
+that follows has ended. A run starts on a rising edge of ``start`` and takes
+at least 2,560 ``core_clk`` cycles. The status of a run is copied into the TAP
+when it ends, and stays until the next BIST_CTRL update, TRST or
+Test-Logic-Reset. To run again, ``start`` must be written 0 and then 1.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write of ``THRESH`` or ``ITER_LIMIT`` while a feature iterates
+     - A convergence test made after ``reg_ack`` uses the new value. One made
+       before the access started uses the old value. One in between may use
+       either.
+   * - A descriptor while a level request of the other slot is outstanding
+     - Accepted if a slot is free. Outstanding loads do not block descriptors.
+   * - A BIST start while features are being tracked
+     - ``desc_ready`` falls at once. The features in flight run to their
+       records, their loads complete, then the run starts with
+       ``desc_ready`` and ``dma_ready`` low until it ends. ``start`` written
+       0 before the run starts withdraws it.
+   * - DMA beats with a stale tag, or during quarantine
+     - Consumed and dropped.
+   * - ``res_ready`` held low
+     - Records wait in order. The slot that made a waiting record stops,
+       loads and the other slot's iterations continue until it also needs the
+       port. No record is lost.
+   * - A core reset during a register access to a core register
+     - The access is carried out after the reset ends, then acknowledged.
+   * - A register reset during an access
+     - No acknowledge. A write may or may not have taken effect.
+   * - ``CTRL.restart`` outside quarantine
+     - No effect.
+   * - A core reset during a BIST run
+     - The run is abandoned and ``done`` stays 0. A reset of either side
+       alone never starts a run.

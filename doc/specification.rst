@@ -1,0 +1,470 @@
+klt_tracker specification
+=========================
+
+``klt_tracker`` tracks image features for a front camera. For each feature it
+refines eight parameters (a 2x2 matrix, a translation, a gain and a bias) by
+Gauss-Newton iterations over a 21x21 window, level by level down an image
+pyramid, and reports the position at level 0 or that the feature was lost. Two
+features are in flight at once, one in each of two slots. The block is one flat
+ASAP7 level with ten SRAM macros, timed at 900 MHz at SS (0.63 V, 100 C).
+
+The ports, registers and the order of events at them are given in the
+interface document (*klt_tracker interface*). This document gives the
+function, the arithmetic, the structure and the implementation plan. The
+reference model in ``model/`` implements the arithmetic and control below bit
+for bit, and the testbench takes its expected results from it.
+
+Operation
+---------
+
+Software, or the camera pipeline's sequencer, sends a descriptor for each
+feature: its identifier, the pyramid level to start at and its estimated
+position at that level. The block takes the descriptor into a free slot and
+sends a level request on the result stream. The pyramid DMA answers the
+request with one stream of 142 beats: the feature's 21x21 template at that
+level, then the 32x32 patch of the current image around the requested origin.
+
+Once the load is complete the slot iterates. Each iteration warps the window
+into the patch, samples it, accumulates the 8x8 normal equations, solves them
+and updates the parameters. When the translation update falls below the
+programmed threshold the feature moves one level down: its position doubles,
+and a new level request asks for the next patch and template. At level 0 the
+block reports the feature as tracked and frees the slot. A feature that
+leaves its patch, meets a singular system, or runs out of iterations at one
+level is reported lost and its slot is freed.
+
+While one slot samples, the solver works on the other slot's previous
+iteration, so in steady state the two slots alternate on the sampler and the
+sampler is busy in every cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``warp_generator``
+     - Steps the warped coordinate of two window samples per cycle, one for
+       each lane, from the sampling slot's parameters.
+   * - ``sample_lane`` (two)
+     - Forms the addresses of its four patch banks, reads the 2x2 footprint,
+       interpolates pixel and both gradients, forms the residual, the base
+       products and the weighted products of the sample.
+   * - ``normal_accumulator``
+     - Adds the two lanes' products into 43 accumulators and hands a snapshot
+       to the solver at the end of each iteration.
+   * - ``cholesky_solver``
+     - Converts the snapshot to FP32, factors the augmented 8x9 system and
+       back-substitutes on one ``fp_fma`` and one ``fp_rsqrt``, and converts
+       the solution to parameter increments.
+   * - ``convergence_controller``
+     - Owns the two slots, takes descriptors, applies updates, tests
+       convergence and the exit conditions, steps down the pyramid and writes
+       result records. Runs the patch check on the four warped corners.
+   * - ``load_controller``
+     - Matches DMA beats to outstanding level requests and writes them into
+       the template and patch macros.
+   * - ``register_port``
+     - Register access on ``reg_clk`` and the handshake to the core's
+       registers.
+   * - ``memory_bist``
+     - One March C- sequencer for all ten macros.
+   * - ``jtag_tap``
+     - IEEE 1149.1 controller with BYPASS, IDCODE, BIST_CTRL and BIST_STATUS.
+
+Wrappers hold every macro and special cell: ``patch_ram`` and
+``template_ram`` (macro, DMA, sampler and BIST multiplexers, BIST comparator),
+``clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable), ``sync_cell``
+(two-stage synchronizer) and ``reset_sync``.
+
+Window and coordinates
+----------------------
+
+The window offsets are integers ``u`` and ``v`` from -10 to 10. Sample
+number ``n = 21*(v+10) + (u+10)`` runs from 0 to 440 in row order. In cycle
+``k`` of an iteration (0 to 220) lane 0 takes sample ``2k`` and lane 1 takes
+sample ``2k+1``; lane 1 is idle in cycle 220.
+
+A slot holds these parameters. All are two's complement unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Format
+     - Meaning
+   * - ``m11 m12 m21 m22``
+     - 32 bits, 16 fraction bits
+     - warp matrix, identity at a descriptor
+   * - ``tx ty``
+     - 32 bits, 16 fraction bits
+     - window centre in patch coordinates (pixels)
+   * - ``ox oy``
+     - 16 bits, integer
+     - patch origin in level coordinates
+   * - ``gain``
+     - 16 bits unsigned, 14 fraction bits
+     - 1.0 (16384) at a descriptor
+   * - ``bias``
+     - 14 bits, 4 fraction bits
+     - 0 at a descriptor
+   * - ``level``
+     - 3 bits
+     - current pyramid level
+   * - ``iterations``
+     - 8 bits
+     - iterations run at the current level
+
+The warped coordinate of a sample is exact integer arithmetic on the 16-bit
+fraction::
+
+    x = tx + m11*u + m12*v
+    y = ty + m21*u + m22*v
+
+The warp generator reaches it by adding ``m11`` (``m21``) along a row and
+``m12`` (``m22``) from one row start to the next. Every step is exact, so the
+stepped coordinate equals the formula. The position of the window centre in
+level coordinates is ``P = ox*65536 + tx`` (and likewise ``y``), a 32-bit
+value with 16 fraction bits.
+
+Patch check
+  Before every iteration, the four corners ``(u, v) = (+-10, +-10)`` are
+  warped. The feature is lost (reason ``window``) unless, for every corner,
+  ``0 <= x < 31*65536`` and ``0 <= y < 31*65536``. A parallelogram's corners
+  bound all its points, so every footprint then lies in the patch.
+
+Patch memory
+------------
+
+A patch is 32x32 pixels. A pixel is 32 bits: intensity in bits 7:0 (unsigned),
+horizontal gradient ``gx`` in bits 19:8 and vertical gradient ``gy`` in bits
+31:20 (both 12-bit two's complement, in units of 1/8 intensity level per
+pixel).
+
+Each lane has four ``fakeram_256x64`` banks. Column pair ``p = c >> 1`` of row
+``r`` is one 64-bit word (even column in bits 31:0, odd column in 63:32), in
+bank ``{r[0], p[0]}`` (bank 0 to 3) at address ``{slot, r[4:1], p[3:1]}``. Both
+slots' patches are held, in the two halves of each bank. The two lanes hold
+identical copies.
+
+Footprint read
+  The integer parts ``xi = x[20:16]`` and ``yi = y[20:16]`` and the fractions
+  ``fx = x[15:8]`` and ``fy = y[15:8]`` (truncated) select pixels
+  ``p00 = (yi, xi)``, ``p01 = (yi, xi+1)``, ``p10 = (yi+1, xi)`` and
+  ``p11 = (yi+1, xi+1)``. Rows ``yi`` and ``yi+1`` differ in parity, and so do
+  the pairs of ``xi`` and ``xi+1`` when ``xi`` is odd, so each bank supplies at
+  most one word and one read of all four banks returns the footprint. The
+  bank address and select are formed in the cycle in which they are presented
+  to the macros.
+
+Template memory
+---------------
+
+Each slot has its own ``fakeram7_256x32``. Word ``w`` holds template pixels
+``4w`` to ``4w+3`` (8 bits each, pixel ``4w`` in bits 7:0), words 0 to 110.
+The two samples of one cycle always lie in one word.
+
+Interpolation and residual
+--------------------------
+
+With ``wx0 = 256 - fx``, ``wx1 = fx``, ``wy0 = 256 - fy`` and ``wy1 = fy``,
+each channel ``c`` (intensity unsigned, gradients signed) is interpolated as::
+
+    full = wy0*(wx0*c00 + wx1*c01) + wy1*(wx0*c10 + wx1*c11)
+
+which has 16 fraction bits. Then (``>>`` is an arithmetic shift)::
+
+    I  = (full_intensity + 2048) >> 12          12 bits unsigned, 4 fraction bits
+    Gx = (full_gx + 32768) >> 16                12 bits, gx units
+    Gy = (full_gy + 32768) >> 16                12 bits, gy units
+    gT = (gain*T + 512) >> 10                   15 bits unsigned, 4 fraction bits
+    e  = I - gT - bias                          16 bits, 4 fraction bits
+
+where ``T`` is the 8-bit template pixel of the sample. None of these can
+overflow its width (``e`` lies within -24,511 and 12,272).
+
+Normal equations
+----------------
+
+The Jacobian row of a sample, in the parameter order ``m11 m12 tx m21 m22 ty
+gain bias``, is taken as::
+
+    J = [Gx*u, Gx*v, Gx, Gy*u, Gy*v, Gy, T, 1]
+
+The lane first forms the nine base products ``Gx*Gx``, ``Gx*Gy``, ``Gy*Gy``,
+``Gx*T``, ``Gy*T``, ``T*T``, ``Gx*e``, ``Gy*e`` and ``T*e``, then weights
+them and the linear terms by ``u*u``, ``u*v``, ``v*v``, ``u``, ``v`` or 1 to
+obtain every product ``J[i]*J[j]`` and ``J[i]*e``. The accumulator sums, over
+the 441 samples, the 35 upper entries ``H[i][j] = sum J[i]*J[j]`` (``i <= j``,
+all but ``H[7][7]``) and the eight entries ``R[i] = sum J[i]*e``. ``H[7][7]``
+is the constant 441.
+
+Every accumulator is 40 bits. The largest sum in magnitude is
+``sum Gx*Gx*u*u <= 441 * 2048^2 * 100 = 1.85e11``, below ``2^39 = 5.5e11``, and
+``|sum Gx*e*u| <= 441 * 2048 * 24511 * 10 = 2.2e11``, so no accumulator
+overflows on any input.
+
+Solver arithmetic
+-----------------
+
+``fp_fma(a, b, c)`` is the IEEE 754 binary32 value of ``a*b + c`` rounded
+once, to nearest even. Subnormal inputs are taken as zero and subnormal
+results are flushed to zero. A result that is zero, exactly or by flushing,
+is +0. Overflow gives an infinity of the right sign. A NaN input, an infinite
+result of opposite infinities or ``0*inf`` gives the NaN ``0x7FC00000``.
+
+``fp_rsqrt(d)`` fails for a zero, negative, infinite or NaN ``d``. Otherwise,
+with ``d = X * 2^(2k)``, ``X`` in [1, 4) held as a 25-bit integer ``Xi`` with 23
+fraction bits::
+
+    i   = (Xi >> 17) - 64                      0 to 191
+    y0  = round(65536 / sqrt((i + 64.5) / 64)) 16-bit table entry
+    t   = (y0*y0) >> 16
+    U   = (Xi*t) >> 15                         24 fraction bits
+    y1  = (y0*(3*2^24 - U)) >> 17              24 fraction bits
+
+and the result is ``y1 * 2^(-24-k)``, normalised by truncation to 24 bits of
+significand. Its relative error is below ``2^-16``.
+
+Conversion and system
+  Each accumulator is converted to FP32 exactly rounded to nearest even.
+  The augmented 8x9 matrix is ``a[i][j] = H[j][i]`` for ``j <= i < 8`` and
+  ``a[8][j] = -R[j]``.
+
+Factorization
+  For column ``m`` from 0 to 7, every entry ``a[i][m]`` with ``m <= i <= 8``
+  starts at its converted value and is reduced in ascending ``k < m`` by
+  ``a = fp_fma(-L[i][k], L[m][k], a)``. Then ``r[m] = fp_rsqrt(a[m][m])``, and
+  ``L[i][m] = fp_fma(a[i][m], r[m], 0)`` for ``i > m``. ``y[m] = L[8][m]``.
+  The order of operations between different entries is free, so the
+  hardware schedule does not change the result.
+
+Back substitution
+  ``c[k][i] = fp_fma(L[k][i], r[i], 0)`` for ``i < k < 8`` and
+  ``z[i] = fp_fma(y[i], r[i], 0)``. Then for ``i`` from 7 down to 0,
+  ``d[i]`` starts at ``z[i]`` and is reduced in descending ``k`` from 7 to
+  ``i+1`` by ``d = fp_fma(-c[k][i], delta[k], d)``, and ``delta[i] = d``.
+  Scaling the coefficients by the reciprocal pivot ahead of time leaves one
+  FMA latency per unknown on the dependent chain.
+
+Parameter increments
+  ``delta[i]`` is multiplied exactly by ``2^15`` for ``i`` 0 to 5, by
+  ``-2^10`` for ``gain`` and by -1 for ``bias``, rounded to an integer (half
+  away from zero) and saturated to -2^23 .. 2^23-1. The matrix and translation
+  terms are added to their 32-bit registers with saturation, ``gain`` is
+  saturated to 0 .. 65535 and ``bias`` to -8192 .. 8191. These scales follow
+  from the units: the intensity derivative along ``x`` is ``2*Gx`` residual
+  units per pixel, and the parameters carry 16 fraction bits.
+
+Convergence and exits
+---------------------
+
+After each update the controller applies, in this order:
+
+1. If ``fp_rsqrt`` failed on any pivot, or any ``delta`` is infinite or NaN,
+   the feature is lost (reason ``pivot``) and no update is applied.
+2. ``iterations`` is incremented. The update has converged when both
+   translation increments lie strictly inside the threshold:
+   ``|dtx| < THRESH`` and ``|dty| < THRESH`` (saturated increments, 16
+   fraction bits). A threshold of 0 never converges.
+3. Converged at level 0: tracked record with ``P``. Converged above level 0:
+   ``P' = 2*P``, ``ox' = (P'x >> 16) - 15``, ``tx' = P'x - ox'*65536`` (and
+   likewise in ``y``), ``level`` decremented, ``iterations`` cleared, the
+   matrix, gain and bias kept, and a level request is sent.
+4. Not converged and ``iterations >= ITER_LIMIT``: lost (reason ``limit``).
+5. Otherwise the patch check runs on the new parameters, and the feature is
+   either reissued or lost (reason ``window``).
+
+A new descriptor starts at ``P`` from the descriptor, ``ox = (Px >> 16) -
+15``, ``tx = Px - ox*65536`` (so ``tx`` lies in [15, 16)), identity matrix,
+gain 1.0, bias 0. The patch check also runs before the first iteration of
+each level, once its load is complete.
+
+``THRESH`` resets to 2048 (1/32 pixel) and ``ITER_LIMIT`` to 16. A load
+stream that ends early or runs long makes the feature lost (reason
+``load``).
+
+Pipeline and schedule
+---------------------
+
+A sample passes these stages, 11 cycles from the registered warped
+coordinate to the accumulator (the architecture allows 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - warped coordinate registered, per lane
+   * - 2
+     - bank addresses and selects formed and presented to the macros; template address presented
+   * - 3
+     - macro read, footprint selected and registered
+   * - 4 to 6
+     - bilinear interpolation of three channels, ``gT`` and the residual
+   * - 7
+     - Jacobian terms registered
+   * - 8
+     - base products
+   * - 9
+     - weighted products
+   * - 10
+     - lane sum
+   * - 11
+     - accumulate
+
+Each sample carries its slot and last flags. The accumulator snapshots its
+sums on the last sample and clears them in the same cycle, so the next
+iteration accumulates from the next cycle with no gap.
+
+With solve time ``S`` (snapshot to updated parameters, conversion and update
+included) and ``W`` cycles from updated parameters to the next registered
+coordinate, the iteration period with both slots busy is::
+
+    T = max(221, S, (234 + S + W) / 2)
+
+The budget is ``S <= 228`` and ``W <= 4``, so ``T <= 233`` against the
+requirement of 240. The solver schedule is given below in its own section.
+
+Load
+----
+
+A patch beat takes the patch macros for one cycle, in which the warp
+generator issues no sample. Template beats go to the loading slot's own
+template macro and take nothing from the sampler. The template macro is 32
+bits wide, so each template beat is held in a buffer and written as eight
+words in eight cycles, during which the load controller accepts no further
+beat. A full load therefore
+stalls the other slot's sampling for 128 cycles plus at most a few cycles of
+restart, against the requirement of 150.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns (10 ns in shift)
+     - 30 / 8 ps
+     - tracking, load, BIST, core registers
+   * - ``reg_clk``
+     - 4.0 ns (10 ns in shift)
+     - 100 / 8 ps
+     - register port
+   * - ``tck``
+     - 20 ns
+     - 500 / 8 ps
+     - TAP
+
+The three clocks are mutually asynchronous. Every crossing passes through
+``sync_cell`` or a four-phase handshake built on it.
+
+``core_rst_n`` and ``reg_rst_n`` are synchronized in both assertion and
+release by ``reset_sync``: two synchronizing stages, then a port-close
+stage, then the logic reset one cycle later. The ready and valid outputs of
+the domain are cleared by the port-close stage, so they change only at a
+clock edge, and the logic behind a port is reset only after the port is
+closed. ``test_mode`` bypasses the synchronizer so that the reset ports
+control the resets during scan. ``trst_n`` resets the TAP asynchronously, as
+IEEE 1149.1 requires, and is released through ``reset_sync`` on ``tck``.
+
+Minimum reset lengths: ``core_rst_n`` 8 ``core_clk`` cycles, ``reg_rst_n`` 8
+``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, with every clock running.
+
+A core reset alone empties both slots, drops pending results, aborts a load,
+a solve and a BIST run, returns ``THRESH`` and ``ITER_LIMIT`` to their reset
+values and puts the core into quarantine: ``desc_ready`` stays low and every
+DMA beat is consumed and dropped until ``CTRL.restart`` is written. A stream
+that was in flight across the reset therefore cannot reach a new feature,
+even though tags restart from sequence 0. A register reset alone aborts a
+register access in progress (a write that had not been acknowledged may or
+may not take effect) and leaves the core running. A TRST alone returns the
+TAP to Test-Logic-Reset, clears BIST_CTRL and the captured BIST status, and
+leaves tracking alone.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+     - Timed
+   * - ``func``
+     - all three at speed
+     - ``test_mode`` 0, ``scan_en`` 0
+     - tracking, register port, TAP
+   * - ``shift``
+     - ``core_clk`` and ``reg_clk`` at 10 ns, in phase; ``tck`` 20 ns
+     - ``test_mode`` 1
+     - scan chains and ``scan_en``
+   * - ``capture``
+     - all three at speed
+     - ``test_mode`` 1, ``scan_en`` 0
+     - at-speed launch and capture
+   * - ``bist``
+     - all three at speed
+     - ``test_mode`` 0, ``scan_en`` 0
+     - March C- on all ten macros
+   * - ``tap``
+     - all three at speed
+     - ``test_mode`` 0, ``scan_en`` 0
+     - TAP shifts, BIST start and status
+
+Test
+----
+
+Scan
+  Sixteen chains hold every ``core_clk`` and ``reg_clk`` flip-flop, balanced
+  within 1% and stitched in placement order. A ``DLLx1`` lockup latch sits
+  wherever a chain passes from one clock tree to the other. ``tck``
+  flip-flops stay off the chains, because they set up the test and TRST must
+  act asynchronously, which no ASAP7 scan flip-flop can. Clock gates take
+  ``scan_en`` on their test enable.
+
+BIST
+  March C- on every macro at once: write background, ascending read and
+  write inverse, ascending read inverse and write background, descending
+  read background and write inverse, descending read inverse and write
+  background, read background (10 operations a word, 2,560 for 256 words,
+  plus pipeline). Background 0 writes all zeros; background 1 writes
+  ``0x5555...``. Each macro reports pass and the first failing address.
+
+TAP
+  IEEE 1149.1 with a 4-bit instruction register. The instructions and their
+  data registers are in the interface document.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Holds
+   * - ``fakeram_256x64``
+     - 8 (four per lane)
+     - 16.72 x 42.0
+     - both slots' patches, one copy per lane
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - one slot's template each
+
+Both macros read one cycle after the address (read-before-write on the same
+address) and write the whole word. Their Liberty views are typical only
+(clock to output 218 ps), so timing derates them by 10% and figures that rest
+on them are estimates. The project models them itself, in ``models/``.
