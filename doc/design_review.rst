@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was shown with a concrete
+failing case. A second reading of the plan against the requirements added
+findings S1 to S5. The table keeps the result and names the test or run that
+covers each finding. Bench runs are the ``+test=`` entries of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One solver serves both slots, so the iteration period is also bounded
+       by the solve time itself. The first budget accepted S = 246 and gave
+       a period of 246 cycles.
+     - serious
+     - ``T = max(221, S, (234 + S + W)/2)``, budget ``S <= 228`` and
+       ``W <= 4``. FMA latency 4, rsqrt latency at most 6, conversion
+       overlapped with column 0, update outside the FMA, pre-scaled back
+       substitution (S4).
+     - bench ``workload`` (``FIGURE iteration_cycles``, ``FIGURE
+       solve_cycles``), solver unit test
+   * - R2
+     - A window that leaves the patch wraps into other columns or the other
+       slot and is reported tracked. A threshold of 0 or a limit cycle holds
+       both slots for good.
+     - serious
+     - Four-corner patch check before every iteration, iteration limit per
+       level, threshold and limit reset to non-zero values.
+     - bench ``exits`` (one feature off each edge, threshold 0, singular)
+   * - R3
+     - Three lanes give 14 macros and two template reads for one cycle; one
+       lane gives six macros and 441 cycles an iteration.
+     - moderate
+     - Two lanes. The synthesized count is recorded as the planned size.
+     - first synthesis report, sign-off size check
+   * - R4
+     - A reset of one side alone after a BIST run could start a new run or
+       show changing status bits flagged done.
+     - serious
+     - Start is a level cleared by TRST and Test-Logic-Reset. The core's edge
+       register follows the synchronized start during reset. Start only when
+       idle. Status copied into ``tck`` registers on the synchronized done.
+     - bench ``tap_bist`` (core reset alone and TRST alone after a run, BIST
+       during tracking)
+   * - R5
+     - A port could complete one transfer after its reset asserts, because
+       scan flops have no asynchronous reset.
+     - serious
+     - Ports closed by a flop of the synchronized reset before the logic
+       behind them is reset (replaced the plan's asynchronous gating, see
+       S3).
+     - bench ``reset_core``, ``reset_reg``, ``reset_all``
+   * - R6
+     - An untagged stream across a lone core reset lands in a new feature's
+       slot and shifts every later load.
+     - serious
+     - Tags on level requests and beats, beats without a matching request
+       dropped, quarantine after a core reset (S1).
+     - bench ``dma``
+   * - R7
+     - ``scan_in``, ``scan_out`` and the lockup-latch hops are unconstrained
+       or wrongly timed in the four at-speed modes.
+     - serious
+     - Per-port exceptions in the at-speed modes with their reason. Lockup
+       hops keep a max-delay bound with hold cut.
+     - ``signoff run --early`` in every mode (CI), full sign-off run
+   * - R8
+     - A lane cluster draws over 4 W/mm2 and was projected above the
+       2.4% drop limit.
+     - serious
+     - Static IR run at the floorplan with the macro powers alone, straps
+       sized over the clusters, clusters spread if needed.
+     - floorplan IR run, sign-off ``ir``
+   * - R9
+     - About 3,400 hold buffers at the SRAM inputs had no room in the pin
+       channels.
+     - moderate
+     - Pin channels admit hold buffers. They are budgeted inside the 8%
+       hold-buffer limit.
+     - hold-buffer area script on the routed design, congestion map at
+       global route
+   * - R10
+     - A power window that includes loads understates full-rate power by
+       about 16%.
+     - moderate
+     - The sign-off power window is a full-rate two-slot interval with no
+       load, marked by the workload run. BIST gets its own IR run.
+     - sign-off ``power`` and ``ir``, BIST IR run
+   * - S1
+     - Tags restart from sequence 0 after a core reset. With 40 of 128 patch
+       beats delivered when ``core_rst_n`` alone asserts, the rest of the
+       stale stream matches the first request of a new feature in the same
+       slot and is loaded as its data.
+     - serious
+     - Quarantine: after a core reset ``desc_ready`` stays low and every beat
+       is dropped until software writes ``CTRL.restart``, which a core reset
+       clears.
+     - bench ``dma`` (core reset in mid-stream, stream continued after it)
+   * - S2
+     - Each rail on its own 50 um grid offset by 25 um puts bumps 35 um
+       apart, twice the sites that a 50 um array gives, so sign-off would
+       feed current at bumps that do not exist.
+     - serious
+     - One 50 um bump array with VDD and VSS on alternate sites. IR runs are
+       fed only there, and straps are sized from it.
+     - floorplan IR run, sign-off ``ir`` with those feed points
+   * - S3
+     - Gating ``dma_ready`` and ``res_valid`` with a reset that asserts
+       asynchronously changes them between clock edges, inside the
+       neighbour's setup window, so its flops can disagree about a transfer.
+     - serious
+     - Reset assertion synchronized too. Ports are closed by a flop of the
+       synchronized reset, timed as a normal output, and the logic behind
+       them is reset one cycle later.
+     - bench reset runs (outputs change only at clock edges), output timing
+       in every mode
+   * - S4
+     - A second solver context removes only the sharing term of the period
+       formula, so with a five-cycle FMA the period stays above 240.
+     - moderate
+     - Back substitution on coefficients pre-scaled by the reciprocal
+       pivots, so each unknown follows the previous one after one FMA
+       latency. No second context.
+     - solver unit test (measured S), bench ``workload``
+   * - S5
+     - A second BIST run read the first run's done and pass bits, because
+       nothing cleared the ``tck`` copy.
+     - serious
+     - The ``tck`` status copy, done included, is cleared at every
+       BIST_CTRL update, TRST and Test-Logic-Reset. The core's done clears
+       when start falls.
+     - bench ``tap_bist`` (two runs with different backgrounds)
