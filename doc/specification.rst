@@ -212,13 +212,15 @@ Solver arithmetic
 
 ``fp_fma(a, b, c)`` is the IEEE 754 binary32 value of ``a*b + c`` rounded
 once, to nearest even. Subnormal inputs are taken as zero and subnormal
-results are flushed to zero. A result that is zero, exactly or by flushing,
-is +0. Overflow gives an infinity of the right sign. A NaN input, an infinite
-result of opposite infinities or ``0*inf`` gives the NaN ``0x7FC00000``.
+results are flushed to zero. A result is flushed when its magnitude, after
+rounding to 24 significant bits with an unbounded exponent, is below
+``2^-126``. A result that is zero, exactly or by flushing, is +0. Overflow
+gives an infinity of the right sign. A NaN input, an infinite result of
+opposite infinities or ``0*inf`` gives the NaN ``0x7FC00000``.
 
-``fp_rsqrt(d)`` fails for a zero, negative, infinite or NaN ``d``. Otherwise,
-with ``d = X * 2^(2k)``, ``X`` in [1, 4) held as a 25-bit integer ``Xi`` with 23
-fraction bits::
+``fp_rsqrt(d)`` fails for a zero (subnormals included), negative, infinite
+or NaN ``d``. Otherwise, with ``d = X * 2^(2k)``, ``X`` in [1, 4) held as a
+25-bit integer ``Xi`` with 23 fraction bits::
 
     i   = (Xi >> 17) - 64                      0 to 191
     y0  = round(65536 / sqrt((i + 64.5) / 64)) 16-bit table entry
@@ -227,7 +229,9 @@ fraction bits::
     y1  = (y0*(3*2^24 - U)) >> 17              24 fraction bits
 
 and the result is ``y1 * 2^(-24-k)``, normalised by truncation to 24 bits of
-significand. Its relative error is below ``2^-16``.
+significand. ``y1`` lies between 8,388,600 and 16,776,961, so it has 23 or
+24 significant bits. The relative error is below ``2^-15`` (the largest over
+all 2^24 significands is 2.86e-5, set by the truncation of ``t``).
 
 Conversion and system
   Each accumulator is converted to FP32 exactly rounded to nearest even.
@@ -463,6 +467,11 @@ Macros
      - 2
      - 8.36 x 42.0
      - one slot's template each
+
+The wrapper instances are ``u_patch_l0_b0`` to ``u_patch_l0_b3`` (lane 0,
+banks 0 to 3, BIST macros 0 to 3), ``u_patch_l1_b0`` to ``u_patch_l1_b3``
+(BIST macros 4 to 7), ``u_template_s0`` and ``u_template_s1`` (BIST macros 8
+and 9). Each holds its macro as ``u_macro``.
 
 Both macros read one cycle after the address (read-before-write on the same
 address) and write the whole word. Their Liberty views are typical only
