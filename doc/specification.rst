@@ -334,6 +334,86 @@ coordinate, the iteration period with both slots busy is::
 The budget is ``S <= 228`` and ``W <= 4``, so ``T <= 233`` against the
 requirement of 240. The solver schedule is given below in its own section.
 
+Sampling pipeline
+~~~~~~~~~~~~~~~~~
+
+The warp generator issues a sample from its stage-1 registers in cycle
+``t``. Stage ``k`` of that sample then works in cycle ``t + k - 2`` and
+registers its result at the end of it, so the sums that include the last
+sample of an iteration are in the snapshot registers, and ``snap_valid`` is
+high, in cycle ``t + 10``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Stage
+     - Work in the cycle
+     - Registered at its end
+   * - 1
+     - next coordinate of each lane: ``2*m11`` added along a row, or the
+       start of the next row taken when a lane passes ``u = 10``
+     - ``x``, ``y``, ``u``, ``v`` of each lane, cycle count, slot
+   * - 2
+     - bank addresses and enables from ``x[20:16]`` and ``y[20:16]``, template
+       word address from the cycle count, all presented to the macros
+     - row parity, ``xi[1:0]``, template byte, ``fx``, ``fy``, ``u``, ``v``
+   * - 3
+     - macro read, row swap and column select of the four pixels, template
+       byte select
+     - four pixel words, ``T``
+   * - 4
+     - ``256*c0 + fx*(c1 - c0)`` of each channel in both rows
+     - six row values
+   * - 5
+     - lower row minus upper row
+     - upper row, difference
+   * - 6
+     - ``256*upper + fy*difference`` plus the rounding constant, ``gain*T + 512``
+     - ``I``, ``Gx``, ``Gy``, ``gT``
+   * - 7
+     - residual ``e``, weights ``u*u``, ``u*v`` and ``v*v``
+     - ``Gx``, ``Gy``, ``T``, ``e``, ``u``, ``v``, weights
+   * - 8
+     - the nine base products
+     - base products and the linear terms
+   * - 9
+     - weighted products
+     - 40 lane products
+   * - 10
+     - invalid lane masked to 0, sum of the two lanes
+     - 43 lane sums
+   * - 11
+     - accumulate, and on the last sample the snapshot
+     - 43 sums, snapshot
+
+The row forms of stages 4 to 6 equal ``wx0*c0 + wx1*c1`` and the weighted
+sum in ``y`` exactly, so the interpolation is the one given above. ``H13``,
+``H23`` and ``H24`` equal ``H04``, ``H05`` and ``H15`` and are taken from the
+same lane register. Each lane product is held in the width that its bounds
+need and widened to 30 bits at the lane output. A sum of 441 products needs
+9 bits more than one product, so each sum is held in that width and widened to
+40 bits in the snapshot. The sums are clocked through a clock gate that opens
+for a valid lane sum, and the snapshot through one that opens on the last
+sample.
+
+A ``start`` in cycle ``c`` loads the parameters at its end, with
+``tx - 10*m12`` formed on the way in. The first row is formed in cycle
+``c+1``, and the first sample is issued in cycle ``c+2``. ``busy`` is high from
+``c+1`` through the last issue cycle and ``issue_done`` in the cycle after it,
+which is also the earliest cycle for the next ``start``. ``stall`` acts in its
+own cycle: the stage-1 registers hold, both lanes' valid bits are 0 and no
+bank is enabled, so a patch write can own the macros in that cycle. The
+stages behind stage 1 run on with an empty slot. ``s1_tbyte`` is the byte of
+lane 0's sample in the template word (``n & 3``), and lane 1 takes the next
+byte.
+
+Each RAM wrapper gives its macro to the BIST side while ``bist_running`` is
+high, else to a DMA write, else to a sampler read, and enables it only for an
+access. It needs neither ``scan_en`` nor ``test_mode``. Bit ``i`` of the
+BIST word is the pattern bit, inverted in the even bits when the background is
+1, so background 1 writes ``0x5555...`` for pattern 0.
+
 Load
 ----
 
@@ -448,6 +528,97 @@ BIST
 TAP
   IEEE 1149.1 with a 4-bit instruction register. The instructions and their
   data registers are in the interface document.
+
+BIST and TAP
+------------
+
+``memory_bist`` drives all ten RAM wrappers with one address and one
+operation in every cycle. The elements of March C- run in this order, where
+0 is the background word and 1 its inverse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations on each word
+     - Cycles
+   * - 0
+     - ascending
+     - write 0
+     - 256
+   * - 1
+     - ascending
+     - read 0, write 1
+     - 512
+   * - 2
+     - ascending
+     - read 1, write 0
+     - 512
+   * - 3
+     - descending
+     - read 0, write 1
+     - 512
+   * - 4
+     - descending
+     - read 1, write 0
+     - 512
+   * - 5
+     - ascending
+     - read 0
+     - 256
+
+Each operation takes one cycle, and the write of a word follows its read in
+the next cycle. The first element starts one cycle after ``bist_running``
+rises, which gives the wrappers a cycle to switch to the BIST side. A read in
+cycle ``c`` is compared by the wrapper, whose ``bt_fail`` is high in cycle
+``c+2``, so ``bist_running`` is high for 2,563 ``core_clk`` cycles. From a
+rising edge of ``start`` at the TAP to ``done`` a run takes 2,567 to 2,568
+cycles.
+
+The first failing address of a macro is the address of its first failing
+read in time, which is not always its lowest failing address. A macro with no
+failing read reports pass 1 and address 0.
+
+Start and done
+  ``start`` and ``background`` are levels in the BIST_CTRL update register.
+  The core synchronizes ``start`` with ``sync_cell`` and arms on its rising
+  edge, where it also takes ``background``. The edge register has no reset
+  and follows the synchronized ``start`` in every cycle, also during a core
+  reset, so a reset of either side alone never makes a rising edge. A
+  ``start`` that rises while the core is in reset is therefore ignored, and
+  must be written 0 and 1 again.
+
+  ``bist_armed`` holds the request. The run starts in the first cycle in
+  which ``idle`` is high, but never in the first cycle of ``bist_armed``,
+  because a descriptor can still be accepted in that cycle. A ``start`` that
+  falls while armed withdraws the request. A ``start`` that falls during a
+  run abandons it, and so does a core reset. An abandoned run never sets
+  ``done``.
+
+  ``done`` rises with the capture of the last comparison and is cleared
+  when the synchronized ``start`` falls and by a core reset. Pass and the
+  failing addresses are not reset. They change only when the next run
+  starts, so a core reset just after a run cannot change them while the TAP
+  copies them.
+
+TAP state machine
+  The controller follows the state diagram of IEEE 1149.1 on ``tck`` and is
+  reset asynchronously by ``trst_n``. The shift registers of the instruction
+  and data registers change on the rising edge and shift towards ``tdo``,
+  bit 0 first. The instruction and the BIST_CTRL update registers, ``tdo``
+  and ``tdo_en`` change on the falling edge. Each data register has its own
+  shift register. BIST_CTRL captures its current update value.
+
+Status copy
+  The TAP synchronizes ``done`` with ``sync_cell``. On a rising edge of the
+  synchronized ``done`` while ``start`` is set, it copies ``done``, pass and
+  the failing addresses. The copy is cleared on the rising edge that leaves
+  Update-DR with BIST_CTRL selected, in Test-Logic-Reset and by TRST. The
+  copy needs ``start``, because a run that ends just as ``start`` is written
+  0 still shows a rising ``done`` at the TAP after the update. Writing
+  ``start`` 1 while it is already 1 clears the copy and starts no run, and
+  the copy is then filled only by a run that was already in progress.
 
 Macros
 ------
