@@ -321,7 +321,7 @@ to 3 ``reg_clk`` cycles. Accesses to the registers from 0x010 up
 are carried out in the core by a four-phase handshake, and acknowledged
 within 12 ``reg_clk`` cycles while the core is out of reset. While the core
 is in reset such an access waits, and is carried out when the core leaves
-reset. Other addresses read 0 and ignore writes.
+reset (see the table below for an access that the reset overtakes). Other addresses read 0 and ignore writes.
 
 TAP
 ---
@@ -387,7 +387,9 @@ Where requests meet
        loads and the other slot's iterations continue until it also needs the
        port. No record is lost.
    * - A core reset during a register access to a core register
-     - The access is carried out after the reset ends, then acknowledged.
+     - An access acknowledged while ``core_rst_n`` is low was carried out
+       before the reset, which then cleared its effect. Any other access is
+       carried out after the reset ends, then acknowledged.
    * - A register reset during an access
      - No acknowledge. A write may or may not have taken effect.
    * - ``CTRL.restart`` outside quarantine

@@ -291,6 +291,134 @@ each level, once its load is complete.
 stream that ends early or runs long makes the feature lost (reason
 ``load``).
 
+Control
+~~~~~~~
+
+``convergence_controller`` keeps one state per slot. A slot leaves each
+state on the events below, and every other event leaves it where it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning and exit
+   * - free
+     - Empty. A descriptor taken into the slot sets the parameters, advances
+       the sequence number and goes to request.
+   * - request
+     - A level request waits for the result port. Taken at the port: load.
+   * - load
+     - The request is outstanding. ``load_done``: check. ``load_error``:
+       report, reason ``load``.
+   * - check
+     - Waits for the patch check, then two cycles in it. Inside: ready.
+       Outside: report, reason ``window``.
+   * - ready
+     - Waits for the sampler. The start pulse carries the slot's parameters
+       and moves it to sample.
+   * - sample
+     - The warp generator issues the iteration. ``issue_done``: solve.
+   * - solve
+     - Waits for the solver's ``done`` with its slot. The update and the
+       exit rules are applied at that edge: report, step, or check again.
+   * - step
+     - One cycle that doubles the position, centres the new origin, lowers
+       the level and advances the sequence number. Then request.
+   * - report
+     - A tracked or lost record waits for the result port. Taken: free.
+
+The update writes the parameters at the edge that ends the ``done`` cycle.
+The patch check that follows it has priority over a check after a load, so
+the updated slot starts in the second cycle after the update when the
+sampler is free, and its first coordinate is registered two cycles later
+(``W`` = 4). A start may come in the ``issue_done`` cycle of the other slot,
+so the sampler idles for two cycles between iterations. The check's first
+stage registers ``m11 +- m12`` and ``m21 +- m22``. Its second multiplies
+them by 10, adds them to and subtracts them from ``tx`` and ``ty``, and
+compares the eight corner coordinates. The matrix and translation sums of
+the update are not saturated, because the check keeps every such term below
+2^21 before an update and an increment is below 2^23.
+
+Results
+  One output register holds a record while ``res_valid`` is high. It is
+  loaded from a waiting slot when empty, slot 0 first, and a taken record
+  leaves it empty for one cycle. A slot has at most one record waiting, so
+  each slot's records leave in order, and a slot whose record waits stops
+  while the other slot goes on.
+
+Tags
+  Each slot counts its sequence number from 7 at a core reset, and advances
+  it when it makes a request, so its first request carries 0. The record
+  carries ``{slot, sequence}``. In the cycle after the record is taken,
+  ``req_open`` of the slot pulses with ``req_seq``. ``load_controller``
+  decides everything about a beat in its transfer cycle: the beat matches
+  if its slot's request is outstanding in that cycle (``req_open`` counts)
+  and the sequence agrees. A matched beat advances the slot's beat count,
+  and ``dma_last`` or beat 141 ends the request: ``load_done`` if both come
+  together, ``load_error`` otherwise. A patch beat is written to all eight
+  banks in the next cycle, which is also the cycle in which the sampler
+  holds. A template beat is kept in the beat register and written as eight
+  words in the next eight cycles. ``dma_ready`` is low for the first seven
+  of them, so the next beat can be taken with the eighth.
+
+Quarantine
+  A core reset sets quarantine, and only ``CTRL.restart`` clears it.
+  ``desc_ready`` is the free-slot condition and-ed with no quarantine, no
+  ``bist_armed`` and no ``bist_running``. ``idle`` for ``memory_bist``
+  means both slots free, no load outstanding or writing its template, and
+  ``desc_ready`` low, so that no descriptor can enter as a run starts.
+
+Counters
+  ``SOLVE_CYCLES`` is the count of cycles from the cycle of ``snap_take``
+  to the cycle after ``done``, the first in which the updated parameters
+  are in the slot's registers. ``ITER_COUNT`` counts
+  updates that were applied, as the ``iterations`` field does. For
+  ``STALL_MAX`` a window opens at a patch write and closes at the first
+  sample issued once no load is outstanding. It counts the cycles in which
+  the warp generator is busy and a patch write holds it, and its count
+  replaces ``STALL_MAX`` when larger. Loads that overlap share one window.
+
+Register handshake
+  The register side answers ``ID``, ``STATUS`` and unused addresses in the
+  cycle after it sees the request. For a core register it holds word
+  address, write flag and data, then raises a request level one cycle
+  later. The core sees it through ``sync_cell``, makes the access in one
+  cycle, waits four cycles and raises its acknowledge, which returns
+  through ``sync_cell``. The register side then drops its request, gives
+  ``reg_ack`` with the core's read data, and starts a new request only
+  after the acknowledge has fallen. An access takes at most 7 ``reg_clk``
+  cycles, also back to back. The core raises its acknowledge only while the
+  request is still up and its port stayed open for the four cycles, which
+  holds exactly when ``core_rst_n`` was high one cycle after the access. An
+  access that a core reset overtakes is therefore made again after the
+  reset from the held request, and a request withdrawn by a register reset
+  gets no acknowledge. The status bits are registered in the core and pass
+  through one ``sync_cell`` each.
+
+  A core reset alone is seen by the register side only through the
+  acknowledge. An access whose acknowledge reaches ``reg_ack`` while
+  ``core_rst_n`` is low was made before the reset, which then cleared it.
+  With a core reset of 16 or more ``core_clk`` cycles every acknowledge
+  after ``core_rst_n`` rises belongs to an access made after the reset.
+  With a reset of 8 to 15 cycles, one that comes within one ``reg_clk``
+  cycle of the release may still belong to an access made before it.
+
+Reset sequence
+  ``reset_sync`` on ``core_clk`` and ``reg_clk`` passes the raw reset
+  through the two stages of ``sync_cell``, then a close stage, then the
+  logic reset stage. With the raw reset falling before clock edge 1, the
+  port-open output falls after edge 3, the ready, valid and acknowledge
+  flip-flops clear at edge 4, the logic reset is low after edge 4 and the
+  logic clears at edge 5. On release the port-open output and the logic
+  reset rise together after edge 4, so the logic runs from edge 5 and the
+  first transfer can complete at edge 6. The port-open output is the close
+  stage and-ed with the logic reset stage, which keeps every port closed
+  while the logic behind it is in reset. None of these flip-flops has an
+  asynchronous reset. On ``tck`` the two stages clear asynchronously with
+  ``trst_n`` and release after two edges. With ``test_mode`` high both
+  outputs follow the raw reset port.
+
 Pipeline and schedule
 ---------------------
 
@@ -461,8 +589,12 @@ closed. ``test_mode`` bypasses the synchronizer so that the reset ports
 control the resets during scan. ``trst_n`` resets the TAP asynchronously, as
 IEEE 1149.1 requires, and is released through ``reset_sync`` on ``tck``.
 
-Minimum reset lengths: ``core_rst_n`` 8 ``core_clk`` cycles, ``reg_rst_n`` 8
+Minimum reset lengths: ``core_rst_n`` 16 ``core_clk`` cycles, ``reg_rst_n`` 8
 ``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, with every clock running.
+The core reset is the longest because it must also outlast the register
+handshake's return path (two ``reg_clk`` synchronizing stages). At 8 cycles a
+core register access acknowledged just after the reset could have been
+carried out before it and then cleared by it.
 
 A core reset alone empties both slots, drops pending results, aborts a load,
 a solve and a BIST run, returns ``THRESH`` and ``ITER_LIMIT`` to their reset
@@ -648,3 +780,97 @@ Both macros read one cycle after the address (read-before-write on the same
 address) and write the whole word. Their Liberty views are typical only
 (clock to output 218 ps), so timing derates them by 10% and figures that rest
 on them are estimates. The project models them itself, in ``models/``.
+
+Solver schedule
+---------------
+
+The solver performs 212 multiply-adds and 8 reciprocal square roots for each
+snapshot, on one ``fp_fma`` (latency 4, one operation a cycle) and one
+``fp_rsqrt`` (latency 3). Its schedule does not depend on the data, so every
+solve takes the same time. ``done`` follows ``snap_take`` by 223 cycles,
+which leaves 5 cycles of the budget ``S <= 228`` for the cycle in which the
+snapshot is seen and for the update of the parameters after ``done``.
+
+Storage
+  The augmented matrix is held in 44 registers of 32 bits, column by column:
+  entry ``(i, j)`` (``j <= i <= 8``) is register ``9j - j(j-1)/2 + i - j``.
+  Every value is computed in place. An entry below the diagonal in rows 1
+  to 7 holds ``a[i][j]``, then ``L[i][j]``, then ``c[i][j]``. A diagonal entry holds
+  ``a[m][m]`` and then ``r[m]``. Entry ``(8, j)`` holds ``-R[j]``, then
+  ``y[j]``, ``z[j]`` and the partial sums ``d[j]``, and ends as
+  ``delta[j]``. Each register has a clock gate of its own that opens only in
+  the cycle in which it is written.
+
+Conversion
+  In the cycle in which the solver is idle and sees ``snap_valid``, it
+  converts ``H[0][0]`` into a pivot register. ``snap_take`` is high in the
+  next cycle, called cycle 0 below, and the square root of the first pivot
+  starts in it. A second converter takes entries 1 to 43 in storage order,
+  one a cycle from cycle 0, in three stages (select the accumulator, convert,
+  write), so that entry ``n`` can be read from cycle ``n + 2``. The constant
+  ``H[7][7]`` (441) passes through this converter like the other entries.
+  The snapshot is last read in cycle 42.
+
+Operations are taken from three streams, each a fixed order kept by a few
+counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Stream
+     - Order
+     - Held back until
+   * - factorization
+     - for column ``m`` from 0 to 7: ``L[i][m]`` for ``i`` from ``m+1`` to 8,
+       then ``a[i][j] -= L[i][m] L[j][m]`` for ``j`` from ``m+1`` to 7 and
+       ``i`` from ``j`` to 8; finally ``z[7]``
+     - operands ready
+   * - scaling
+     - ``z[m]`` for ``m`` from 0 to 6, then ``c[k][i]`` for ``k`` from 7 down
+       to 1 and ``i`` from ``k-1`` down to 0
+     - every operation of column ``i`` (``m`` for ``z[m]``) of the
+       factorization issued
+   * - substitution
+     - ``d[i] -= c[k][i] delta[k]`` for ``k`` from 7 down to 1 and ``i`` from
+       ``k-1`` down to 0
+     - factorization finished, and ``c[k][i]`` issued by the scaling stream
+
+The scaling stream waits for a whole column of the factorization because
+``z`` and ``c`` overwrite ``y`` and ``L`` in their registers. The
+substitution stream waits for its coefficient because the register of
+``c[k][i]`` holds ``L[k][i]`` until then. The factorization is right-looking:
+the update of the next diagonal entry ``a[m+1][m+1]`` is issued as soon as
+``L[m+1][m]`` leaves the multiply-add, and its result goes straight into the
+square root. The square root then runs while the other updates of the column
+are issued.
+
+In each cycle the sequencer selects the operation to be issued in the next
+cycle: the head of the factorization stream if its operands are ready,
+otherwise that of the substitution stream, otherwise that of the scaling
+stream. A scoreboard bit for each register tells whether the register can be
+read by an operation issued in the next cycle. Issuing an operation clears
+the bit of the register that it writes. A multiply-add sets it while in its
+third stage and a square root while in its second, so that an operation can
+take the result in the cycle in which it leaves the unit, forwarded past the
+registers. A converted entry sets it one cycle before it is written. The
+multiply-add that ends a diagonal entry does not set it, since the entry is
+read only as ``r[m]``.
+
+The first multiply-add issues in cycle 3, when ``r[0]`` is ready. From cycle
+3 to 218 the multiply-add is idle in four cycles, which is the least any
+order allows: the final update of ``d[0]`` depends on every other operation,
+so the three cycles before it stay empty, and no order can place more than
+two operations in the three cycles after the final update of ``d[2]``. The final update of ``d[0]`` issues in cycle 218 and leaves the
+multiply-add in cycle 222. Because the coefficients are scaled by the
+reciprocal pivot ahead of time, the chain of the back substitution costs one
+multiply-add latency per unknown.
+
+Results
+  As each ``delta[i]`` leaves the multiply-add it is scaled, rounded and
+  saturated into its 24-bit increment register. ``fail`` is set by a failed
+  square root or by a ``delta`` whose exponent is 255. ``done`` is high for
+  cycle 223, and ``fail``, ``done_slot`` and ``inc`` hold until the next
+  ``snap_take``. ``inc`` reads as 0 while ``fail`` is set. ``busy`` is high
+  from ``snap_take`` to the cycle before ``done``. A core reset abandons a
+  solve, and the solver then waits for ``snap_valid``.
