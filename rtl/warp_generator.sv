@@ -110,8 +110,9 @@ module warp_generator (
       v0 <= -5'sd10;
       v1 <= -5'sd10;
     end else if (advance) begin
-      u0 <= wrap0 ? u0 - 5'sd19 : u0 + 5'sd2;
-      u1 <= wrap1 ? u1 - 5'sd19 : u1 + 5'sd2;
+      // in five bits, adding 13 steps u back by 19 to the next row start
+      u0 <= wrap0 ? u0 + 5'sd13 : u0 + 5'sd2;
+      u1 <= wrap1 ? u1 + 5'sd13 : u1 + 5'sd2;
       v0 <= wrap0 ? v0 + 5'sd1 : v0;
       v1 <= wrap1 ? v1 + 5'sd1 : v1;
     end
