@@ -393,8 +393,12 @@ Register handshake
   holds exactly when ``core_rst_n`` was high one cycle after the access. An
   access that a core reset overtakes is therefore made again after the
   reset from the held request, and a request withdrawn by a register reset
-  gets no acknowledge. The status bits are registered in the core and pass
-  through one ``sync_cell`` each.
+  gets no acknowledge. The core follows the request only while
+  ``reg_rst_n``, synchronized into ``core_clk``, is high. The register
+  side's request flop is unknown until its own reset has acted, and a
+  minimum-length register reset has reset it before the port rises, so a
+  random power-up state can never make a core access. The status bits are
+  registered in the core and pass through one ``sync_cell`` each.
 
   A core reset alone is seen by the register side only through the
   acknowledge. An access whose acknowledge reaches ``reg_ack`` while

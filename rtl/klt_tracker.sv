@@ -566,6 +566,7 @@ module klt_tracker (
   register_port u_regs (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_logic_rst_n),
+    .reg_rst_raw_n  (reg_rst_n),
     .reg_port_open  (reg_port_open),
     .reg_req        (reg_req),
     .reg_we         (reg_we),

@@ -1,6 +1,7 @@
 module register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_rst_raw_n,
   input  logic        reg_port_open,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -55,6 +56,8 @@ module register_port (
   logic [31:0] rdata_q;
 
   logic        core_req_sync;
+  logic        reg_up_sync;
+  logic        core_req;
   logic        core_done_q;
   logic [1:0]  core_age_q;
   logic        core_ack_q;
@@ -158,7 +161,18 @@ module register_port (
     .q   (core_req_sync)
   );
 
-  assign access = core_req_sync && !core_done_q && !core_ack_q;
+  // The register side's request flop holds an unknown value until its own
+  // reset has acted, so the core follows the request only while the raw
+  // register reset port is high; by then the request flop has been reset.
+  sync_cell u_reg_up_sync (
+    .clk (core_clk),
+    .d   (reg_rst_raw_n),
+    .q   (reg_up_sync)
+  );
+
+  assign core_req = core_req_sync && reg_up_sync;
+
+  assign access = core_req && !core_done_q && !core_ack_q;
 
   // The acknowledge follows four cycles after the access, and only if the
   // request is still up and the port stayed open, that is if core_rst_n was
@@ -174,7 +188,7 @@ module register_port (
       core_done_q <= 1'b1;
       core_age_q <= 2'd0;
     end else if (core_done_q) begin
-      if (!core_req_sync) begin
+      if (!core_req) begin
         core_done_q <= 1'b0;
       end else if (core_port_open) begin
         core_age_q <= core_age_q + 2'd1;
@@ -183,7 +197,7 @@ module register_port (
           core_ack_q <= 1'b1;
         end
       end
-    end else if (!core_req_sync) begin
+    end else if (!core_req) begin
       core_ack_q <= 1'b0;
     end
   end

@@ -62,6 +62,7 @@ module register_port_tb;
   register_port dut (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
+    .reg_rst_raw_n  (reg_rst_raw_n),
     .reg_port_open  (reg_port_open),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
