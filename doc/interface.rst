@@ -142,7 +142,10 @@ Ports
 A valid/ready transfer happens in each cycle in which both are high at the
 rising clock edge. The sender holds valid and data stable until the transfer.
 The block drives ``desc_ready``, ``dma_ready``, ``res_valid`` and ``reg_ack``
-from flip-flops, so they change only at clock edges.
+from flip-flops, so they change only at clock edges. A reset is synchronized
+on assertion too: a transfer may still complete on the first three rising
+edges of the domain's clock after its reset port falls, and from the fourth
+edge these four outputs are low until the reset has ended.
 
 Descriptor
 ----------
@@ -250,6 +253,7 @@ stream ends. A stream that ends early (``dma_last`` before beat 141) or that
 reaches beat 141 without ``dma_last`` ends the request and loses the feature
 (reason ``load``); later beats of that tag are dropped.
 
+The streams answering the two slots' requests may interleave beat by beat.
 ``dma_ready`` is high whenever the core is out of reset and no BIST run is
 running, also in quarantine, so that stale streams drain. The only exception
 is the template: after each template beat that is written, ``dma_ready`` is
@@ -321,7 +325,8 @@ to 3 ``reg_clk`` cycles. Accesses to the registers from 0x010 up
 are carried out in the core by a four-phase handshake, and acknowledged
 within 12 ``reg_clk`` cycles while the core is out of reset. While the core
 is in reset such an access waits, and is carried out when the core leaves
-reset (see the table below for an access that the reset overtakes). Other addresses read 0 and ignore writes.
+reset (see the table below for an access that the reset overtakes). Other addresses read 0 and ignore writes. A core reset returns every core
+register, the counters included, to its reset value.
 
 TAP
 ---
@@ -355,8 +360,9 @@ templates of slots 0 and 1. A failing address is 0 for a macro that passed.
 Shift-IR and Shift-DR. BIST_CTRL holds its value in its update stage until
 the next Update-DR, TRST or Test-Logic-Reset, which clear it.
 
-BIST_STATUS shows ``done`` 0 from every Update-DR of BIST_CTRL until the run
-that follows has ended. A run starts on a rising edge of ``start`` and takes
+BIST_STATUS shows ``done`` 0 from every Update-DR with BIST_CTRL selected
+until the run that follows has ended. Once a run has ended, ``desc_ready``
+returns even while ``start`` stays 1. A run starts on a rising edge of ``start`` and takes
 at least 2,560 ``core_clk`` cycles. The status of a run is copied into the TAP
 when it ends, and stays until the next BIST_CTRL update, TRST or
 Test-Logic-Reset. To run again, ``start`` must be written 0 and then 1.
