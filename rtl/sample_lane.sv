@@ -282,6 +282,9 @@ module sample_lane #(
   logic [22:0]         s8_gx_gx;
   logic signed [23:0]  s8_gx_gy;
   logic [22:0]         s8_gy_gy;
+  logic [22:0]         s8_gx_gx_copy;
+  logic signed [23:0]  s8_gx_gy_copy;
+  logic [22:0]         s8_gy_gy_copy;
   logic signed [19:0]  s8_gx_t;
   logic signed [19:0]  s8_gy_t;
   logic [15:0]         s8_t_t;
@@ -307,6 +310,9 @@ module sample_lane #(
     s8_gx_gx <= gx_gx[22:0];
     s8_gx_gy <= s7_gx * s7_gy;
     s8_gy_gy <= gy_gy[22:0];
+    s8_gx_gx_copy <= gx_gx[22:0];
+    s8_gx_gy_copy <= s7_gx * s7_gy;
+    s8_gy_gy_copy <= gy_gy[22:0];
     s8_gx_t <= s7_gx * t_signed;
     s8_gy_t <= s7_gy * t_signed;
     s8_t_t <= t_t;
@@ -326,8 +332,12 @@ module sample_lane #(
 
   // stage 9: weighted products
   // Equal products are held once: H13 = H04, H23 = H05 and H24 = H15.
+  // The signed weights take a second copy of each square and of Gx*Gy, so
+  // that no base product register drives more than four multipliers.
   logic signed [23:0]  gx_gx_signed;
   logic signed [23:0]  gy_gy_signed;
+  logic signed [23:0]  gx_gx_copy_signed;
+  logic signed [23:0]  gy_gy_copy_signed;
   logic signed [7:0]   uu_signed;
   logic signed [7:0]   vv_signed;
   logic [28:0]         gx_gx_uu;
@@ -337,6 +347,8 @@ module sample_lane #(
 
   assign gx_gx_signed = $signed({1'b0, s8_gx_gx});
   assign gy_gy_signed = $signed({1'b0, s8_gy_gy});
+  assign gx_gx_copy_signed = $signed({1'b0, s8_gx_gx_copy});
+  assign gy_gy_copy_signed = $signed({1'b0, s8_gy_gy_copy});
   assign uu_signed = $signed({1'b0, s8_uu});
   assign vv_signed = $signed({1'b0, s8_vv});
   assign gx_gx_uu = s8_gx_gx * s8_uu;
@@ -387,17 +399,17 @@ module sample_lane #(
 
   always_ff @(posedge clk) begin
     h00 <= gx_gx_uu;
-    h01 <= gx_gx_signed * s8_uv;
+    h01 <= gx_gx_copy_signed * s8_uv;
     h02 <= gx_gx_signed * s8_u;
     h03 <= s8_gx_gy * uu_signed;
-    h04 <= s8_gx_gy * s8_uv;
+    h04 <= s8_gx_gy_copy * s8_uv;
     h05 <= s8_gx_gy * s8_u;
     h06 <= s8_gx_t * s8_u;
     h07 <= s8_gx * s8_u;
     h11 <= gx_gx_vv;
-    h12 <= gx_gx_signed * s8_v;
-    h14 <= s8_gx_gy * vv_signed;
-    h15 <= s8_gx_gy * s8_v;
+    h12 <= gx_gx_copy_signed * s8_v;
+    h14 <= s8_gx_gy_copy * vv_signed;
+    h15 <= s8_gx_gy_copy * s8_v;
     h16 <= s8_gx_t * s8_v;
     h17 <= s8_gx * s8_v;
     h22 <= s8_gx_gx;
@@ -405,12 +417,12 @@ module sample_lane #(
     h26 <= s8_gx_t;
     h27 <= s8_gx;
     h33 <= gy_gy_uu;
-    h34 <= gy_gy_signed * s8_uv;
+    h34 <= gy_gy_copy_signed * s8_uv;
     h35 <= gy_gy_signed * s8_u;
     h36 <= s8_gy_t * s8_u;
     h37 <= s8_gy * s8_u;
     h44 <= gy_gy_vv;
-    h45 <= gy_gy_signed * s8_v;
+    h45 <= gy_gy_copy_signed * s8_v;
     h46 <= s8_gy_t * s8_v;
     h47 <= s8_gy * s8_v;
     h55 <= s8_gy_gy;
