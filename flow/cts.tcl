@@ -1,0 +1,152 @@
+source flow/scenes.tcl
+
+read_scene_checkpoint stitched
+set block [ord::get_db_block]
+
+read_mode func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# macro clocks
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# before the registers. Their clock pins are taken off the net here and hung
+# on the register tree's leaves once it is built.
+set macro_clocks {}
+foreach inst [macros] {
+  set pin [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+
+# registers on the ungated core clock, where the SRAMs will hang
+set ungated {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lappend ungated $inst
+  }
+}
+if {![llength $ungated]} {
+  fail "no register hangs on core_clk ahead of a gate"
+}
+
+# tree
+set clock_ports {core_clk reg_clk tck}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set root_cell BUFx16f_ASAP7_75t_L
+set max_skew 25
+# Sign-off allows 60 ps at the clock pins at the typical corner. Leaf nets
+# are routed on the lower layers, whose resistance the M5 estimate leaves out,
+# so leaves aim well below the limit and drive small clusters.
+set max_slew 30
+set leaf_size 24
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_cell -max_skew $max_skew -max_slew $max_slew \
+  -sink_clustering_size $leaf_size -apply_ndr root_only
+
+# root buffers
+# The tree builder puts each clock's first buffer at the middle of its sinks.
+# A root buffer goes just inside the core above the clock's pin on the south
+# edge and drives that buffer, so that every sink gets the same trunk.
+set core [$block getCoreArea]
+set roots {}
+foreach port_name $clock_ports {
+  set port [$block findBTerm $port_name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[microns [$core yMin]] + 1.0}]
+  set root [insert_buffer -net $port_name -buffer_cell $root_cell -location [list $x $y] \
+    -buffer_name ${port_name}_root -net_name ${port_name}_trunk]
+  dict set roots $port_name [sta::sta_to_db_inst $root]
+}
+
+# SRAM clocks
+# Each SRAM joins the nearest leaf net of the ungated register tree. Where it
+# lies far from that leaf's buffer, it gets a leaf buffer of its own, beside
+# the original and fed from the same net, so that it is clocked at the
+# leaves' level without loading the leaf. That buffer is a strong one, for
+# the long wire to the SRAM.
+set near_leaf 15.0
+set far_leaf_cell BUFx12f_ASAP7_75t_L
+foreach {name net} $macro_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach register $ungated {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  if {[microns $best_distance] <= $near_leaf} {
+    $pin connect [[$best findITerm Y] getNet]
+    puts [format "%s on leaf %s, %.1f um away" $name [$best getName] [microns $best_distance]]
+    continue
+  }
+  set leaf_name clock_[string map {. _} [lindex [split $name .] 0]]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $far_leaf_cell] ${leaf_name}_buffer]
+  $leaf setLocation {*}[$best getLocation]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect [[$best findITerm A] getNet]
+  set leaf_net [odb::dbNet_create $block $leaf_name]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  puts [format "%s on %s, beside leaf %s %.1f um away" $name [$leaf getName] [$best getName] [microns $best_distance]]
+}
+global_connect
+detailed_placement
+report_cts -out_file $build_dir/cts_tree.rpt
+
+# every clock behind its root buffer
+foreach port_name $clock_ports {
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    if {[$iterm getInst] ne [dict get $roots $port_name]} {
+      fail "$port_name reaches [[$iterm getInst] getName] ahead of its tree"
+    }
+  }
+  set root [dict get $roots $port_name]
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [[[$iterm getInst] getMaster] isSequential]} {
+      fail "$port_name reaches [[$iterm getInst] getName] from its root buffer, without a tree"
+    }
+  }
+}
+
+# timing after the tree
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree stands, so they are read again.
+set ::clock_tree_built 1
+read_repair_modes
+estimate_parasitics -placement
+
+# repair at every corner and mode at once
+# The SRAM inputs need about 50 ps of hold at every corner; the margin covers
+# the change from estimated to extracted wires.
+set hold_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+check_hold_area
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/cts_check.rpt
+global_connect
+check_supply_pins
+
+write_checkpoint cts
+
+# reports
+estimate_parasitics -placement
+report_scenes $build_dir/cts.rpt
+report_clock_latency > $build_dir/cts_latency.rpt
+report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded -digits 1 > $build_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded -digits 1 >> $build_dir/cts_timing.rpt

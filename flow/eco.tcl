@@ -1,0 +1,85 @@
+source flow/scenes.tcl
+
+read_scene_checkpoint routed
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_repair_modes
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# slack that the round aims for; a test may ask for more
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+extracted_timing eco_before
+report_scenes $build_dir/eco_before.rpt
+set setup [worst_slack max]
+set hold [worst_slack min]
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  puts "no violations on the routed layout, nothing to change"
+  write_checkpoint eco
+  exit
+}
+
+# cells as they stand
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+global_route -start_incremental
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+check_hold_area
+
+# Only new and resized cells move: the rest are locked while the rows are
+# legalized.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# The wires of every net on a changed cell are taken up, so that the router
+# lays them anew.
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $build_dir/eco_antenna.rpt
+write_checkpoint eco
+
+extracted_timing eco_after
+report_scenes $build_dir/eco.rpt
+if {$violations} {
+  fail "the ECO's routing leaves $violations violations, see $build_dir/eco_drc.rpt"
+}

@@ -1,0 +1,163 @@
+# layout from the placed design to GDS and hand-off views, and the checks on it
+# PNR and OPENROAD come from tools/tools.mk: PNR runs a Tcl script in the
+# place-and-route tool and exits, OPENROAD does the same in OpenROAD.
+# SIM_CMD runs the event simulator.
+
+PNR ?= $(error PNR is not set; include tools/tools.mk)
+OPENROAD ?= $(error OPENROAD is not set; include tools/tools.mk)
+KLAYOUT ?= klayout
+VERILATOR ?= verilator
+YOSYS ?= yosys
+PYTHON ?= python3
+
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/klt_tracker.v
+FLOW_SDC ?= constraints/func.sdc
+BACKEND_BUILD ?= build/backend
+
+BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+BACKEND_SDC = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+BACKEND_COMMON = flow/common.tcl flow/settings.tcl
+BACKEND_SCENES = $(BACKEND_COMMON) flow/scenes.tcl $(BACKEND_SDC)
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+RAM_MODELS = models/ram_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv
+VIEW_CORNERS = slow typical fast
+
+STITCH_INPUTS = flow/scan_stitch.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/placed.odb
+CTS_INPUTS = flow/cts.tcl $(BACKEND_SCENES) $(FLOW_BUILD)/stitched.odb
+ROUTE_INPUTS = flow/route.tcl $(BACKEND_SCENES) $(FLOW_BUILD)/cts.odb
+ECO_INPUTS = flow/eco.tcl $(BACKEND_SCENES) $(FLOW_BUILD)/routed.odb
+FINISH_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/eco.odb
+GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
+VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+
+.PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
+  hold-buffer-area scan-shift-sim reset-sim layout-picture backend-force
+
+stitch: $(FLOW_BUILD)/stitched.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/routed.odb
+eco: $(FLOW_BUILD)/eco.odb
+finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/klt_tracker_$(corner).lib)
+backend: finish views
+backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim
+
+# input stamps
+# A stamp holds the hash of a stage's inputs and of its command line, and is
+# rewritten only when that hash changes, so a stage reruns only then.
+define backend_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# one stage, keeping its log and showing its end on failure
+define backend_stage
+	@echo "backend: $(1)"
+	@$(BACKEND_ENV) $(2) $(PNR) flow/$(1).tcl > $(3) 2>&1 \
+	  || { rm -f $@; tail -n 30 $(3); echo "backend: $(1) failed, see $(3)"; exit 1; }
+endef
+
+backend-force:
+
+.PRECIOUS: $(FLOW_BUILD)/view_%.stamp
+
+$(FLOW_BUILD)/stitch.stamp: backend-force $(FLOW_BUILD)/placed.odb
+	$(call backend_stamp,$@,$(STITCH_INPUTS),$(PNR))
+$(FLOW_BUILD)/cts.stamp: backend-force $(FLOW_BUILD)/stitched.odb
+	$(call backend_stamp,$@,$(CTS_INPUTS),$(PNR))
+$(FLOW_BUILD)/route.stamp: backend-force $(FLOW_BUILD)/cts.odb
+	$(call backend_stamp,$@,$(ROUTE_INPUTS),$(PNR))
+$(FLOW_BUILD)/eco.stamp: backend-force $(FLOW_BUILD)/routed.odb
+	$(call backend_stamp,$@,$(ECO_INPUTS),$(PNR))
+$(FLOW_BUILD)/finish.stamp: backend-force $(FLOW_BUILD)/eco.odb
+	$(call backend_stamp,$@,$(FINISH_INPUTS),$(PNR))
+$(FLOW_BUILD)/gds.stamp: backend-force $(FLOW_BUILD)/final.odb
+	$(call backend_stamp,$@,$(GDS_INPUTS) $(CELL_GDS),$(KLAYOUT))
+$(FLOW_BUILD)/view_%.stamp: backend-force $(FLOW_BUILD)/final.odb
+	$(call backend_stamp,$@,$(VIEW_INPUTS),$(PNR) $*)
+
+$(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/stitch.stamp
+	$(call backend_stage,scan_stitch,,$(FLOW_BUILD)/scan_stitch.log)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call backend_stage,cts,,$(FLOW_BUILD)/cts.log)
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.stamp
+	$(call backend_stage,route,,$(FLOW_BUILD)/route.log)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call backend_stage,eco,,$(FLOW_BUILD)/eco.log)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.stamp
+	$(call backend_stage,finish,,$(FLOW_BUILD)/finish.log)
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/klt_tracker.lef: $(FLOW_BUILD)/final.odb
+
+# timing views, one corner a session
+$(FLOW_BUILD)/klt_tracker_%.lib: $(FLOW_BUILD)/view_%.stamp
+	$(call backend_stage,finish,VIEW_CORNER=$*,$(FLOW_BUILD)/view_$*.log)
+
+# GDS: the routed DEF with the cells' own layouts, by the platform's layer map
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
+	@echo "backend: gds"
+	@$(KLAYOUT) -zz -rd layout_def=$(FLOW_BUILD)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd empty_cells='fakeram.*' \
+	  -r flow/merge_gds.py > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || { rm -f $@; grep -v "No mapping" $(FLOW_BUILD)/gds.log | tail -n 20; exit 1; }
+
+layout-picture: $(BACKEND_BUILD)/klt_tracker_final.png
+
+$(BACKEND_BUILD)/klt_tracker_final.png: $(FLOW_BUILD)/final.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  $(BACKEND_ENV) $(OPENROAD) scripts/picture.tcl > $(BACKEND_BUILD)/picture.log 2>&1
+
+# the project's own checks on the final layout
+chain-report: $(FLOW_BUILD)/scan_chains.txt
+clock-report: $(FLOW_BUILD)/clock_report.txt
+hold-buffer-area: $(FLOW_BUILD)/hold_buffer_area.txt
+scan-shift-sim: $(BACKEND_BUILD)/scan_shift_sim.txt
+reset-sim: $(BACKEND_BUILD)/reset_sim.txt
+
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.def scripts/chain_report.tcl $(BACKEND_SDC)
+	$(BACKEND_ENV) CHAIN_DEF=$< CHAIN_FILE=$@.new $(PNR) scripts/chain_report.tcl > $(FLOW_BUILD)/chain_report.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/chain_report.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@grep "^chains:" $(FLOW_BUILD)/chain_report.log
+
+$(FLOW_BUILD)/clock_report.txt: $(FLOW_BUILD)/final.def scripts/clock_report.tcl $(BACKEND_SDC)
+	$(BACKEND_ENV) CLOCK_DEF=$< CLOCK_FILE=$@.new $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/clock_report.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_BUILD)/hold_buffer_area.txt: $(FLOW_BUILD)/final.def scripts/hold_buffer_area.py
+	$(PYTHON) scripts/hold_buffer_area.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+$(BACKEND_BUILD)/scan_shift_sim.txt: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt scripts/scan_shift_sim.py \
+  scripts/scan_shift_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --work $(BACKEND_BUILD)/scan_shift --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
+	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4 > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(BACKEND_BUILD)/reset_sim.txt: $(FLOW_BUILD)/final.v scripts/reset_sim.py scripts/reset_tb.sv $(RAM_MODELS)
+	$(PYTHON) scripts/reset_sim.py --netlist $< --work $(BACKEND_BUILD)/reset --cell-models $(PLATFORM)/verilog/stdcell \
+	  --models $(RAM_MODELS) --simulator "$(SIM_CMD)" > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
