@@ -785,6 +785,93 @@ address) and write the whole word. Their Liberty views are typical only
 (clock to output 218 ps), so timing derates them by 10% and figures that rest
 on them are estimates. The project models them itself, in ``models/``.
 
+Floorplan
+---------
+
+The core is 239.0 x 158.8 um (588 rows, 1.5:1) inside a die of 243.3 x
+163.1 um. It is sized for 52% utilization (cells, taps and macros over the
+core) from the synthesized cell area of 10,955 um2, plus 894 um2 for the
+scan flops of 12,268 registers, 10% for repair and the clock trees, 250 um2
+of SRAM hold buffers, 126 um2 of taps and 6,320 um2 of macros.
+
+The macros stand flush with the north edge, where the data flow starts.
+Each lane's four patch banks form a 2x2 cluster, mirrored in pairs so that
+the pins of each pair face a shared 12 um channel: lane 0 at x = 22.1 and
+50.9 um, lane 1 at 157.7 and 186.5 um. The template pair sits between the
+clusters at x = 98.3 and 118.6 um with its own channel. The column west of
+lane 0 takes the DMA and descriptor registers and the load controller. Each
+lane's address and footprint logic falls into its channel, its
+interpolation and products south of its cluster, the accumulator and solver
+in the middle below the templates, and the convergence controller towards
+the east edge and the result pins. Halos are 1.08 um. The pin channels are
+left open to placement because the hold buffers at the macro inputs (about
+3,700) belong there.
+
+Pins: descriptors and DMA on the west edge, results on the east edge, and
+the register port, scan, TAP, test mode, clocks and resets on the south
+edge. The north edge has no pins. Signals route on M2 to M7. A third of the
+M7 tracks is kept for the chip's buses as ten north-south routing blockages
+of 8 um on a 24 um pitch, crossed by no signal wire and no block strap.
+
+Clock trees
+-----------
+
+Each clock enters at the south edge. ``core_clk`` has a balanced tree over
+its gated branches, with the SRAM clock pins taken off before the tree is
+built and hung on the nearest register leaf afterwards, so that the macros
+are clocked with the registers that face them rather than on a separate
+macro tree. ``reg_clk`` and ``tck`` have small trees in the south-west and
+south. The tree is sized against M5 wires and limited to 30 ps of slew at
+the clock builder. Skew and insertion delay per tree and corner are
+reported by the project's clock script on every routed layout.
+
+Power grid
+----------
+
+The chip's supply bumps form one 50 um array with VDD and VSS on alternate
+sites, so over this core there are 12 sites, six for each rail. Each bump
+lands on M9 over a 16 um square, and every analysis feeds the grid at the
+strap crossings under those squares only. The grid has M1 and M2 rails
+along the rows, M5 and M6 straps, M7 straps between the reserved bands, and
+1.6 um M8 and M9 straps on a 5.2 um pitch. The macros get M5 straps across
+their M4 supply pins.
+
+The limit is 3% static drop per rail at 1.25 times the heavier of
+full-rate tracking and all-macro BIST, with 4 mW per 256x64 and 2.5 mW per
+256x32 macro. Drop is linear in current, so each rail is held to 2.4% at
+the measured power. At the floorplan, with the macro powers alone, the drop
+is 1.22% on VDD and 0.86% on VSS, highest over the north-west corner of
+lane 0. M8 and M9 straps on a 16 um pitch gave 3.58% on VDD, and on an
+8 um pitch 1.77%, which set the 5.2 um pitch.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Iteration period
+     - ``max(221, S, (234 + S + W)/2)`` with S = 224 (measured) and W = 4
+     - 231 cycles, against 240
+   * - Load stall
+     - 128 patch beats, one cycle each, restart inside the same window
+     - 128 cycles, against 150
+   * - Accumulator width
+     - largest sum ``441 * 2048^2 * 100 = 1.85e11`` against ``2^39``
+     - 40 bits, margin 3x
+   * - Residual width
+     - ``-24,511 <= e <= 12,272``
+     - 16 bits
+   * - Warped coordinate to accumulator
+     - stage table
+     - 11 cycles, against 12
+   * - BIST run
+     - 10 operations on 256 words, plus start and comparison
+     - 2,568 cycles from start to done
+
 Solver schedule
 ---------------
 
