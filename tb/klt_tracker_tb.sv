@@ -18,6 +18,7 @@ module klt_tracker_tb;
   localparam int MODE_LOAD_FAULT = 1;
   localparam int MODE_LIMIT_AT = 2;
   localparam int MODE_CONVERGE = 3;
+  localparam int MODE_SATURATE = 4;
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_EARLY = 1;
@@ -457,6 +458,52 @@ module klt_tracker_tb;
     return scene[base + row * size + column];
   endfunction
 
+  // Patch and template for a solve whose translation step lies beyond the increment range. At an integer
+  // position the residual is 16*(pixel - T), and pixel - T is 24*gx, so the least-squares solution is 384
+  // for tx and 0 for the other terms. Its increment, 384*2^15, lies between 2^23 and 2^24.
+  function automatic int steep_hash(int row, int column, int salt);
+    logic [31:0] h;
+    h = 32'(row * 32 + column + 1) * 32'h9e37_79b1 + 32'(salt) * 32'h85eb_ca6b;
+    h = h ^ (h >> 15);
+    h = h * 32'hc2b2_ae35;
+    h = h ^ (h >> 13);
+    return int'(h[23:0]);
+  endfunction
+
+  function automatic int steep_template(int row, int column);
+    return 72 + steep_hash(row, column, 3) % 112;
+  endfunction
+
+  function automatic logic [31:0] steep_pixel(int row, int column);
+    int gx;
+    int gy;
+    gx = steep_hash(row, column, 1) % 7 - 3;
+    gy = steep_hash(row, column, 2) % 7 - 3;
+    return {12'(gy), 12'(gx), 8'(steep_template(row, column) + 24 * gx)};
+  endfunction
+
+  function automatic logic [255:0] steep_beat(int index);
+    logic [255:0] beat;
+    int n;
+    int q;
+    beat = '0;
+    if (index < TEMPLATE_BEATS) begin
+      for (int j = 0; j < 32; j++) begin
+        n = 32 * index + j;
+        if (n < 441) begin
+          beat[8*j +: 8] = 8'(steep_template(5 + n / 21, 5 + n % 21));
+        end
+      end
+    end else begin
+      q = index - TEMPLATE_BEATS;
+      for (int j = 0; j < 4; j++) begin
+        beat[32*j +: 32] = steep_pixel(2 * (q >> 3), 4 * (q & 7) + j);
+        beat[128 + 32*j +: 32] = steep_pixel(2 * (q >> 3) + 1, 4 * (q & 7) + j);
+      end
+    end
+    return beat;
+  endfunction
+
   function automatic logic [255:0] stream_beat(request_t request, int index);
     logic [255:0] beat;
     int word;
@@ -468,6 +515,9 @@ module klt_tracker_tb;
     int level;
     beat = '0;
     level = request.level;
+    if (feature_mode[request.feature] == MODE_SATURATE && index < STREAM_BEATS) begin
+      return steep_beat(index);
+    end
     if (index < TEMPLATE_BEATS) begin
       for (int j = 0; j < 8; j++) begin
         word = 8 * index + j;
@@ -731,6 +781,15 @@ module klt_tracker_tb;
                      || record[103:96] != feature_argument[f]) begin
           fail($sformatf("expected a loss by limit after %0d iterations at level %0d: %s",
                          feature_argument[f], feature_level[f], where));
+        end
+      end
+      MODE_SATURATE: begin
+        if (kind == KIND_REQUEST) begin
+          if (feature_requests[f] != 0 || level != 0 || record[47:32] != 25 || record[63:48] != 25) begin
+            fail({"the steep feature should make one request for origin 25, 25 at level 0: ", where});
+          end
+        end else if (kind != KIND_LOST || record[7:6] != REASON_WINDOW || level != 0 || record[103:96] != 1) begin
+          fail({"a step beyond the increment range saturates and leaves the patch after one iteration: ", where});
         end
       end
       MODE_CONVERGE: begin
@@ -1224,7 +1283,7 @@ module klt_tracker_tb;
         @(negedge core_clk);
         if (bist_episode_active && !status_seen_running) begin
           read_register(ADDR_STATUS, status[127:96]);
-          if (status[96 + STATUS_BIST] !== 1'b1) begin
+          if (status[127:96] !== 32'b100000) begin
             fail($sformatf("%s: STATUS %h during a BIST run", bist_what, status[127:96]));
           end
           status_seen_running = 1'b1;
@@ -1256,6 +1315,12 @@ module klt_tracker_tb;
         fail($sformatf("%s: done after %0d cycles", bist_what, core_cycle - start_cycle));
       end
       check_status(status, bist_fail_macro, bist_fail_address, bist_what);
+
+      // a run that has ended is no longer requested, even with start still 1
+      read_register(ADDR_STATUS, status[127:96]);
+      if (status[96 + STATUS_BIST] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h after the run", bist_what, status[127:96]));
+      end
       note($sformatf("%s: %s after %0d core cycles, dma_ready low for %0d", bist_what, describe_status(status),
                      core_cycle - start_cycle, bist_episode_length));
       if (!bist_leave_start) begin
@@ -1294,6 +1359,21 @@ module klt_tracker_tb;
   task automatic clear_fault();
     ram_fault_pkg::enable = 1'b0;
   endtask
+
+  function automatic string macro_name(int macro);
+    if (macro < 8) begin
+      return $sformatf("u_patch_l%0d_b%0d", macro / 4, macro % 4);
+    end
+    return $sformatf("u_template_s%0d", macro - 8);
+  endfunction
+
+  // Element 1 reads the background word and element 2 its inverse, so a bit stuck at its background value
+  // first fails in element 2. Both read the faulty word, so its address is the first failing one either way.
+  function automatic int first_failing_element(int bit_index, bit stuck, bit background);
+    bit background_bit;
+    background_bit = background && bit_index % 2 == 0;
+    return stuck == background_bit ? 2 : 1;
+  endfunction
 
   // end of run
 
@@ -1456,6 +1536,13 @@ module klt_tracker_tb;
     run_case("edges", 0, MAX_FEATURES, 100000);
     run_case("limit", 0, MAX_FEATURES, 100000);
     run_case("singular", 0, MAX_FEATURES, 100000);
+
+    // a translation step beyond the increment range
+    regs.write(ADDR_THRESH, THRESH_RESET);
+    regs.write(ADDR_ITER_LIMIT, ITER_LIMIT_RESET);
+    descriptors[0] = {45'b0, 3'd0, 16'd0, 32'h0028_0000, 32'h0028_0000};
+    queue_feature(0, MODE_SATURATE);
+    wait_features(20000, "saturated increment");
   endtask
 
   // DMA faults and back-pressure
@@ -1581,8 +1668,85 @@ module klt_tracker_tb;
     end
   endtask
 
+  // a core reset alone, with a write of THRESH or ITER_LIMIT still held on the register side
+  task automatic core_reset_clears(input bit thresh_last, input int cycles, input string what);
+    logic [31:0] value;
+    if (thresh_last) begin
+      regs.write(ADDR_ITER_LIMIT, 32'h21);
+      regs.write(ADDR_THRESH, 32'h00_c0de);
+    end else begin
+      regs.write(ADDR_THRESH, 32'h00_c0de);
+      regs.write(ADDR_ITER_LIMIT, 32'h21);
+    end
+    fork
+      core_reset(cycles);
+      begin
+        wait (!core_rst_n);
+        if (cycles >= 32) begin
+          wait_cycles(cycles - 12);
+          read_register(ADDR_STATUS, value);
+          if (value[STATUS_CORE_RESET] !== 1'b1) begin
+            fail($sformatf("STATUS %h during %s", value, what));
+          end
+        end
+      end
+    join
+    wait_cycles(40);
+    expect_register(ADDR_ITER_LIMIT, ITER_LIMIT_RESET, {"ITER_LIMIT after ", what});
+    expect_register(ADDR_THRESH, THRESH_RESET, {"THRESH after ", what});
+    expect_register(ADDR_ITER_COUNT, 0, {"ITER_COUNT after ", what});
+    expect_register(ADDR_SOLVE_CYCLES, 0, {"SOLVE_CYCLES after ", what});
+    expect_register(ADDR_STALL_MAX, 0, {"STALL_MAX after ", what});
+    read_register(ADDR_STATUS, value);
+    if (value !== 32'b000010) begin
+      fail($sformatf("STATUS %h after %s, expected quarantine alone", value, what));
+    end
+  endtask
+
+  // one feature alone takes slot 0, and its loads find no sample to stall
+  task automatic lone_feature(input int f);
+    logic [31:0] value;
+    logic [31:0] seen;
+    int bound;
+    longint start;
+    seen = '0;
+    start = core_cycle;
+    queue_feature(f);
+    while (pending_features() > 0 || !dma_idle()) begin
+      read_register(ADDR_STATUS, value);
+      seen = seen | value;
+      if (value[31:6] != 0 || value[STATUS_CORE_RESET] || value[STATUS_QUARANTINE] || value[STATUS_SLOT1]
+          || value[STATUS_BIST]) begin
+        fail($sformatf("STATUS %h while feature %0d is tracked alone", value, f));
+      end
+      if (core_cycle - start > 40000) begin
+        fail($sformatf("feature %0d alone did not finish", f));
+      end
+    end
+    if (!seen[STATUS_SLOT0] || !seen[STATUS_LOAD]) begin
+      fail($sformatf("STATUS never showed slot 0 busy or a load for a lone feature (bits seen %b)", seen[5:0]));
+    end
+    repeat (4) begin
+      @(negedge reg_clk);
+    end
+    expect_register(ADDR_STATUS, 0, "STATUS once the lone feature is done");
+    expect_register(ADDR_STALL_MAX, 0, "STALL_MAX after loads with the sampler idle");
+
+    // done follows snap_take by 223 cycles, and the parameters are in the slot one cycle later
+    expect_register(ADDR_SOLVE_CYCLES, 224, "SOLVE_CYCLES after a lone feature");
+    bound = 0;
+    for (int i = first_record[f]; i < first_record[f] + record_total[f]; i++) begin
+      bound += expected[i][1:0] == KIND_REQUEST ? 1 : expected[i][103:96] - 1;
+    end
+    read_register(ADDR_ITER_COUNT, value);
+    if (value < bound || value == 0) begin
+      fail($sformatf("ITER_COUNT is %0d after a lone feature that needs at least %0d iterations", value, bound));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
+    logic [31:0] stall;
     longint start;
     watchdog_ns = 150000.0;
     power_up(1'b0);
@@ -1660,6 +1824,19 @@ module klt_tracker_tb;
     join
     restart_core();
     wait_features(200000, "after core resets");
+
+    // core registers and counters after a core reset alone
+    read_register(ADDR_ITER_COUNT, value);
+    if (value == 0) begin
+      fail("ITER_COUNT is 0 after tracking");
+    end
+    expect_register(ADDR_SOLVE_CYCLES, 224, "SOLVE_CYCLES after tracking");
+    read_register(ADDR_STALL_MAX, stall);
+    note($sformatf("before a core reset: ITER_COUNT %0d, STALL_MAX %0d", value, stall));
+    core_reset_clears(1'b0, 16, "a core reset of 16 cycles with ITER_LIMIT written last");
+    restart_core();
+    lone_feature(10);
+    core_reset_clears(1'b1, 64, "a core reset of 64 cycles with THRESH written last");
 
     // core reset swept over a core register access
     core_reset(8);
@@ -1997,10 +2174,14 @@ module klt_tracker_tb;
     logic [127:0] status;
     logic [3:0] codes [6];
     logic [7:0] pattern;
+    int fault_address;
+    int fault_bit;
+    bit stuck;
+    bit background;
     longint start;
     longint last_final;
     int in_flight [$];
-    watchdog_ns = 150000.0;
+    watchdog_ns = 250000.0;
     power_up(1'b0);
     load_case("workload");
     restart_core();
@@ -2038,14 +2219,21 @@ module klt_tracker_tb;
       fail($sformatf("BIST_CTRL is not two bits long: %b", out[9:0]));
     end
 
-    // passing run, then stuck-at faults
+    // passing run, then a stuck-at fault in each macro in turn
     run_bist(1'b0, -1, 0, 1'b0, "background 0");
-    set_fault("u_patch_l1_b2", 8'h5a, 13, 1'b1);
-    run_bist(1'b0, 6, 8'h5a, 1'b0, "stuck-at 1 in u_patch_l1_b2");
-    set_fault("u_template_s1", 8'h21, 3, 1'b0);
-    run_bist(1'b1, 9, 8'h21, 1'b0, "stuck-at 0 in u_template_s1, background 1", 1'b1);
+    for (int i = 0; i < MACROS; i++) begin
+      fault_address = (53 * i + 7) % 256;
+      fault_bit = (13 * i + 6) % (i < 8 ? 64 : 32);
+      stuck = i[0];
+      background = i[1];
+      set_fault(macro_name(i), fault_address, fault_bit, stuck);
+      run_bist(background, i, fault_address, 1'b0,
+               $sformatf("%s stuck at %0d in bit %0d of word %h, background %0d, first failing read in element %0d",
+                         macro_name(i), stuck, fault_bit, fault_address[7:0], background,
+                         first_failing_element(fault_bit, stuck, background)), i == MACROS - 1);
+    end
     if (capture_time < bist_episode_end_ns) begin
-      fail("the second run showed done before it ended");
+      fail("the last fault run showed done before it ended");
     end
     clear_fault();
 
@@ -2064,6 +2252,10 @@ module klt_tracker_tb;
     bist_control(1'b1, 1'b0);
     wait_cycles(12);
     desc_must_be_low = 1'b1;
+    read_register(ADDR_STATUS, out[31:0]);
+    if (out[STATUS_BIST] !== 1'b1 || out[STATUS_CORE_RESET] !== 1'b0 || out[STATUS_QUARANTINE] !== 1'b0) begin
+      fail($sformatf("STATUS %h with a BIST run requested during tracking", out[31:0]));
+    end
     start = core_cycle;
     while (!bist_episode_active) begin
       @(negedge core_clk);
@@ -2150,7 +2342,7 @@ module klt_tracker_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] base;
-    logic [11:0] unmapped [8];
+    logic [11:0] unmapped [16];
     bit acked;
     realtime release_ns;
     realtime ack_ns;
@@ -2214,12 +2406,30 @@ module klt_tracker_tb;
     unmapped[5] = 12'h7fc;
     unmapped[6] = 12'h800;
     unmapped[7] = 12'hffc;
-    for (int i = 0; i < 8; i++) begin
+
+    // the registers' word addresses with upper address bits set
+    unmapped[8] = 12'h040;
+    unmapped[9] = 12'h044;
+    unmapped[10] = 12'h050;
+    unmapped[11] = 12'h054;
+    unmapped[12] = 12'h418;
+    unmapped[13] = 12'h810;
+    unmapped[14] = 12'h030;
+    unmapped[15] = 12'h03c;
+    for (int i = 0; i < 16; i++) begin
       regs.write(unmapped[i], 32'hffff_ffff);
       expect_register(unmapped[i], 0, "unmapped address");
     end
     expect_register(ADDR_THRESH, THRESH_RESET, "THRESH after writes to unmapped addresses");
     expect_register(ADDR_ITER_LIMIT, ITER_LIMIT_RESET, "ITER_LIMIT after writes to unmapped addresses");
+
+    // only bit 0 of CTRL leaves quarantine
+    regs.write(ADDR_CTRL, 32'hffff_fffe);
+    wait_cycles(20);
+    read_register(ADDR_STATUS, value);
+    if (value !== 32'b000010) begin
+      fail($sformatf("STATUS %h after a CTRL write without restart, expected quarantine alone", value));
+    end
 
     // leaving quarantine
     restart_core();
@@ -2286,6 +2496,25 @@ module klt_tracker_tb;
     regs.write(ADDR_THRESH, 32'h00ff_ffff);
     wait_features(40000, "THRESH written while tracking");
     write_settings();
+
+    // restart outside quarantine, and counters seen only at their own addresses
+    read_register(ADDR_ITER_COUNT, base);
+    if (base == 0) begin
+      fail("ITER_COUNT is 0 after tracking");
+    end
+    regs.write(ADDR_CTRL, 32'h1);
+    expect_register(ADDR_ITER_COUNT, base, "ITER_COUNT after a restart outside quarantine");
+    expect_register(ADDR_THRESH, settings[0], "THRESH after a restart outside quarantine");
+    expect_register(ADDR_ITER_LIMIT, settings[1], "ITER_LIMIT after a restart outside quarantine");
+    repeat (4) begin
+      @(negedge reg_clk);
+    end
+    expect_register(ADDR_STATUS, 0, "STATUS after a restart outside quarantine");
+    expect_register(12'h060, 0, "ITER_COUNT word with address bit 6 set");
+    expect_register(12'h820, 0, "ITER_COUNT word with address bit 11 set");
+    expect_register(12'h05c, 0, "SOLVE_CYCLES word with address bit 6 set");
+    expect_register(12'h001, BLOCK_ID, "ID at byte address 1");
+    expect_register(12'h022, base, "ITER_COUNT at byte address 2");
   endtask
 
   // one process per run keeps the compiled code small
