@@ -84,6 +84,21 @@ if {$total < $chain_count} {
   fail "$total scan flops for $chain_count chains"
 }
 
+proc chain_end_off_synchronizer {order} {
+  global clock_of sync_first_stage
+  set tail_clock [dict get $clock_of [[lindex $order end] getName]]
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $order $i]
+    if {[dict get $clock_of [$inst getName]] ne $tail_clock} {
+      return ""
+    }
+    if {![string match $sync_first_stage [$inst getName]]} {
+      return [concat [lreplace $order $i $i] [list $inst]]
+    }
+  }
+  return ""
+}
+
 # chains by location
 # The core is cut into as many vertical stripes as chains, each holding a
 # chain's share of the flops. A chain runs north through the west half of its
@@ -111,18 +126,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # A chain must not end on a synchronizer's first stage, whose output would
-  # then reach a port as well as its second stage.
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [string match $sync_first_stage [[lindex $order $last] getName]]} {
-    incr last -1
-  }
-  if {$last != [llength $order] - 1} {
-    set moved [lindex $order $last]
-    set order [concat [lreplace $order $last $last] [list $moved]]
-    if {[dict get $clock_of [$moved getName]] ne [dict get $clock_of [[lindex $order end-1] getName]]} {
-      fail "chain $chain cannot end away from a synchronizer without a second crossing"
+  # then reach a port as well as its second stage. The last flop that is not
+  # one moves to the end within the trailing clock's group; where that group
+  # holds only first stages, the chain takes its clocks in the other order.
+  set ended [chain_end_off_synchronizer $order]
+  if {$ended eq ""} {
+    set reversed {}
+    foreach clock [lreverse $chain_clocks] {
+      foreach inst $order {
+        if {[dict get $clock_of [$inst getName]] eq $clock} {
+          lappend reversed $inst
+        }
+      }
     }
+    set ended [chain_end_off_synchronizer $reversed]
   }
+  if {$ended eq ""} {
+    fail "chain $chain ends on synchronizer first stages in both clock orders"
+  }
+  set order $ended
   lappend chains [list [lindex [center [lindex $stripe 0 2]] 0] $order]
 }
 
