@@ -1,0 +1,99 @@
+#!/bin/bash
+set -euo pipefail
+
+netlist=$(realpath "$1")
+folder=$2
+stages=$3
+scan_ports=$4
+shift 4
+libraries=()
+while [ "$1" != "--" ]; do
+    libraries+=("$1")
+    shift
+done
+shift
+sources=("$@")
+top=${SYNTH_TOP:-klt_tracker}
+wall=${EQCHECK_WALL_S:-3600}
+threads=${EQCHECK_THREADS:-4}
+clocks=${EQCHECK_CLOCKS:-core_clk reg_clk tck}
+
+# eqcheck refuses paths through links and inputs in its own folder
+mkdir -p "$folder"
+work=$(realpath "$folder")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/result.txt"
+mkdir -p "$work/in"
+
+# A netlist with stitched chains is compared in functional mode: scan_en is
+# held at 0 and scan_out is left out on both sides.
+remove=()
+if [ "$scan_ports" = 1 ]; then
+    remove=(--remove-port scan_out)
+    python3 tools/remove_ports.py scan_out < "$netlist" > "$work/in/netlist.v"
+else
+    cp "$netlist" "$work/in/netlist.v"
+fi
+
+library_flags=()
+quoted=()
+for library in "${libraries[@]}"; do
+    library_flags+=(--lib "$library")
+    quoted+=("'$library'")
+done
+gatesyn ref --top "$top" "${library_flags[@]}" "${remove[@]}" \
+    -o "$work/in/reference.v" --findings "$work/in/reference.findings" "${sources[@]}"
+
+# Unknown values in the RTL (a unique case without a default, a read past an
+# end) may take any value in the netlist, and the pass line says so.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
+    golden_x=dont_care
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" >&2
+fi
+if grep -Eq '^z ' "$work/in/reference.findings"; then
+    echo "the RTL reads a high-impedance value" >&2
+    exit 1
+fi
+
+hints=""
+if [ -n "$stages" ] && [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
+
+library_list=$(IFS=,; echo "${quoted[*]}")
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+{
+    echo "input_paths:"
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [$library_list]"
+    echo "mode: replace"
+    echo "golden_x: $golden_x"
+    echo "coarse_cells: true"
+    echo "clock: [${clock_list%, }]"
+    echo "control_rule: off"
+    if [ "$scan_ports" = 1 ]; then
+        echo "constants: {scan_en: 0}"
+    fi
+    if [ -n "$hints" ]; then
+        echo "$hints"
+    fi
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+    echo "budget_wall_s: $wall"
+    echo "threads: $threads"
+} > "$work/job.yaml"
+
+cd "$work"
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml || status=$?
+summary="eqcheck exit $status after $(( $(date +%s) - start )) s"
+echo "$summary"
+if [ "$status" = 0 ]; then
+    echo "$summary" > "$work/result.txt"
+fi
+exit "$status"
