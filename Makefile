@@ -13,20 +13,32 @@ include mk/backend.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 
-.PHONY: test ci lock design-bench early signoff model-test
+.PHONY: test ci lock design-bench early signoff model-test unit own-checks
 
 test: ci
 
 model-test:
 	python3 -m pytest -q model
 
+unit:
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/solver/run.sh
+	bash tests/unit/control/run.sh
+	bash tests/unit/test_logic/run.sh
+
+# RTL checks of the sign-off command: testbench, mutants and coverage
 design-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/design_bench
 
-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def
+# constraints and taps on the stitched, placed layout
+early: stitch
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitched.def -j 8 --out build/signoff/early
 
-ci: model-test design-bench place eqcheck early check-floorplan
+ci: model-test unit bench-sim design-bench synth eqcheck place ir-floorplan check-floorplan early
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# own checks on the routed layout
+own-checks: backend-checks
+	python3 scripts/vt_share.py --max-share 0.32 $(FLOW_BUILD)/final.v
+
+signoff: backend own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
