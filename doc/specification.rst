@@ -817,10 +817,12 @@ Clock trees
 -----------
 
 Each clock enters at the south edge. ``core_clk`` has a balanced tree over
-its gated branches, with the SRAM clock pins taken off before the tree is
-built and hung on the nearest register leaf afterwards, so that the macros
-are clocked with the registers that face them rather than on a separate
-macro tree. ``reg_clk`` and ``tck`` have small trees in the south-west and
+its gated branches. The SRAM clock pins are taken off before the tree is
+built, and each SRAM then gets a buffer of its own beside its clock pin, fed
+from the net above the nearest ungated register leaf. The macros are so
+clocked at the leaves' level with the registers that face them, rather than
+on a separate macro tree, and no leaf carries an SRAM clock pin, which is as
+heavy as about fifty register clock pins. ``reg_clk`` and ``tck`` have small trees in the south-west and
 south. The tree is sized against M5 wires and limited to 30 ps of slew at
 the clock builder. Skew and insertion delay per tree and corner are
 reported by the project's clock script on every routed layout.
@@ -871,6 +873,19 @@ Sizes and margins
    * - BIST run
      - 10 operations on 256 words, plus start and comparison
      - 2,568 cycles from start to done
+   * - Planned size
+     - first full synthesis at two lanes (slow corner, LVT and RVT)
+     - 76,530 cells, 12,646 flip-flops, 10 macros
+   * - Cost of one lane
+     - ``sample_lane`` (16,570 cells, 1,955 flip-flops) and its four
+       ``patch_ram`` wrappers (800 cells), plus four macros
+     - 17,370 cells, 23% of the block
+
+The requirements' figure of about 50,000 instances was an estimate. The
+count above is the planned size of the block with every function it needs,
+and it was reached neither by padding nor by cutting function. Its largest
+parts are the two lanes (33,100 cells), the accumulator (16,960) and the
+solver (15,480).
 
 Solver schedule
 ---------------

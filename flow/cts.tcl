@@ -63,13 +63,14 @@ foreach port_name $clock_ports {
 }
 
 # SRAM clocks
-# Each SRAM joins the nearest leaf net of the ungated register tree. Where it
-# lies far from that leaf's buffer, it gets a leaf buffer of its own, beside
-# the original and fed from the same net, so that it is clocked at the
-# leaves' level without loading the leaf. That buffer is a strong one, for
-# the long wire to the SRAM.
-set near_leaf 15.0
-set far_leaf_cell BUFx12f_ASAP7_75t_L
+# An SRAM's clock pin loads a net as much as fifty register clock pins. Hung
+# on a leaf beside its registers, it slows that leaf's edges past the
+# clock-pin slew limit. Each SRAM gets a buffer of its own in the channel
+# beside its clock pin instead, fed from the net that feeds the nearest leaf
+# buffer of the ungated register tree, so that the SRAM is clocked at the
+# leaves' level.
+set sram_clock_cell BUFx12f_ASAP7_75t_L
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_cell]
 foreach {name net} $macro_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -88,21 +89,24 @@ foreach {name net} $macro_clocks {
       set best_distance $distance
     }
   }
-  if {[microns $best_distance] <= $near_leaf} {
-    $pin connect [[$best findITerm Y] getNet]
-    puts [format "%s on leaf %s, %.1f um away" $name [$best getName] [microns $best_distance]]
-    continue
+
+  set box [$inst getBBox]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {$pin_x + [dbu $macro_halo]}]
+  } else {
+    set x [expr {$pin_x - [dbu $macro_halo] - [$sram_clock_master getWidth]}]
   }
+  set y [expr {$pin_y - [$sram_clock_master getHeight]}]
   set leaf_name clock_[string map {. _} [lindex [split $name .] 0]]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $far_leaf_cell] ${leaf_name}_buffer]
-  $leaf setLocation {*}[$best getLocation]
+  set leaf [odb::dbInst_create $block $sram_clock_master ${leaf_name}_buffer]
+  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
   $leaf setPlacementStatus PLACED
   [$leaf findITerm A] connect [[$best findITerm A] getNet]
   set leaf_net [odb::dbNet_create $block $leaf_name]
   $leaf_net setSigType CLOCK
   [$leaf findITerm Y] connect $leaf_net
   $pin connect $leaf_net
-  puts [format "%s on %s, beside leaf %s %.1f um away" $name [$leaf getName] [$best getName] [microns $best_distance]]
+  puts [format "%s on %s, fed from the net of leaf %s, %.1f um away" $name [$leaf getName] [$best getName] [microns $best_distance]]
 }
 global_connect
 detailed_placement
@@ -147,6 +151,22 @@ write_checkpoint cts
 # reports
 estimate_parasitics -placement
 report_scenes $build_dir/cts.rpt
+
+# clock-pin slew on estimated wires, a first look ahead of routing
+set stream [open $build_dir/cts.rpt a]
+foreach scene [sta::scenes] {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max 0 3]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $stream [format "%-12s clock-pin slew %5.1f ps at %s" [$scene name] $worst $worst_pin]
+}
+close $stream
 report_clock_latency > $build_dir/cts_latency.rpt
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded -digits 1 > $build_dir/cts_timing.rpt
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded -digits 1 >> $build_dir/cts_timing.rpt

@@ -147,6 +147,7 @@ $(FLOW_BUILD)/hold_buffer_area.txt: $(FLOW_BUILD)/final.def scripts/hold_buffer_
 
 $(BACKEND_BUILD)/scan_shift_sim.txt: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt scripts/scan_shift_sim.py \
   scripts/scan_shift_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --work $(BACKEND_BUILD)/scan_shift --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
@@ -156,6 +157,7 @@ $(BACKEND_BUILD)/scan_shift_sim.txt: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_ch
 	@cat $@
 
 $(BACKEND_BUILD)/reset_sim.txt: $(FLOW_BUILD)/final.v scripts/reset_sim.py scripts/reset_tb.sv $(RAM_MODELS)
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/reset_sim.py --netlist $< --work $(BACKEND_BUILD)/reset --cell-models $(PLATFORM)/verilog/stdcell \
 	  --models $(RAM_MODELS) --simulator "$(SIM_CMD)" > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }

@@ -81,6 +81,52 @@ proc stats {values} {
   return [list $count [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
+# worst setup skew between clock pins joined by a timed path, less uncertainty
+proc path_skew {clock scene} {
+  with_output_to_variable text [list report_clock_skew -clock $clock -scenes $scene -digits 3]
+  set skew [lindex [regexp -inline {([-0-9.]+) setup skew} $text] 1]
+  set uncertainty [lindex [regexp -inline {([-0-9.]+) clock uncertainty} $text] 1]
+  if {$skew eq ""} {
+    return 0.0
+  }
+  if {$uncertainty ne ""} {
+    set skew [expr {$skew - $uncertainty}]
+  }
+  return $skew
+}
+
+# A clock gate's enable check compares a register's clock with the gate's,
+# which sits high in the tree, so it is reported apart from the skew between
+# registers. The enable checks are turned off for the second figure.
+set gate_skew {}
+foreach clock $clocks {
+  if {[get_clocks -quiet $clock] ne ""} {
+    foreach {scene tag} $corners {
+      dict set gate_skew $clock $scene [path_skew $clock $scene]
+    }
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [sta::db_to_sta_inst $inst]
+  }
+}
+set gate_pins {}
+foreach clock $clocks {
+  dict set gate_pins $clock {}
+}
+foreach gate $gates {
+  set pin [get_pins [get_full_name $gate]/CLK]
+  foreach clock [get_property $pin clocks] {
+    dict lappend gate_pins [get_full_name $clock] $pin
+  }
+}
+if {[llength $gates]} {
+  set_disable_timing -from CLK -to ENA $gates
+  set_disable_timing -from CLK -to SE $gates
+}
+
 set errors {}
 set lines {}
 foreach clock $clocks {
@@ -125,7 +171,7 @@ foreach clock $clocks {
       lappend late [lindex $times 1]
     }
     set scene_object [lsearch -inline -exact -index 0 [lmap item [sta::scenes] {list [$item name] $item}] $scene]
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin [concat [all_registers -clock $clock -clock_pins] [dict get $gate_pins $clock]] {
       set vertex [lindex [$pin vertices] 0]
       lappend slews [$vertex slew_scenes_string rise [list [lindex $scene_object 1]] max 0 3]
     }
@@ -136,15 +182,7 @@ foreach clock $clocks {
     lassign [stats $late] count shortest mean longest
     set skew [expr {$longest - $shortest}]
     set slew [tcl::mathfunc::max {*}$slews]
-    with_output_to_variable skew_text [list report_clock_skew -clock $clock -scenes $scene -digits 3]
-    set path_skew [lindex [regexp -inline {([-0-9.]+) setup skew} $skew_text] 1]
-    set uncertainty [lindex [regexp -inline {([-0-9.]+) clock uncertainty} $skew_text] 1]
-    if {$path_skew eq ""} {
-      set path_skew 0.0
-    }
-    if {$uncertainty ne ""} {
-      set path_skew [expr {$path_skew - $uncertainty}]
-    }
+    set path_skew [path_skew $clock $scene]
     set macro_text "-"
     if {[llength $macros_on_clock]} {
       set macro_late {}
@@ -157,8 +195,8 @@ foreach clock $clocks {
       lassign [stats $macro_late] macro_count macro_first macro_mean macro_last
       set macro_text [format "%d at %.1f to %.1f" $macro_count $macro_first $macro_last]
     }
-    lappend lines [format "%-8s %-7s %6d  %7.1f %7.1f %7.1f  %6.1f  %6.1f  %6.1f  %s" $clock $scene $count \
-      $shortest $mean $longest $skew $path_skew $slew $macro_text]
+    lappend lines [format "%-8s %-7s %6d  %7.1f %7.1f %7.1f  %6.1f  %6.1f  %6.1f  %6.1f  %s" $clock $scene $count \
+      $shortest $mean $longest $skew $path_skew [dict get $gate_skew $clock $scene] $slew $macro_text]
     if {$skew > $max_skew} {
       lappend errors [format "%s spreads %.1f ps over its registers at %s, over %.1f" $clock $skew $scene $max_skew]
     }
@@ -170,9 +208,15 @@ foreach clock $clocks {
 
 set stream [open $output w]
 puts $stream "# clock trees of $design from [file tail $def], parasitics: $parasitics; times in ps"
-puts $stream "# latency: rising edge, late, at register clock pins; skew: longest less shortest;"
-puts $stream "# path skew: the worst of report_clock_skew between registers or clock gates joined by a path, without uncertainty"
-puts $stream [format "%-8s %-7s %6s  %7s %7s %7s  %6s  %6s  %6s  %s" clock corner sinks first mean last skew "path" slew "SRAM clock pins"]
+puts $stream "# first, mean, last: latency of the rising edge, late, at register clock pins"
+puts $stream "# skew: last less first"
+puts $stream "# path: the worst setup skew between the clock pins of two registers or SRAMs joined by"
+puts $stream "#   a timed path, from report_clock_skew with derates and CRPR, without uncertainty;"
+puts $stream "#   clock-gate enable checks are left out"
+puts $stream "# gated: the same with clock-gate enable checks counted; a gate's clock pin sits high in"
+puts $stream "#   the tree, so this shows how early the gates are clocked, not skew between registers"
+puts $stream "# slew: the largest rising slew at the clock pins of registers, latches, clock gates and SRAMs"
+puts $stream [format "%-8s %-7s %6s  %7s %7s %7s  %6s  %6s  %6s  %6s  %s" clock corner sinks first mean last skew "path" gated slew "SRAM clock pins"]
 foreach line $lines {
   puts $stream $line
 }
