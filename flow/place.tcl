@@ -22,12 +22,22 @@ proc cell_area {} {
 }
 set scan_netlist_area [cell_area]
 
+# port buffers
+# Every port that switches gets a buffer of its own. Port buffering passes over
+# inputs held by case analysis in the func constraints, so those get theirs by
+# hand; the scan ports get theirs when the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port $case_held_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# electrical repair and legal placement
+# electrical and setup repair, legal placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/place_check.rpt
 global_connect

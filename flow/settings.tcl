@@ -157,4 +157,8 @@ set scan_excluded_clocks {tck}
 
 # placement
 set place_density 0.60
+set port_buffer_cell BUFx4_ASAP7_75t_R
+# static inputs that the func constraints hold by case analysis; scan_en gets
+# its buffer tree with the chains
+set case_held_ports {test_mode}
 set report_paths 5

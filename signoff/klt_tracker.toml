@@ -1,4 +1,4 @@
-include = "signoff/klt_tracker.limits.toml"
+include = ["signoff/klt_tracker.limits.toml", "signoff/klt_tracker.power.toml"]
 design = "design.json"
 
 [vars]
@@ -53,6 +53,13 @@ to_ns = "power_window_end_ns"
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func", "capture", "bist", "tap"]
+reason = "chain ends: scan_out carries test data only in shift mode, where the chains are timed with the shift clocks and the tester strobes it"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "bist", "tap"]
@@ -79,3 +86,26 @@ reason = "BIST start and done levels, the four-phase register request and acknow
 scheme = "qualified"
 from = ["u_tap.bist_background", "u_bist.pass", "u_bist.fail_addr", "u_regs.hold_word_q", "u_regs.hold_we_q", "u_regs.hold_wdata_q", "u_regs.core_rdata_q"]
 reason = "held words read only after the synchronized start, done, request or acknowledge that follows them"
+
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]",
+  "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]",
+  "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]",
+  "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]",
+  "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]",
+  "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]",
+  "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]",
+  "desc_data[125]", "desc_data[126]", "desc_data[127]", "reg_addr[0]", "reg_addr[1]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]",
+]
+reason = "descriptor bits 127:83, byte address bits 1:0 and write data bits 31:24 reach no register, as the interface specifies"
