@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run of the flow on the full design. Setup and TNS are at the
+slow corner in func mode, hold at the fast corner, all with 5% OCV and the
+limits' uncertainties. Before routing the figures come from placement
+estimates; after routing from the router's own extraction. Sign-off figures
+are the sign-off command's. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL / flow commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place1
+     - before ``e800cc5`` / ``02331ca``
+     - placement
+     - -86.1
+     - -480.7
+     - +21.2
+     - 0
+     - 
+     - 12,268 flops, 49.2% used
+     - ``place1.rst``
+   * - route1
+     - before ``e800cc5`` / ``104df13``
+     - detailed route
+     - +22.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,708 hold buffers
+     - ``place1.rst``
+   * - place2
+     - ``e800cc5`` / ``08cd818``
+     - placement
+     - -11.7
+     - -34.7
+     - +19.9
+     - 0
+     - 
+     - 12,453
+     - ``place1.rst``
+   * - full1
+     - ``e800cc5`` / ``08cd818``
+     - GDS, whole sign-off run
+     - +27.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 12,806
+     - ``full1.rst``
+
+The floorplan IR run, the testbench's four-state reset failure, the scan
+stitch failure and the mutant survivors have records of their own:
+``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst`` and
+``mutants1.rst``.
