@@ -84,33 +84,75 @@ if {$total < $chain_count} {
   fail "$total scan flops for $chain_count chains"
 }
 
-proc chain_end_off_synchronizer {order} {
-  global clock_of sync_first_stage
-  set tail_clock [dict get $clock_of [[lindex $order end] getName]]
-  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-    set inst [lindex $order $i]
-    if {[dict get $clock_of [$inst getName]] ne $tail_clock} {
-      return ""
-    }
-    if {![string match $sync_first_stage [$inst getName]]} {
-      return [concat [lreplace $order $i $i] [list $inst]]
-    }
-  }
-  return ""
-}
-
 # chains by location
 # The core is cut into as many vertical stripes as chains, each holding a
 # chain's share of the flops. A chain runs north through the west half of its
 # stripe and back south through the east half, so that both of its ends lie
 # near the south edge, where the scan ports are.
 set elements [lsort -real -index 0 $elements]
-set chains {}
+set stripes {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set stripe [lrange $elements $start [expr {$start + $length - 1}]]
+  lappend stripes [lrange $elements $start [expr {$start + $length - 1}]]
   incr start $length
+}
+
+# synchronizer first stages
+# A first stage may feed nothing but its own second stage, so on a chain it
+# stands right before that second stage, never at a chain's end or before a
+# lockup latch. A first stage whose second stage fell into another stripe
+# trades places with an ordinary flop of its clock there, which keeps every
+# chain's length.
+set stripe_of {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach element [lindex $stripes $chain] {
+    dict set stripe_of [[lindex $element 2] getName] $chain
+  }
+}
+set second_of {}
+foreach element $elements {
+  set name [[lindex $element 2] getName]
+  if {![string match $sync_first_stage $name]} {
+    continue
+  }
+  set second [string map {stage1_q stage2_q} $name]
+  if {![dict exists $stripe_of $second]} {
+    fail "first stage $name has no scan flop $second after it"
+  }
+  dict set second_of $name $second
+  set from [dict get $stripe_of $name]
+  set to [dict get $stripe_of $second]
+  if {$from == $to} {
+    continue
+  }
+  set target [lindex $stripes $to]
+  set partner -1
+  for {set i 0} {$i < [llength $target]} {incr i} {
+    set candidate [lindex $target $i 2]
+    set candidate_name [$candidate getName]
+    if {[dict get $clock_of $candidate_name] eq [dict get $clock_of $name]
+        && ![string match $sync_first_stage $candidate_name] && $candidate_name ne $second} {
+      set partner $i
+      break
+    }
+  }
+  if {$partner < 0} {
+    fail "no flop of [dict get $clock_of $name] in chain $to to trade with $name"
+  }
+  set source [lindex $stripes $from]
+  set own [lsearch -exact -index 2 $source [lindex $element 2]]
+  set moved [lindex $target $partner]
+  lset stripes $to $partner $element
+  lset stripes $from $own $moved
+  dict set stripe_of $name $to
+  dict set stripe_of [[lindex $moved 2] getName] $from
+}
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stripe [lindex $stripes $chain]
+  set length [llength $stripe]
 
   set half [expr {$length / 2}]
   set north [lsort -real -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
@@ -125,26 +167,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # A chain must not end on a synchronizer's first stage, whose output would
-  # then reach a port as well as its second stage. The last flop that is not
-  # one moves to the end within the trailing clock's group; where that group
-  # holds only first stages, the chain takes its clocks in the other order.
-  set ended [chain_end_off_synchronizer $order]
-  if {$ended eq ""} {
-    set reversed {}
-    foreach clock [lreverse $chain_clocks] {
-      foreach inst $order {
-        if {[dict get $clock_of [$inst getName]] eq $clock} {
-          lappend reversed $inst
-        }
-      }
+  # each first stage right before its second stage
+  set firsts {}
+  set plain {}
+  foreach inst $order {
+    if {[dict exists $second_of [$inst getName]]} {
+      dict set firsts [dict get $second_of [$inst getName]] $inst
+    } else {
+      lappend plain $inst
     }
-    set ended [chain_end_off_synchronizer $reversed]
   }
-  if {$ended eq ""} {
-    fail "chain $chain ends on synchronizer first stages in both clock orders"
+  set order {}
+  foreach inst $plain {
+    if {[dict exists $firsts [$inst getName]]} {
+      lappend order [dict get $firsts [$inst getName]]
+    }
+    lappend order $inst
   }
-  set order $ended
+  if {[llength $order] != $length} {
+    fail "chain $chain lost a first stage while ordering"
+  }
   lappend chains [list [lindex [center [lindex $stripe 0 2]] 0] $order]
 }
 

@@ -1,6 +1,10 @@
 include = ["signoff/klt_tracker.limits.toml", "signoff/klt_tracker.power.toml"]
 design = "design.json"
 
+# In shift mode core_clk and reg_clk run in phase from the tester and are timed
+# together; in every other mode the constraints time them apart.
+related_clocks = [["core_clk", "reg_clk"]]
+
 [vars]
 synth = "build/synth"
 layout = "build/flow"
