@@ -162,3 +162,10 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # its buffer tree with the chains
 set case_held_ports {test_mode}
 set report_paths 5
+
+# ECO on the routed layout
+# Sign-off's extraction read hold 8 to 11 ps worse than the router's own on
+# the scan input paths into gated branches (full2: scan_in[14], -7.1 ps at
+# FF against +4 ps here), so the round repairs hold to this margin.
+set eco_setup_margin 0
+set eco_hold_margin 15
