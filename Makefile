@@ -39,6 +39,7 @@ ci: model-test unit bench-sim design-bench synth eqcheck place ir-floorplan chec
 # own checks on the routed layout
 own-checks: backend-checks
 	python3 scripts/vt_share.py --max-share 0.32 $(FLOW_BUILD)/final.v
+	python3 scripts/check_m7_reservation.py $(FLOW_BUILD)/final.def
 
 signoff: backend own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
