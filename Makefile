@@ -13,7 +13,7 @@ include mk/backend.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 
-.PHONY: test ci lock design-bench early signoff model-test unit own-checks
+.PHONY: test ci lock design-bench early signoff model-test unit own-checks eqcheck-stitched
 
 test: ci
 
@@ -34,7 +34,11 @@ design-bench:
 early: stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitched.def -j 8 --out build/signoff/early
 
-ci: model-test unit bench-sim design-bench synth eqcheck place ir-floorplan check-floorplan early
+# the stitched netlist, last of the CI flow, proved equal to the RTL
+eqcheck-stitched: stitch
+	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
+
+ci: model-test unit bench-sim design-bench synth eqcheck place ir-floorplan check-floorplan early eqcheck-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks

@@ -397,3 +397,6 @@ detailed_placement
 check_placement -verbose -report_file_name $build_dir/stitch_check.rpt
 
 write_checkpoint stitched
+
+# netlist for the equivalence check of the placed, stitched design
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build_dir/stitched.v
