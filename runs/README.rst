@@ -61,6 +61,27 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 12,806
      - ``full1.rst``
 
+   * - full2
+     - ``e800cc5`` / ``f9570b8``
+     - GDS, whole sign-off run
+     - +29.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,764
+     - ``full2.rst``
+   * - full3
+     - ``e800cc5`` / ``79decba``
+     - GDS, ECO, whole sign-off run
+     - +27.2
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 12,908
+     - ``full3.rst``
+
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure and the mutant survivors have records of their own:
 ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst`` and
