@@ -9,7 +9,7 @@ RTL freeze
 
 The RTL is frozen at the commit that declares it in this section. The
 outline that 52% utilization (cells, taps and macros over the core) gives
-at 1.5:1, from the floorplan of run ``full2``:
+at 1.5:1, from the floorplan of runs ``full2`` to ``full4``:
 
 .. list-table::
    :header-rows: 1
