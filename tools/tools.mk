@@ -103,3 +103,8 @@ PNR ?= laypnr -exit -no_splash
 OPENROAD ?= openroad -exit -no_splash
 SIM_CMD ?= poppy sim
 SIM_RANDOM_START ?= --two-state=random:$(BENCH_SEED) --two-state-module klt_tracker
+
+# tool-neutral names for the equivalence targets
+.PHONY: equivalence equivalence-layout
+equivalence: eqcheck
+equivalence-layout: eqcheck-layout
