@@ -13,7 +13,7 @@ include mk/backend.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 
-.PHONY: test ci lock design-bench early signoff model-test unit own-checks eqcheck-stitched
+.PHONY: test ci lock design-bench early signoff model-test unit own-checks equivalence-stitched
 
 test: ci
 
@@ -35,10 +35,10 @@ early: stitch
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitched.def -j 8 --out build/signoff/early
 
 # the stitched netlist, last of the CI flow, proved equal to the RTL
-eqcheck-stitched: stitch
-	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
+equivalence-stitched: stitch
+	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
 
-ci: model-test unit bench-sim design-bench synth eqcheck place ir-floorplan check-floorplan early eqcheck-stitched
+ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-floorplan early equivalence-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks
