@@ -42,7 +42,7 @@ define run_stage
 	  || { rm -f $@; tail -n 30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
 endef
 
-$(FLOW_BUILD)/floorplan.stamp: flow-force
+$(FLOW_BUILD)/floorplan.stamp: flow-force $(FLOW_NETLIST)
 	$(call refresh_stamp,$@,$(FLOORPLAN_INPUTS))
 $(FLOW_BUILD)/scan.stamp: flow-force $(FLOW_BUILD)/floorplan.odb
 	$(call refresh_stamp,$@,$(SCAN_INPUTS))
