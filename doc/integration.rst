@@ -8,8 +8,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that declares it in this section. The
-outline that 52% utilization (cells, taps and macros over the core) gives
-at 1.5:1, from the floorplan of runs ``full2`` to ``full4``:
+outline below is the one that 52% utilization (cells, taps and macros over
+the core) gives at 1.5:1. The floorplan sizes the core from the synthesized
+area and the growth measured on the routed layout of run ``full3``: 5.2% of
+the scan netlist's cell area for repair and the clock trees, and 365 um2 of
+hold buffers. Run ``full5`` is made on this outline.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +21,15 @@ at 1.5:1, from the floorplan of runs ``full2`` to ``full4``:
      - Width (um)
      - Height (um)
    * - Core
-     - 240.03
-     - 158.76
+     - 237.708
+     - 156.600
    * - Die
-     - 244.35
-     - 163.08
+     - 242.028
+     - 160.920
+
+The outline of runs ``full2`` to ``full3``, 240.03 x 158.76 um, was sized
+with a budget of 10% and 250 um2 and ended at 50.8%. It was replaced for
+that reason, with the RTL unchanged.
 
 From freeze on, coverage runs in CI and every RTL change needs a reason from
 a report, a review finding or a failing test.

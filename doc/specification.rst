@@ -788,17 +788,18 @@ on them are estimates. The project models them itself, in ``models/``.
 Floorplan
 ---------
 
-The core is 239.0 x 158.8 um (588 rows, 1.5:1) inside a die of 243.3 x
-163.1 um. It is sized for 52% utilization (cells, taps and macros over the
-core) from the synthesized cell area of 10,955 um2, plus 894 um2 for the
-scan flops of 12,268 registers, 10% for repair and the clock trees, 250 um2
-of SRAM hold buffers, 126 um2 of taps and 6,320 um2 of macros.
+The core is 237.7 x 156.6 um (580 rows, 1.5:1) inside a die of 242.0 x
+160.9 um. It is sized for 52% utilization (cells, taps and macros over the
+core) from the synthesized cell area of 11,022 um2, plus 905 um2 for the
+scan flops of 12,410 registers, 5.2% for repair and the clock trees, 365 um2
+of hold buffers, 125 um2 of taps and 6,320 um2 of macros. The growth and
+hold-buffer figures are those of the routed layout of run ``full3``.
 
 The macros stand flush with the north edge, where the data flow starts.
 Each lane's four patch banks form a 2x2 cluster, mirrored in pairs so that
 the pins of each pair face a shared 12 um channel: lane 0 at x = 22.1 and
-50.9 um, lane 1 at 157.7 and 186.5 um. The template pair sits between the
-clusters at x = 98.3 and 118.6 um with its own channel. The column west of
+50.9 um, lane 1 at 156.4 and 185.2 um. The template pair sits between the
+clusters at x = 97.6 and 118.0 um with its own channel. The column west of
 lane 0 takes the DMA and descriptor registers and the load controller. Each
 lane's address and footprint logic falls into its channel, its
 interpolation and products south of its cluster, the accumulator and solver

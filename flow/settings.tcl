@@ -35,12 +35,13 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # Utilization counts cells, taps and macros over the core, at the size that the
 # layout is expected to reach after the clock tree and hold repair. Growth is a
 # share of the scan netlist's cell area: repair during placement, then the
-# clock tree and timing repair.
+# clock tree and timing repair. The figures are those measured on the routed
+# layout of run full3, whose core, sized with 10% and 250 um2, ended at 50.8%.
 set target_utilization 0.52
 set core_aspect 1.5
-set growth_by_placement 0.03
-set growth_after_placement 0.07
-set hold_buffer_area 250.0
+set growth_by_placement 0.02
+set growth_after_placement 0.032
+set hold_buffer_area 365.0
 set core_margin 2.16
 
 # floorplan: macros
