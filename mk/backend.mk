@@ -42,7 +42,7 @@ GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
 VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
 .PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
-  hold-buffer-area scan-shift-sim reset-sim layout-picture backend-force
+  hold-buffer-area scan-shift-sim reset-sim bist-activity ir-bist layout-picture backend-force
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -51,7 +51,7 @@ eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/klt_tracker_$(corner).lib)
 backend: finish views
-backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim
+backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim ir-bist
 
 # input stamps
 # A stamp holds the hash of a stage's inputs and of its command line, and is
@@ -127,6 +127,8 @@ clock-report: $(FLOW_BUILD)/clock_report.txt
 hold-buffer-area: $(FLOW_BUILD)/hold_buffer_area.txt
 scan-shift-sim: $(BACKEND_BUILD)/scan_shift_sim.txt
 reset-sim: $(BACKEND_BUILD)/reset_sim.txt
+bist-activity: $(BACKEND_BUILD)/bist_activity/window.txt
+ir-bist: $(FLOW_BUILD)/ir_bist.rpt
 
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.def scripts/chain_report.tcl $(BACKEND_SDC)
 	$(BACKEND_ENV) CHAIN_DEF=$< CHAIN_FILE=$@.new $(PNR) scripts/chain_report.tcl > $(FLOW_BUILD)/chain_report.log 2>&1 \
@@ -146,7 +148,7 @@ $(FLOW_BUILD)/hold_buffer_area.txt: $(FLOW_BUILD)/final.def scripts/hold_buffer_
 	@mv -f $@.new $@
 
 $(BACKEND_BUILD)/scan_shift_sim.txt: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt scripts/scan_shift_sim.py \
-  scripts/scan_shift_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+  scripts/gate_models.py scripts/scan_shift_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --work $(BACKEND_BUILD)/scan_shift --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
@@ -163,3 +165,20 @@ $(BACKEND_BUILD)/reset_sim.txt: $(FLOW_BUILD)/final.v scripts/reset_sim.py scrip
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
+
+# static drop on the BIST workload: a BIST run on the final netlist gives the
+# activity, and the macros get the requirements' figures as in sign-off
+$(BACKEND_BUILD)/bist_activity/window.txt: $(FLOW_BUILD)/final.v scripts/bist_activity_sim.py scripts/gate_models.py \
+  scripts/bist_power_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON) scripts/bist_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
+	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
+
+$(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
+  scripts/ir_bist.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
+	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/bist_activity/bist_power.vcd IR_WINDOW=$< IR_REPORT=$@.new \
+	  $(PNR) scripts/ir_bist.tcl > $(FLOW_BUILD)/ir_bist.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/ir_bist.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
