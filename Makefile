@@ -38,7 +38,7 @@ early: stitch
 equivalence-stitched: stitch
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
 
-ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-floorplan early equivalence-stitched
+ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-feed-points check-floorplan early equivalence-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks

@@ -19,7 +19,7 @@ PDN_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/re
 IR_INPUTS = flow/ir_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
 PLACE_INPUTS = flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
-.PHONY: floorplan pdn place ir-floorplan check-floorplan picture flow-force
+.PHONY: floorplan pdn place ir-floorplan check-feed-points check-floorplan picture flow-force
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -64,6 +64,13 @@ $(FLOW_BUILD)/ir_floorplan.rpt: $(FLOW_BUILD)/ir_floorplan.stamp
 	$(call run_stage,ir_floorplan)
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.stamp
 	$(call run_stage,place)
+
+# sign-off feeds the grid at the floorplan's bump sites
+check-feed-points: $(FLOW_BUILD)/ir_floorplan.rpt
+	@grep '^sources' signoff/klt_tracker.power.toml > $(FLOW_BUILD)/feed_points_signoff.txt
+	@grep '^sources' $(FLOW_BUILD)/ir_sources.toml | cmp -s - $(FLOW_BUILD)/feed_points_signoff.txt \
+	  || { echo "signoff/klt_tracker.power.toml holds other feed points than $(FLOW_BUILD)/ir_sources.toml"; exit 1; }
+	@echo "feed points: signoff/klt_tracker.power.toml matches the floorplan"
 
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.tcl
