@@ -94,8 +94,8 @@ testbench.
      - moderate
      - The sign-off power window is a full-rate two-slot interval with no
        load, marked by the workload run. BIST gets its own IR run.
-     - sign-off ``power`` and ``ir`` (the project's own IR run on the BIST
-       workload is not made yet and stands in ``signoff/pending``)
+     - sign-off ``power`` and ``ir`` on tracking, ``make ir-bist`` on BIST
+       (run ``ir_bist1``: tracking is the heavier load)
    * - S1
      - Tags restart from sequence 0 after a core reset. With 40 of 128 patch
        beats delivered when ``core_rst_n`` alone asserts, the rest of the

@@ -843,8 +843,12 @@ The limit is 3% static drop per rail at 1.25 times the heavier of
 full-rate tracking and all-macro BIST, with 4 mW per 256x64 and 2.5 mW per
 256x32 macro. Drop is linear in current, so each rail is held to 2.4% at
 the measured power. At the floorplan, with the macro powers alone, the drop
-is 1.22% on VDD and 0.86% on VSS, highest over the north-west corner of
-lane 0. M8 and M9 straps on a 16 um pitch gave 3.58% on VDD, and on an
+is 1.28% on VDD and 0.85% on VSS, highest over the north-west corner of
+lane 0. On the routed layout of run ``full5``, full-rate tracking (100 mW)
+drops 2.39% on VDD and 1.70% on VSS, and all-macro BIST (76.3 mW, the
+project's own run on a BIST dump of the final netlist) 2.34% and 1.46%, so
+tracking is the heavier load. Both peak in the north-west corner, which is
+the farthest from a VDD bump. M8 and M9 straps on a 16 um pitch gave 3.58% on VDD, and on an
 8 um pitch 1.77%, which set the 5.2 um pitch.
 
 Sizes and margins

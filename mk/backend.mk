@@ -118,7 +118,7 @@ layout-picture: $(BACKEND_BUILD)/klt_tracker_final.png
 
 $(BACKEND_BUILD)/klt_tracker_final.png: $(FLOW_BUILD)/final.def scripts/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 	  $(BACKEND_ENV) $(OPENROAD) scripts/picture.tcl > $(BACKEND_BUILD)/picture.log 2>&1
 
 # the project's own checks on the final layout

@@ -60,7 +60,6 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 12,806
      - ``full1.rst``
-
    * - full2
      - ``e800cc5`` / ``f9570b8``
      - GDS, whole sign-off run
@@ -81,8 +80,19 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 12,908
      - ``full3.rst``
+   * - full5
+     - ``e800cc5`` / ``e2ff621``
+     - GDS, ECO, whole sign-off run (PASS)
+     - +31.4
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 12,903
+     - ``full5.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
-stitch failure and the mutant survivors have records of their own:
-``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst`` and
-``mutants1.rst``.
+stitch failure, the mutant survivors and the static drop on the BIST
+workload have records of their own: ``floorplan_ir.rst``, ``reset_all.rst``,
+``stitch1.rst``, ``mutants1.rst`` and ``ir_bist1.rst``. ``signoff.csv`` holds
+the figures that the last whole sign-off run recorded.

@@ -1,0 +1,20 @@
+name,figure,value
+klt_tracker,bench_cycles,52286
+klt_tracker,bench_iteration_cycles,228
+klt_tracker,bench_load_stall_cycles,128
+klt_tracker,bench_power_window_end_ns,53761
+klt_tracker,bench_power_window_start_ns,50761
+klt_tracker,bench_solve_cycles,224
+klt_tracker,cell_area_um2,12903
+klt_tracker,core_area_um2,37225.1
+klt_tracker,die_area_um2,38947.1
+klt_tracker,excepted_endpoints,11916
+klt_tracker,exceptions,29
+klt_tracker,hold_slack_ns,0.010956
+klt_tracker,max_delays_ns,35.111
+klt_tracker,period_ns,1.111
+klt_tracker,power_mw,100.313
+klt_tracker,setup_slack_ns,0.032861
+klt_tracker,synth_cells,76520
+klt_tracker,timed_endpoints,143294
+klt_tracker,wire_length_um,567905
