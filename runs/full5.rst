@@ -65,7 +65,11 @@ north-west corner beside lane 0's patch macros, with the cells around it
 within 0.02 mV, so the drop is that of the whole grid between the corner
 and the nearest VDD bump and not a local rail. That corner is the farthest
 part of the core from a VDD site in the judged alignment of the bump array.
-The limit holds, but with no room for a heavier macro figure. The
+The limit holds, but with no room for a heavier macro figure. A wider
+M8 and M9 mesh was tried at the floorplan and stopped at the power grid
+stage: the technology allows at most 2 um on those layers, and 2 um straps
+on a 6 um pitch would give each rail 33% of the layer against 31% now, so
+the grid was left as it is. The
 project's own run on the BIST workload, on this layout, is in
 ``ir_bist1.rst``.
 
