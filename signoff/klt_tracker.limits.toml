@@ -93,3 +93,8 @@ max = 240
 [[goal]]
 figure = "bench_load_stall_cycles"
 max = 150
+
+# outline at RTL freeze: die 242.028 x 160.920 um, 52% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 38950
