@@ -7,13 +7,25 @@ set_macro_powers
 set report [open $build_dir/ir_floorplan.rpt w]
 puts $report [format "macros alone at %.2f V, limit %.2f%% a rail" $ir_supply $ir_limit_pct]
 set worst_pct 0.0
-foreach alignment [concat [list $bump_alignment] $bump_alignments] {
+set alignments [concat [list $bump_alignment] $bump_alignments]
+
+# The feed points of every offset are taken before the first feed, since
+# feeding turns the grid's pins into wires and adds pins of its own.
+foreach alignment $alignments {
   set sites [bump_sites $alignment]
+  dict set alignment_sites $alignment $sites
+  foreach net_name [list $power_net $ground_net] {
+    dict set feed_at $alignment $net_name [feed_points $net_name $sites]
+  }
+}
+
+foreach alignment $alignments {
+  set sites [dict get $alignment_sites $alignment]
   set judged [expr {$alignment eq $bump_alignment}]
   puts $report [format "\nbump array offset %s from the core centre: %d sites%s" $alignment [llength $sites] \
     [expr {$judged ? "" : ", not judged"}]]
   foreach net_name [list $power_net $ground_net] {
-    set points [feed_points $net_name $sites]
+    set points [dict get $feed_at $alignment $net_name]
     if {![llength $points]} {
       fail "no feed point for $net_name"
     }

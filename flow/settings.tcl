@@ -122,16 +122,24 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
 # static drop at the floorplan
-# Bumps form one array at bump_pitch, VDD and VSS on alternate sites. One site
-# sits half a pitch east of the core centre, which puts four columns over a
-# 210 um core; bump_alignments lists other offsets of the array, which are
-# reported but not judged. Each site is a pad of bump_pad on M9, fed at the
-# strap crossings under it.
+# Bumps form one array at bump_pitch, VDD and VSS on alternate sites, fed at
+# the strap crossings under each bump_pad on M9. bump_alignment is the offset
+# of a VDD site from the core centre that the block requires of the chip. It
+# puts a row of sites over the SRAMs along the north edge, which draw most of
+# the current. The array repeats itself at 100 um and swaps its rails at 50 um
+# in x or y, so bump_alignment_sweep covers every offset at 12.5 um steps.
+# bump_alignments are its neighbours, reported at the floorplan.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_first_rail VDD
-set bump_alignment {25.0 0.0}
-set bump_alignments {{0.0 0.0} {0.0 25.0} {25.0 25.0}}
+set bump_alignment {50.0 25.0}
+set bump_alignments {{37.5 25.0} {62.5 25.0} {50.0 12.5} {50.0 37.5}}
+set bump_alignment_sweep {}
+foreach offset_x {0.0 12.5 25.0 37.5 50.0 62.5 75.0 87.5} {
+  foreach offset_y {0.0 12.5 25.0 37.5} {
+    lappend bump_alignment_sweep [list $offset_x $offset_y]
+  }
+}
 # the drop is judged at the typical corner's supply
 set ir_supply 0.70
 set ir_limit_pct 2.4

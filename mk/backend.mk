@@ -177,8 +177,9 @@ $(BACKEND_BUILD)/bist_activity/window.txt: $(FLOW_BUILD)/final.v scripts/bist_ac
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
 
 $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
-  scripts/ir_bist.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
-	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/bist_activity/bist_power.vcd IR_WINDOW=$< IR_REPORT=$@.new \
-	  $(PNR) scripts/ir_bist.tcl > $(FLOW_BUILD)/ir_bist.log 2>&1 \
+  scripts/ir_workload.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
+	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/bist_activity/bist_power.vcd IR_WINDOW=$< IR_SCOPE=bist_power_tb/dut \
+	  IR_SDC=constraints/bist.sdc IR_LABEL=BIST IR_STEM=ir_bist IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_bist_offsets.csv \
+	  $(PNR) scripts/ir_workload.tcl > $(FLOW_BUILD)/ir_bist.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/ir_bist.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
