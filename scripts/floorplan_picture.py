@@ -366,10 +366,12 @@ def main():
         top.shapes(layer(("macro", unit))).insert(db.Box(*box))
         x0, y0, x1, y1 = (value / scale for value in box)
         label = name.split(".")[0].replace("u_patch_", "").replace("u_template_", "").replace("_", " ")
-        glyphs = text_region(generator, label, scale, 7 * pixel, 0, 0)
+        glyphs = text_region(generator, label, scale, 8 * pixel, 0, 0)
         glyph_box = glyphs.bbox()
-        glyphs.move(int(((x0 + x1) / 2 * scale) - glyph_box.center().x), int((y1 - 3 - 7 * pixel) * scale))
+        glyphs.move(int(((x0 + x1) / 2 * scale) - glyph_box.center().x), int((y1 - 3 - 8 * pixel) * scale))
         top.shapes(layer("macro text")).insert(glyphs)
+        # the label sits on a plain patch where a band crosses the macro
+        top.shapes(layer("macro label")).insert(glyphs.bbox().enlarged(int(2 * pixel * scale)))
 
     for x0, x1 in bands:
         top.shapes(layer("band")).insert(db.DBox(x0, die_y0, x1, die_y1))
@@ -458,6 +460,7 @@ def main():
         show(("macro", unit), MACRO_FILL, UNITS[unit][1], 0, 2)
     show("macro legend", MACRO_FILL)
     show("band", BAND_COLOUR, BAND_COLOUR, 11, 1)
+    show("macro label", MACRO_FILL)
     show("macro text", 0xFFFFFF)
     show("die", TEXT_COLOUR, TEXT_COLOUR, 1, 1)
     show("pin", PIN_COLOUR)
