@@ -113,3 +113,20 @@ names = [
   "reg_wdata[31]",
 ]
 reason = "descriptor bits 127:83, byte address bits 1:0 and write data bits 31:24 reach no register, as the interface specifies"
+
+# hand-off views, rebuilt by make handoff and renewed by make views-commit
+[[rebuilt]]
+committed = "views/klt_tracker.lef"
+built = "build/handoff/klt_tracker.lef"
+
+[[rebuilt]]
+committed = "views/klt_tracker_*.lib"
+built = "build/handoff/klt_tracker_*.lib"
+
+[[rebuilt]]
+committed = "views/klt_tracker_*.sdc"
+built = "build/handoff/klt_tracker_*.sdc"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built = "build/handoff/scan_chains.txt"
