@@ -84,3 +84,82 @@ Test
 chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high; SDFH
 scan flops have only an inverting output, so the description file gives each
 chain's inversion. BIST is started and read through the TAP only.
+
+Hand-off folder
+---------------
+
+``make handoff`` builds the views for chip integration into
+``build/handoff/`` from the routed layout, and ``manifest.json`` there names
+each file with its mode, corner and hash, the commit, and the hash of the
+routed DEF it comes from. The abstract, the timing models, the hand-off
+constraints and the chain description are also committed in ``views/``, and
+sign-off holds them equal to a fresh build. After a new layout,
+``make views-commit`` renews ``views/`` from the folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``klt_tracker.gds``
+     - the backend's GDS merge, copied
+   * - Abstract
+     - ``klt_tracker.lef``
+     - the routed abstract, with new obstructions and the bump sites
+   * - Netlist without fill and taps
+     - ``klt_tracker.v``
+     - the backend's finishing stage, copied
+   * - Parasitics
+     - ``klt_tracker.spef``
+     - one extraction, which serves SS and FF alike (one set of RC rules)
+   * - Timing models
+     - ``klt_tracker_MODE_ss.lib``, ``_ff.lib``, ``klt_tracker_func_tt.lib``
+     - one session for each mode and corner, from that mode's constraints
+   * - Hand-off constraints
+     - ``klt_tracker_MODE.sdc``
+     - the mode's constraints as traced in the SS and FF model sessions
+   * - Scan chains
+     - ``scan_chains.txt``
+     - the chain report on the routed layout
+
+The abstract keeps the routed pins and has the M9 supply straps as VDD and
+VSS pins. M1 to M8 are closed over the die, except M7 and V7, which stay open
+over the ten reserved bands. The property ``bump_sites`` lists each bump site
+that feeds the block (net, centre x and y from the block's origin), as the
+floorplan places the array with the current alignment.
+
+Each timing model is written with clocks propagated on the extracted layout,
+without the driving cell of the constraints, so that it counts from the
+block's ports. The models are nominal: the writer derates the setup and hold
+arcs but not the clock-to-output arcs, so the derates of sign-off (5% early
+and late, 10% on the memory macros) are left to the chip. Test arcs stand in
+the modes that time them (scan chains and 10 ns shift clocks in shift).
+
+The hand-off constraints source nothing. A port budget is given from the
+clock port: the block's budget plus the arrival at the reference register
+that sign-off's helper picks, at SS for ``-max`` and at FF for ``-min``.
+Timed at SS, the ``-min`` budgets are therefore tighter than sign-off's, and
+at FF the ``-max`` ones. The one case analysis on a pin inside the block
+(``bist``) applies only where the netlist is read.
+
+Model check
+-----------
+
+``make check-timing-models`` times the routed netlist with its SPEF and each
+model at the same corner, under the same hand-off constraints, and compares
+the setup and hold slack at every input and the clock-to-output slack at
+every output. A model may read up to 2 ps optimistic, which covers the
+interpolation in its tables, and up to 30 ps pessimistic, the sign-off bound
+on the spread of the port registers' clock arrivals. A model keeps one arc a
+port and clock edge and so pairs the fastest path of a port with its latest
+register, which is where the pessimism comes from. Bounds set with
+``-ignore_clock_latency`` (the resets, ``scan_in`` at speed) are listed apart
+and not compared: a model counts the clock latency into them, and reads them
+up to that latency (about 230 ps at SS) looser than the netlist.
+
+On the layout of run ``full5``, every model passed: the most optimistic
+figure was +0.65 ps (a clock-to-output at SS) and the most pessimistic
+-17.73 ps (an input hold at SS), and clock-to-output agreed within 1 ps at
+both corners.
