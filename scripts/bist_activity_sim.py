@@ -3,7 +3,7 @@ import os
 import re
 import subprocess
 
-from gate_models import fail, write_cell_models
+from gate_models import dump_steps, fail, write_cell_models
 
 parser = argparse.ArgumentParser(description="BIST run on the final netlist, dumping its activity")
 parser.add_argument("--netlist", required=True)
@@ -52,11 +52,6 @@ if result.returncode or "BIST PASS" not in output or "FAIL" in output or not win
     fail("the BIST simulation failed")
 
 # the window in the dump's own time steps
-with open(dump) as stream:
-    header = stream.read(4096)
-scale = re.search(r"\$timescale\s+(\d+)\s*(ps|fs|ns)\s+\$end", header)
-if not scale:
-    fail(f"no time scale in {dump}")
-step_ps = int(scale.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[scale.group(2)]
+begin, end = dump_steps(dump, [int(window.group(1)), int(window.group(2))])
 with open(os.path.join(arguments.work, "window.txt"), "w") as stream:
-    stream.write(f"{round(int(window.group(1)) / step_ps)} {round(int(window.group(2)) / step_ps)}\n")
+    stream.write(f"{begin} {end}\n")

@@ -56,3 +56,14 @@ def write_cell_models(liberty, cells, models, netlist, work, yosys):
         stream.write("".join(kept))
         stream.write("\n".join(extra))
     return cells_file
+
+
+def dump_steps(dump, times_ps):
+    """Give times in picoseconds in the time steps of a VCD dump."""
+    with open(dump) as stream:
+        header = stream.read(4096)
+    scale = re.search(r"\$timescale\s+(\d+)\s*(ps|fs|ns)\s+\$end", header)
+    if not scale:
+        fail(f"no time scale in {dump}")
+    step_ps = int(scale.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[scale.group(2)]
+    return [round(time / step_ps) for time in times_ps]
