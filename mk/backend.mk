@@ -42,7 +42,7 @@ GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
 VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
 .PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
-  hold-buffer-area scan-shift-sim reset-sim bist-activity ir-bist layout-picture backend-force
+  hold-buffer-area scan-shift-sim reset-sim bist-activity tracking-activity ir-bist layout-picture backend-force
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -128,6 +128,7 @@ hold-buffer-area: $(FLOW_BUILD)/hold_buffer_area.txt
 scan-shift-sim: $(BACKEND_BUILD)/scan_shift_sim.txt
 reset-sim: $(BACKEND_BUILD)/reset_sim.txt
 bist-activity: $(BACKEND_BUILD)/bist_activity/window.txt
+tracking-activity: $(BACKEND_BUILD)/tracking_activity/window.txt
 ir-bist: $(FLOW_BUILD)/ir_bist.rpt
 
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.def scripts/chain_report.tcl $(BACKEND_SDC)
@@ -174,6 +175,18 @@ $(BACKEND_BUILD)/bist_activity/window.txt: $(FLOW_BUILD)/final.v scripts/bist_ac
 	@rm -f $@
 	$(PYTHON) scripts/bist_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
+
+# activity of the full-rate tracking workload over the testbench's own power
+# window, from the top-level testbench run on the final netlist
+TRACKING_BENCH = $(filter-out $(BENCH_MODELS) $(BENCH_RTL),$(BENCH_SOURCES))
+
+$(BACKEND_BUILD)/tracking_activity/window.txt: $(FLOW_BUILD)/final.v scripts/tracking_activity_sim.py \
+  scripts/gate_models.py scripts/dump_window_main.cpp $(TRACKING_BENCH) $(RAM_MODELS) $(wildcard tb/cells/*.v) design.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON) scripts/tracking_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
+	  --cells $(wildcard tb/cells/*.v) --bench $(TRACKING_BENCH) --top $(BENCH_TOP) --period-ns $(BENCH_PERIOD) \
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
 
 $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
