@@ -42,7 +42,7 @@ GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
 VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
 .PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
-  hold-buffer-area scan-shift-sim reset-sim bist-activity tracking-activity ir-bist layout-picture backend-force
+  hold-buffer-area scan-shift-sim reset-sim bist-activity tracking-activity tracking-power ir-bist layout-picture backend-force
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -129,6 +129,7 @@ scan-shift-sim: $(BACKEND_BUILD)/scan_shift_sim.txt
 reset-sim: $(BACKEND_BUILD)/reset_sim.txt
 bist-activity: $(BACKEND_BUILD)/bist_activity/window.txt
 tracking-activity: $(BACKEND_BUILD)/tracking_activity/window.txt
+tracking-power: $(FLOW_BUILD)/tracking_power.rpt
 ir-bist: $(FLOW_BUILD)/ir_bist.rpt
 
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.def scripts/chain_report.tcl $(BACKEND_SDC)
@@ -188,6 +189,14 @@ $(BACKEND_BUILD)/tracking_activity/window.txt: $(FLOW_BUILD)/final.v scripts/tra
 	$(PYTHON) scripts/tracking_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
 	  --cells $(wildcard tb/cells/*.v) --bench $(TRACKING_BENCH) --top $(BENCH_TOP) --period-ns $(BENCH_PERIOD) \
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
+
+$(FLOW_BUILD)/tracking_power.rpt: $(BACKEND_BUILD)/tracking_activity/window.txt $(FLOW_BUILD)/final.odb \
+  $(FLOW_BUILD)/final.spef scripts/tracking_power.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
+	$(BACKEND_ENV) POWER_DUMP=$(BACKEND_BUILD)/tracking_activity/tracking_power.vcd POWER_WINDOW=$< POWER_REPORT=$@.new \
+	  $(PNR) scripts/tracking_power.tcl > $(FLOW_BUILD)/tracking_power.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/tracking_power.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
 
 $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
   scripts/ir_bist.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
