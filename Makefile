@@ -15,8 +15,10 @@ include mk/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: test ci lock design-bench early signoff model-test unit own-checks equivalence-stitched
+.PHONY: test ci lock design-bench early signoff release model-test unit own-checks equivalence-stitched
 
 test: ci
 
@@ -49,4 +51,8 @@ own-checks: backend-checks
 	python3 scripts/check_m7_reservation.py $(FLOW_BUILD)/final.def
 
 signoff: backend own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# a release: the same run with the release bars, its figures written to runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"

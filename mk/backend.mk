@@ -42,7 +42,7 @@ GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
 VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
 .PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
-  hold-buffer-area scan-shift-sim reset-sim bist-activity tracking-activity tracking-power ir-bist layout-picture backend-force
+  hold-buffer-area scan-shift-sim reset-sim bist-activity tracking-activity tracking-power ir-bist ir-tracking layout-picture backend-force
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -51,7 +51,7 @@ eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/klt_tracker_$(corner).lib)
 backend: finish views
-backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim ir-bist
+backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim ir-bist ir-tracking
 
 # input stamps
 # A stamp holds the hash of a stage's inputs and of its command line, and is
@@ -145,6 +145,7 @@ reset-sim: $(BACKEND_BUILD)/reset_sim.txt
 bist-activity: $(BACKEND_BUILD)/bist_activity/window.txt
 tracking-activity: $(BACKEND_BUILD)/tracking_activity/window.txt
 tracking-power: $(FLOW_BUILD)/tracking_power.rpt
+ir-tracking: $(FLOW_BUILD)/ir_tracking.rpt
 ir-bist: $(FLOW_BUILD)/ir_bist.rpt
 
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.def scripts/chain_report.tcl $(BACKEND_SDC)
@@ -219,4 +220,14 @@ $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUIL
 	  IR_SDC=constraints/bist.sdc IR_LABEL=BIST IR_STEM=ir_bist IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_bist_offsets.csv \
 	  $(PNR) scripts/ir_workload.tcl > $(FLOW_BUILD)/ir_bist.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/ir_bist.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# static drop on the tracking workload at every offset of the bump array;
+# sign-off judges the required offset on its own run of the same workload
+$(FLOW_BUILD)/ir_tracking.rpt: $(BACKEND_BUILD)/tracking_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
+  scripts/ir_workload.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
+	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/tracking_activity/tracking_power.vcd IR_WINDOW=$< IR_SCOPE=klt_tracker_tb/dut \
+	  IR_SDC=constraints/func.sdc IR_LABEL=tracking IR_STEM=ir_tracking IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_tracking_offsets.csv \
+	  $(PNR) scripts/ir_workload.tcl > $(FLOW_BUILD)/ir_tracking.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/ir_tracking.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
