@@ -102,6 +102,8 @@ $(EQCHECK_DIR)/layout/result.txt: $(EQCHECK_DIR)/layout/inputs.sha256
 PNR ?= laypnr -exit -no_splash
 OPENROAD ?= openroad -exit -no_splash
 SIM_CMD ?= poppy sim
+# timer settings that a report sources to read as sign-off does
+PNR_TIMING_SETTINGS ?= tools/timing_settings.tcl
 SIM_RANDOM_START ?= --two-state=random:$(BENCH_SEED) --two-state-module klt_tracker
 
 # tool-neutral names for the equivalence targets
