@@ -1,0 +1,48 @@
+# reports on the final layout
+
+PNR ?= $(error PNR is not set; include tools/tools.mk)
+PNR_TIMING_SETTINGS ?=
+PYTHON ?= python3
+FLOW_BUILD ?= build/flow
+REPORTS_BUILD ?= build/reports
+
+# timing paths
+# One session for each mode and corner: setup at the slow corner, hold at the
+# fast one. Sessions run side by side, TIMING_PATHS_JOBS at a time.
+TIMING_MODES ?= func shift capture bist tap
+TIMING_PATHS_SPEF ?= $(FLOW_BUILD)/final.spef
+TIMING_PATHS_COUNT ?= 100
+TIMING_PATHS_JOBS ?= 2
+TIMING_PATHS_THREADS ?= 2
+TIMING_PATHS_DIR = $(REPORTS_BUILD)/timing_paths
+# the last whole sign-off run, for its figures and its own parasitics
+SIGNOFF_RUN ?= build/signoff/klt_tracker
+TIMING_PATHS_NOTES ?=
+TIMING_PATHS_INPUTS = scripts/timing_paths.tcl scripts/timing_paths.py flow/common.tcl flow/settings.tcl \
+  $(wildcard constraints/*.sdc) $(PNR_TIMING_SETTINGS) $(FLOW_BUILD)/final.odb $(TIMING_PATHS_SPEF) \
+  $(wildcard $(SIGNOFF_RUN)/report.json) $(TIMING_PATHS_NOTES)
+
+signoff_spef = $(wildcard $(SIGNOFF_RUN)/parasitics/$(1).spef)
+timing_sessions = $(foreach mode,$(TIMING_MODES), \
+  "$(mode) slow $(TIMING_PATHS_SPEF) $(TIMING_PATHS_COUNT) $(TIMING_PATHS_DIR)/$(mode)_slow" \
+  "$(mode) fast $(TIMING_PATHS_SPEF) $(TIMING_PATHS_COUNT) $(TIMING_PATHS_DIR)/$(mode)_fast" \
+  $(if $(call signoff_spef,SS),"$(mode) slow $(call signoff_spef,SS) 1 $(TIMING_PATHS_DIR)/signoff_parasitics/$(mode)_slow") \
+  $(if $(call signoff_spef,FF),"$(mode) fast $(call signoff_spef,FF) 1 $(TIMING_PATHS_DIR)/signoff_parasitics/$(mode)_fast"))
+
+.PHONY: timing-paths
+
+timing-paths: $(REPORTS_BUILD)/timing_paths.rst
+
+$(REPORTS_BUILD)/timing_paths.rst: $(TIMING_PATHS_INPUTS)
+	@rm -rf $(TIMING_PATHS_DIR)
+	@mkdir -p $(TIMING_PATHS_DIR)/signoff_parasitics
+	@printf '%s\n' $(timing_sessions) | xargs -P $(TIMING_PATHS_JOBS) -L 1 sh -c \
+	  'echo "timing paths: $$0 $$1 $$(basename $$2)"; \
+	   FLOW_BUILD=$(FLOW_BUILD) PATHS_MODE=$$0 PATHS_CORNER=$$1 PATHS_SPEF=$$2 PATHS_COUNT=$$3 PATHS_REPORT=$$4.rpt \
+	   PATHS_THREADS=$(TIMING_PATHS_THREADS) PATHS_SETTINGS=$(PNR_TIMING_SETTINGS) $(PNR) scripts/timing_paths.tcl > $$4.log 2>&1 \
+	   || { tail -n 5 $$4.log; echo "timing paths: $$0 $$1 failed, see $$4.log"; exit 255; }'
+	$(PYTHON) scripts/timing_paths.py --reports $(TIMING_PATHS_DIR) --modes $(TIMING_MODES) \
+	  --layout $(FLOW_BUILD)/final.odb --spef $(TIMING_PATHS_SPEF) --signoff-run $(SIGNOFF_RUN) \
+	  --signoff-figures runs/signoff.csv $(if $(TIMING_PATHS_NOTES),--notes $(TIMING_PATHS_NOTES)) --output $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
