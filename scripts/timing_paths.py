@@ -356,16 +356,12 @@ def literal(value):
     return "``%s``" % value
 
 
-def table(header, rows, widths=None):
-    lines = [".. list-table::", "   :header-rows: 1"]
-    if widths:
-        lines.append("   :widths: " + " ".join(str(width) for width in widths))
-    lines.append("")
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
-    lines.append("")
-    return lines
+def table(header, rows):
+    cells = [[str(cell) for cell in row] for row in [header] + rows]
+    sizes = [max(len(row[index]) or 1 for row in cells) for index in range(len(header))]
+    border = "  ".join("=" * size for size in sizes)
+    line = lambda row: "  ".join(cell.ljust(size) for cell, size in zip(row, sizes)).rstrip()
+    return [border, line(cells[0]), border] + [line(row) for row in cells[1:]] + [border, ""]
 
 
 def digest(file_name):
@@ -456,7 +452,7 @@ def main():
             worst[mode, corner] = path
             rows.append([mode, "%s (%s)" % (tag, check), signed(path["slack"]), literal(short(path["start"])),
                          literal(short(path["end"])), classify(path)[1]])
-    out += table(["Mode", "Corner", "Worst slack (ps)", "Start", "End", "Limited by"], rows, [8, 8, 8, 25, 25, 26])
+    out += table(["Mode", "Corner", "Worst slack (ps)", "Start", "End", "Limited by"], rows)
     async_worst = {}
     for (mode, corner), (head, paths) in results.items():
         for path in paths:
@@ -514,16 +510,24 @@ def main():
 
     # paths of each mode
     out += heading("Paths by mode", "-")
+    shown = {}
     for mode in args.modes:
         out += heading(mode, "~")
         for corner, check, tag in CORNERS:
             chosen = listed(results[mode, corner][1])
+            key = (corner, tuple((path["start"], path["end"], path["slack"]) for path in chosen))
+            if key in shown:
+                out.append("%s at %s: the same %d paths and slacks as in %s." % (check.capitalize(), tag,
+                                                                                 len(chosen), shown[key]))
+                out.append("")
+                continue
+            shown[key] = mode
             out.append("%s at %s: the %d worst endpoints, then the worst path of each further kind among the "
                        "reported ones." % (check.capitalize(), tag, min(LISTED_WORST, len(chosen))))
             out.append("")
             rows = [[signed(path["slack"]), literal(short(path["start"])), literal(short(path["end"])),
                      classify(path)[1]] for path in chosen]
-            out += table(["Slack (ps)", "Start", "End", "Limited by"], rows, [8, 30, 30, 32])
+            out += table(["Slack (ps)", "Start", "End", "Limited by"], rows)
             for path in chosen:
                 out.append("%s %s ps, %s to %s::" % (check.capitalize(), signed(path["slack"]),
                                                      literal(short(path["start"])), literal(short(path["end"]))))
@@ -560,7 +564,7 @@ def main():
             rows.append([text, signed(margins[key])])
     rows.append(["Period", "%.1f" % parts["period"]])
     rows.append(["Slack", signed(path["slack"])])
-    out += table(["Part", "ps"], rows, [60, 15])
+    out += table(["Part", "ps"], rows)
     counts = {}
     for instance, cell in sorted({(stage["instance"], stage["cell"]) for stage in stages}):
         counts[vt(cell)] = counts.get(vt(cell), 0) + 1
@@ -568,8 +572,7 @@ def main():
     out.append("")
     rows = [[literal(stage["instance"]), literal(stage["cell"]), vt(stage["cell"]), "%g" % (stage["fanout"] or 0),
              "%.1f" % (stage["cap"] or 0), "%.1f" % stage["delay"], "%.1f" % stage["wire"]] for stage in stages]
-    out += table(["Instance", "Cell", "Vt", "Fanout", "Load (fF)", "Cell delay (ps)", "Wire after (ps)"], rows,
-                 [26, 26, 8, 8, 8, 10, 10])
+    out += table(["Instance", "Cell", "Vt", "Fanout", "Load (fF)", "Cell delay (ps)", "Wire after (ps)"], rows)
 
     if args.notes:
         with open(args.notes) as stream:
