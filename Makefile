@@ -13,6 +13,9 @@ include mk/backend.mk
 # hand-off views for chip integration
 include mk/handoff.mk
 
+# reports on the final layout
+include mk/reports.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
