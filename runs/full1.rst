@@ -11,7 +11,9 @@ Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, gatesim,
 placement, macros, grid, routing, lvs, drc, power, ir, parasitics, corners,
 and slack (120 of 120 items: setup, hold, recovery, removal and pulse width
 in five modes at two corners). Power was 100 mW at the typical corner over
-the workload's full-rate window, the macros' 37 mW included.
+the workload's full-rate window. Of that, the macros took 62.7 mW: the
+specification's 37.0 mW, which sign-off adds, and 25.7 mW from the macros'
+own views. (An earlier version of this record gave the macros 37 mW.)
 
 Failed::
 
