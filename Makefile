@@ -10,6 +10,9 @@ include mk/flow.mk
 # scan stitching, clock trees, routing, finishing and views
 include mk/backend.mk
 
+# hand-off views
+include mk/release.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 
