@@ -14,6 +14,7 @@ FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/klt_tracker.v
 FLOW_SDC ?= constraints/func.sdc
 BACKEND_BUILD ?= build/backend
+SIM_THREADS ?= 4
 
 BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 BACKEND_SDC = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
@@ -42,7 +43,7 @@ GDS_INPUTS = flow/merge_gds.py $(FLOW_BUILD)/final.def
 VIEW_INPUTS = flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
 .PHONY: stitch cts route eco finish views backend backend-checks chain-report clock-report \
-  hold-buffer-area scan-shift-sim reset-sim bist-activity ir-bist layout-picture backend-force
+  hold-buffer-area scan-shift-sim reset-sim tap-bist-sim bist-activity ir-bist layout-picture backend-force
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -51,7 +52,7 @@ eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/klt_tracker_$(corner).lib)
 backend: finish views
-backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim ir-bist
+backend-checks: chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist
 
 # input stamps
 # A stamp holds the hash of a stage's inputs and of its command line, and is
@@ -127,6 +128,7 @@ clock-report: $(FLOW_BUILD)/clock_report.txt
 hold-buffer-area: $(FLOW_BUILD)/hold_buffer_area.txt
 scan-shift-sim: $(BACKEND_BUILD)/scan_shift_sim.txt
 reset-sim: $(BACKEND_BUILD)/reset_sim.txt
+tap-bist-sim: $(BACKEND_BUILD)/tap_bist_sim.txt
 bist-activity: $(BACKEND_BUILD)/bist_activity/window.txt
 ir-bist: $(FLOW_BUILD)/ir_bist.rpt
 
@@ -162,6 +164,18 @@ $(BACKEND_BUILD)/reset_sim.txt: $(FLOW_BUILD)/final.v scripts/reset_sim.py scrip
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/reset_sim.py --netlist $< --work $(BACKEND_BUILD)/reset --cell-models $(PLATFORM)/verilog/stdcell \
 	  --models $(RAM_MODELS) --simulator "$(SIM_CMD)" > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+# TAP and BIST on the final netlist, held to the hand-off's TAP table
+$(BACKEND_BUILD)/tap_bist_sim.txt: $(FLOW_BUILD)/final.v build/handoff/tap_instructions.rst scripts/tap_bist_sim.py \
+  scripts/gate_models.py scripts/tap_bist_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/tap_bist_sim.py --netlist $< --table build/handoff/tap_instructions.rst \
+	  --work $(BACKEND_BUILD)/tap_bist --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
+	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads $(SIM_THREADS) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
