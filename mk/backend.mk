@@ -155,7 +155,7 @@ $(BACKEND_BUILD)/scan_shift_sim.txt: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_ch
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --work $(BACKEND_BUILD)/scan_shift --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
-	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4 > $@.new \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads $(SIM_THREADS) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
