@@ -113,3 +113,26 @@ names = [
   "reg_wdata[31]",
 ]
 reason = "descriptor bits 127:83, byte address bits 1:0 and write data bits 31:24 reach no register, as the interface specifies"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/tap_instructions.rst"
+built = "build/handoff/tap_instructions.rst"
+
+# faults of the known risks
+[[fault]]
+patch = "tests/faults/bist_compare_always_pass.patch"
+fails = "bench"
+
+[[fault]]
+name = "request_synchronizer_bypassed"
+build = "python3 tests/faults/bypass_request_sync.py"
+needs = ["build/flow/final.def"]
+fails = "crossings"
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan.py"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+command = "make SIM_THREADS=2 -o build/flow/final.v -o build/flow/scan_chains.txt scan-shift-sim"
+says = "the scan shift simulation failed"
