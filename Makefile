@@ -16,6 +16,9 @@ include mk/handoff.mk
 # reports on the final layout
 include mk/reports.mk
 
+# TAP instruction table for the hand-off
+include mk/release.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8

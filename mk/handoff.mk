@@ -13,7 +13,7 @@ HANDOFF_CORNERS = ss ff
 MODEL_TOLERANCE ?= 2.0
 MODEL_PESSIMISM ?= 30.0
 # views that others build into the hand-off folder, such as the TAP instruction table
-HANDOFF_EXTRA ?=
+HANDOFF_EXTRA ?= $(HANDOFF_DIR)/tap_instructions.rst
 
 DESIGN_NAME = klt_tracker
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib)) \
@@ -121,11 +121,11 @@ $(HANDOFF_CHECK)/models.txt: $(MODEL_CHECKS)
 	@cat $@
 
 # manifest: each view with its mode and corner, the commit and the layout
-$(HANDOFF_DIR)/manifest.json: $(HANDOFF_LAYOUT) $(HANDOFF_COMMITTED) $(HANDOFF_CHECKS) scripts/handoff_manifest.py $(FLOW_BUILD)/final.def
+$(HANDOFF_DIR)/manifest.json: $(HANDOFF_LAYOUT) $(HANDOFF_COMMITTED) $(HANDOFF_EXTRA) $(HANDOFF_CHECKS) scripts/handoff_manifest.py $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --layout $(FLOW_BUILD)/final.def --output $@
 
 # committed copies, which sign-off holds equal to a fresh build
 views-commit: handoff
 	@mkdir -p views
-	cp -f $(HANDOFF_COMMITTED) views/
+	cp -f $(HANDOFF_COMMITTED) $(HANDOFF_EXTRA) views/
 	@echo "views/ renewed from $(HANDOFF_DIR); commit it with the layout it comes from"

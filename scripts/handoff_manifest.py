@@ -35,6 +35,7 @@ VIEWS = [
     (r"^klt_tracker_(\w+)_(ss|ff|tt)\.lib$", "timing model", "make handoff (flow/handoff_model.tcl)"),
     (r"^klt_tracker_(\w+)\.sdc$", "stand-alone constraints", "make handoff (scripts/handoff_sdc.py)"),
     (r"^scan_chains\.txt$", "scan chain description", "make handoff (scripts/chain_report.tcl)"),
+    (r"^tap_instructions\.rst$", "TAP instruction table", "make tap-table (scripts/tap_table.py)"),
 ]
 CORNERS = {"ss": "SS", "ff": "FF", "tt": "TT"}
 
@@ -61,7 +62,7 @@ for name in sorted(os.listdir(args.folder)):
             continue
         views.append({"file": name, "view": "other", "mode": "-", "corner": "-", "made by": "-", "sha256": digest(path)})
 
-expected = 1 + 1 + 1 + 1 + 11 + 5 + 1
+expected = 1 + 1 + 1 + 1 + 11 + 5 + 1 + 1
 if sum(1 for view in views if view["view"] != "other") != expected:
     print(f"Error: {args.folder} holds {len(views)} views, {expected} expected")
     sys.exit(1)
