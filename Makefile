@@ -24,7 +24,7 @@ SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: test ci lock design-bench early signoff release model-test unit own-checks equivalence-stitched
+.PHONY: test ci lock design-bench early signoff release record model-test unit own-checks equivalence-stitched
 
 test: ci
 
@@ -59,6 +59,10 @@ own-checks: backend-checks
 signoff: backend own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# a release: the same run with the release bars, its figures written to runs/signoff.csv
+# A release is the same run with the release bars. Its record check holds the
+# figures to runs/signoff.csv, which a run of its own renews with --record.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
