@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a concrete
 failing case. A second reading of the plan against the requirements added
-findings S1 to S5. The table keeps the result and names the test or run that
+findings S1 to S5, and a reading of the first signed-off layout's records
+added L1 to L6. The table keeps the result and names the test or run that
 covers each finding. Bench runs are the ``+test=`` entries of the top-level
 testbench.
 
@@ -140,3 +141,53 @@ testbench.
        BIST_CTRL update, TRST and Test-Logic-Reset. The core's done clears
        when start falls.
      - bench ``tap_bist`` (two runs with different backgrounds)
+   * - L1
+     - The drop on VDD was 2.39% against 2.4% at one assumed alignment of
+       the bump array. Over all offsets of the array the drop on BIST ranged
+       from 1.38% to 2.71% on the worse rail, since at some offsets the nearest row of bumps
+       lies 40 um south of the SRAMs along the north edge.
+     - serious
+     - The block requires the offset that puts a VDD and a VSS row over
+       those SRAMs, stated in the integration notes and the abstract. M8 and
+       M9, which set most of the drop, are at the technology's widest strap.
+     - sign-off ``ir`` at the required offset, ``make ir-bist`` and
+       ``make ir-tracking`` over every offset (runs ``ir_offsets1`` and
+       ``release1``)
+   * - L2
+     - The integration notes gave the block 2.4% at its measured power and
+       said that this left part of the 3% budget to the chip. Drop is linear
+       in current, so 2.4% at the measured power is the whole 3% at 1.25
+       times it.
+     - moderate
+     - The notes give the block's drop at 1.25 times the heavier workload
+       and the share of the 3% that is left to the chip.
+     - integration notes, Supply
+   * - L3
+     - The README gave macros 62.7 mW of 100.3 mW, and run ``full1``'s
+       record gave the macros 37 mW. Sign-off adds the specification's
+       macro figures (37.0 mW) to what the macros' views give at the
+       workload's activity (25.7 mW).
+     - minor
+     - The README gives sign-off's breakdown and how the macro figures
+       enter it. ``full1``'s record is corrected.
+     - sign-off ``power`` (run ``release1``)
+   * - L4
+     - No record showed which paths limit setup and hold in each mode.
+     - minor
+     - ``make timing-paths`` lists the worst setup paths at SS and hold
+       paths at FF in each mode with what limits them.
+     - run ``release1``, timing paths
+   * - L5
+     - The README picture showed routing over the whole die, so the
+       floorplan that its caption describes could not be seen.
+     - minor
+     - The picture shows placed cells by unit, the macros, the M7 bands and
+       the pins, without signal routing.
+     - ``make layout-picture``
+   * - L6
+     - Crosstalk, electromigration and dynamic drop were not run, and the
+       README did not say so.
+     - moderate
+     - Listed as not checked, with the reason, in the README and the
+       integration notes.
+     - README status, integration notes

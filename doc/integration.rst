@@ -1,8 +1,12 @@
 Integration notes
 =================
 
-``klt_tracker`` is handed to chip integration as one hardened block. This
-note lists what the block needs from the chip and what it delivers.
+``klt_tracker`` is handed to chip integration as one hardened block of
+242.028 x 160.920 um on ASAP7. It has three asynchronous clocks, is fed from
+the chip's bump array on its own M9 straps, and leaves ten bands of M7 open
+for the chip's buses. This note gives what the block needs from the chip and
+what it delivers. The figures come from release run ``release1`` (commit
+``1018a94``) unless another run is named.
 
 RTL freeze
 ----------
@@ -12,7 +16,7 @@ outline below is the one that 52% utilization (cells, taps and macros over
 the core) gives at 1.5:1. The floorplan sizes the core from the synthesized
 area and the growth measured on the routed layout of run ``full3``: 5.2% of
 the scan netlist's cell area for repair and the clock trees, and 365 um2 of
-hold buffers. Run ``full5`` is made on this outline.
+hold buffers. The die area is a limit of the specification from freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -36,57 +40,6 @@ a report, a review finding or a failing test.
 
 Views
 -----
-
-``make backend`` writes, under ``build/flow/``: the GDS (``final.gds``, cells
-kept as instances, merged with the platform's layer map), the DEF and
-database, the netlist without fill and taps (``final.v``), the extracted
-parasitics (``final.spef``), the abstract (``klt_tracker.lef``), and one
-Liberty view per corner (``klt_tracker_slow.lib``, ``_typical``, ``_fast``),
-each written in a session with that corner alone and from constraints
-without the driving cell, so that the fast view keeps the fast
-clock-to-output. The constraints are the five SDC files in
-``constraints/``, one per mode. The scan chain description is
-``build/flow/scan_chains.txt``, and the TAP instruction table is in the
-interface document.
-
-Supply
-------
-
-VDD and VSS are fed from the chip's bumps: one 50 um array with the two rails
-on alternate sites, six sites a rail over the block, landing on the block's
-M9 straps under 16 um pads. The feed points that sign-off uses stand in
-``signoff/klt_tracker.power.toml``; the array's alignment to the block is
-assumed there and must be confirmed by the chip. The block's own static drop
-limit is 2.4% a rail at its measured power, which leaves the rest of the 3%
-budget to the chip's grid above it.
-
-Routing above the block
------------------------
-
-The block routes signals on M2 to M7 and keeps ten north-south bands of M7,
-8 um wide on a 24 um pitch, free of its own wires and straps for the chip's
-buses. M8 and M9 carry the block's supply straps only.
-
-Clocks and resets
------------------
-
-``core_clk`` (1.111 ns), ``reg_clk`` (4.0 ns) and ``tck`` (20 ns) are
-mutually asynchronous. Each has its own active-low reset, at least 16
-``core_clk``, 8 ``reg_clk`` and 2 ``tck`` cycles long with the clocks
-running. After a core reset software must write ``CTRL.restart`` before the
-block accepts descriptors. In shift mode ``core_clk`` and ``reg_clk`` run at
-10 ns in phase from the tester.
-
-Test
-----
-
-``test_mode`` is 1 for scan shift and capture and 0 otherwise. The sixteen
-chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high; SDFH
-scan flops have only an inverting output, so the description file gives each
-chain's inversion. BIST is started and read through the TAP only.
-
-Hand-off folder
----------------
 
 ``make handoff`` builds the views for chip integration into
 ``build/handoff/`` from the routed layout, and ``manifest.json`` there names
@@ -123,6 +76,10 @@ sign-off holds them equal to a fresh build. After a new layout,
    * - Scan chains
      - ``scan_chains.txt``
      - the chain report on the routed layout
+   * - TAP instructions
+     - ``tap_instructions.rst``
+     - generated from the RTL and held to the interface specification;
+       the netlist's TAP is simulated against it
 
 The abstract keeps the routed pins and has the M9 supply straps as VDD and
 VSS pins. M1 to M8 are closed over the die, except M7 and V7, which stay open
@@ -145,7 +102,7 @@ at FF the ``-max`` ones. The one case analysis on a pin inside the block
 (``bist``) applies only where the netlist is read.
 
 Model check
------------
+~~~~~~~~~~~
 
 ``make check-timing-models`` times the routed netlist with its SPEF and each
 model at the same corner, under the same hand-off constraints, and compares
@@ -163,3 +120,207 @@ On the layout of run ``full5``, every model passed: the most optimistic
 figure was +0.65 ps (a clock-to-output at SS) and the most pessimistic
 -17.73 ps (an input hold at SS), and clock-to-output agreed within 1 ps at
 both corners.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, at speed
+     - Period, scan shift
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``reg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 100 ps, 8 ps
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 500 ps, 8 ps
+
+The three clocks are mutually asynchronous in functional use. In shift mode
+the tester drives ``core_clk`` and ``reg_clk`` from one source in phase. The
+block's insertion delay on ``core_clk`` is about 250 ps at SS and 150 ps at
+FF, and the port budgets below already count from it, so the chip needs no
+latency of its own on these clocks beyond balancing its own tree to the
+block's pins.
+
+Each clock has its own active-low reset, asserted and released through a
+synchronizer of its own domain. A reset must be held for at least 16
+``core_clk``, 8 ``reg_clk`` or 2 ``tck`` cycles with its clock running. After
+a core reset the block holds ``desc_ready`` low and drops every DMA beat until
+software writes ``CTRL.restart``, so that no tag of a load from before the
+reset is taken for a new one. ``trst_n`` clears the TAP asynchronously, as
+IEEE 1149.1 requires.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - tracking, the register port and the TAP at speed
+   * - shift
+     - 1
+     - toggles
+     - the sixteen chains, ``scan_in`` and ``scan_out`` at 10 ns
+   * - capture
+     - 1
+     - 0
+     - the at-speed launch and capture cycles, resets from their ports
+   * - bist
+     - 0
+     - 0
+     - March C- on all ten macros, from the BIST sequencer
+   * - tap
+     - 0
+     - 0
+     - TAP shifts, BIST start and status read, tracker idle
+
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
+have only an inverting output, so the chain description gives each chain's
+inversion. Two chains change from ``core_clk`` to ``reg_clk`` through a
+lockup latch. The TAP's flops stay off the chains, since they keep the
+asynchronous TRST. BIST is started and read through the TAP only, as the
+TAP instruction table gives.
+
+The final netlist is simulated in ``make signoff``: every chain is flushed
+and shifted, IDCODE and BYPASS are read through the TAP, every instruction's
+register length and capture are checked against the table, and BIST runs on
+all ten macros, first clean and then with a stuck-at bit planted in one
+macro, whose failure and first failing address the status register reports.
+
+Ports
+-----
+
+Budgets are the time the outside world takes, counted from the clock edge at
+the mean arrival of the block's port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``desc_*``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - ``dma_*``
+     - ``core_clk``
+     - 610 ps
+     - 610 ps
+   * - ``res_*``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``core_clk`` at 10 ns
+     - 4.0 ns
+     - 4.0 ns
+
+``tdo`` and ``tdo_en`` leave falling-edge registers and are strobed at the
+next rising edge of ``tck``. The resets are timed by a bound on their delay
+alone, since they are synchronized inside.
+
+Supply
+------
+
+VDD and VSS are fed from the chip's bumps: one array at a 50 um pitch with
+the two rails on alternate sites, landing on the block's M9 straps under
+16 um pads. The block requires one alignment of that array. Measured from the
+die's lower-left corner, a VDD bump centre lies at (171.014, 105.460) um,
+which is (50, 25) um from the core centre, and the other sites follow at
+50 um with the rails alternating. That puts 20 sites over the block, ten a
+rail, and a row of both rails at y = 155.46 um over the SRAMs along the north
+edge, which draw most of the current. The abstract gives the sites in its
+``bump_sites`` property, and sign-off's feed points are the strap crossings
+under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at TT
+     - Static drop, VDD and VSS
+     - At 1.25 times the power
+   * - Full-rate tracking
+     - 100.3 mW
+     - 1.49%, 1.54%
+     - 1.92%
+   * - All-macro BIST
+     - 76.3 mW
+     - 1.38%, 1.36%
+     - 1.73%
+
+Tracking is the heavier workload. The specification allows 3% a rail at 1.25
+times its power, and since the drop is linear in current, the block's limit
+of 2.4% at the measured power is that whole budget. The block itself takes
+1.92% of it, so 1.08% of VDD (7.5 mV) is left for the chip's grid, package
+and bumps at 1.25 times the block's power. The block's figures assume an
+ideal 0.70 V between the VDD and VSS pads of every site, equal at all sites.
+Tracking's drop is sign-off's, the BIST figure is the project's own run.
+
+At other offsets of the array the drop rises to 2.85% (tracking, VSS, with
+the array 37.5 um up in y), over the limit at five of 32 offsets. One step
+of 12.5 um along either axis from the required alignment keeps it under
+2.2%. The table of every offset is in the run record ``ir_offsets1``. The
+wider M8 and M9 straps that the technology allows would not recover that,
+since they are 1.6 um of at most 2 um already.
+
+Routing above the block
+-----------------------
+
+The block routes signals on M2 to M7 and keeps ten north-south bands of M7,
+8 um wide on a 24 um pitch, free of its own wires and straps for the chip's
+buses. Measured from the die's west edge, the first band spans 9.024 to
+17.024 um and the others follow every 24 um, the last at 225.024 to
+233.024 um. M8 and M9 carry the
+block's supply straps only, which the chip joins from above.
+
+Not checked, and estimates
+--------------------------
+
+The following were not run on the block, and the chip should cover them at
+its level or accept them as open.
+
+- Crosstalk. Neither the layout flow nor sign-off computes delta delay or
+  glitch noise from coupling, so timing is judged on grounded capacitance.
+  The slack left at SS (about 33 ps) is the only allowance for it.
+- Electromigration. The kit's technology LEF gives no current-density rule,
+  so neither the grid nor the signal and clock nets were checked for it. The
+  grid's currents are in the drop runs' reports.
+- Dynamic drop. Only static drop is computed, on the average power of each
+  workload's window. No vector-based or vectorless dynamic analysis was
+  run, and no decap was sized for it.
+- The SRAM macros have typical-corner views only. Timing through their pins
+  at SS and FF, their power and so the drop are estimates. The static drop
+  adds the specification's 4 mW for each 256x64 and 2.5 mW for each 256x32
+  macro to what the macros' own views give at the workload's activity.
+- DRC is the flow's KLayout deck for the kit, on a sample of windows, with
+  the macros as black boxes of their LEF pins. LVS traces the GDS's metal and
+  vias to the cells' pins, since the kit has no LVS deck. The kit has no
+  antenna rules.
