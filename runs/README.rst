@@ -90,9 +90,22 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 12,903
      - ``full5.rst``
+   * - release1
+     - ``e800cc5`` / ``1018a94``
+     - the layout of full5 rebuilt, whole sign-off run with the release bars
+       (PASS)
+     - +31.4
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 12,903
+     - ``release1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
-workload have records of their own: ``floorplan_ir.rst``, ``reset_all.rst``,
-``stitch1.rst``, ``mutants1.rst`` and ``ir_bist1.rst``. ``signoff.csv`` holds
-the figures that the last whole sign-off run recorded.
+workload and the drop at every offset of the bump array have records of
+their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
+``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. ``signoff.csv``
+holds the figures that run ``full5`` recorded, which ``release1``'s record
+check found unchanged.
