@@ -318,15 +318,76 @@ acknowledge starts the next access.
      - 15:0 longest sampler stall caused by one load: the cycles, from the
        first patch beat written to the next sample issued, in which the
        sampler had a sample to issue and issued none
+   * - 0x028
+     - ``BIST_CTRL`` (release 1.1)
+     - read, write
+     - 0
+     - 0 ``start``, 1 ``background``. 31:2 read as 0.
+   * - 0x02C
+     - ``BIST_RESULT`` (release 1.1)
+     - read
+     - 0
+     - 0 ``done``, 10:1 pass of macros 0 to 9 (macro 0 in bit 1), 11
+       ``busy``: a run is armed or running. 31:12 read as 0.
+   * - 0x030
+     - ``BIST_FAIL0`` (release 1.1)
+     - read
+     - 0
+     - first failing address: 7:0 macro 0, 15:8 macro 1, 23:16 macro 2,
+       31:24 macro 3
+   * - 0x034
+     - ``BIST_FAIL1`` (release 1.1)
+     - read
+     - 0
+     - first failing address: 7:0 macro 4, 15:8 macro 5, 23:16 macro 6,
+       31:24 macro 7
+   * - 0x038
+     - ``BIST_FAIL2`` (release 1.1)
+     - read
+     - 0
+     - first failing address: 7:0 macro 8, 15:8 macro 9. 31:16 read as 0.
 
 ``ID`` and ``STATUS`` are answered in the register domain within 2
 ``reg_clk`` cycles. ``STATUS`` is a synchronized copy and lags the core by up
-to 3 ``reg_clk`` cycles. Accesses to the registers from 0x010 up
-are carried out in the core by a four-phase handshake, and acknowledged
-within 12 ``reg_clk`` cycles while the core is out of reset. While the core
+to 3 ``reg_clk`` cycles. Accesses to the core registers are carried out in
+the core by a four-phase handshake, and acknowledged within 12 ``reg_clk``
+cycles while the core is out of reset. In release 1.0 the core registers run
+from 0x010 to 0x024, from release 1.1 from 0x010 to 0x038. While the core
 is in reset such an access waits, and is carried out when the core leaves
 reset (see the table below for an access that the reset overtakes). Other addresses read 0 and ignore writes. A core reset returns every core
 register, the counters included, to its reset value.
+
+Memory test registers (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the memory test can also be run from the register port.
+The register port and the TAP are the two sources of a run. They arm the
+same sequencer, and both report the last run that ended. The function is
+given in the specification (*klt_tracker specification*, section "BIST and
+TAP"). Macro numbers and failing addresses are those of BIST_STATUS (see
+TAP below).
+
+A core reset clears ``BIST_CTRL`` and abandons a run. A register reset alone
+leaves ``BIST_CTRL`` unchanged, like every core register.
+
+Software runs the test in this order:
+
+1. Write ``BIST_CTRL`` with ``start`` 1 and the ``background`` wanted.
+2. Read ``BIST_RESULT`` until ``done`` is 1. That read also holds the pass
+   bits.
+3. Read ``BIST_FAIL0`` to ``BIST_FAIL2``.
+4. Write ``BIST_CTRL`` with ``start`` 0.
+
+The results stay readable after ``start`` is written 0, until the next run
+is armed or a core reset. To run again, ``start`` must be written 0 and then
+1.
+
+The register view of the result, ``BIST_RESULT`` bits 10:0 and
+``BIST_FAIL0`` to ``BIST_FAIL2``, is masked by ``done``. It reads 0 from the
+cycle in which a run is armed, by either source, and after a core reset,
+until a run ends. While ``done`` is 0 the pass bits therefore read 0, which
+does not mean a failure. ``busy`` is not masked. ``STATUS`` bit 5 keeps its
+meaning and counts a run armed by either source.
 
 TAP
 ---
@@ -363,9 +424,30 @@ the next Update-DR, TRST or Test-Logic-Reset, which clear it.
 BIST_STATUS shows ``done`` 0 from every Update-DR with BIST_CTRL selected
 until the run that follows has ended. Once a run has ended, ``desc_ready``
 returns even while ``start`` stays 1. A run starts on a rising edge of ``start`` and takes
-at least 2,560 ``core_clk`` cycles. The status of a run is copied into the TAP
-when it ends, and stays until the next BIST_CTRL update, TRST or
-Test-Logic-Reset. To run again, ``start`` must be written 0 and then 1.
+at least 2,560 ``core_clk`` cycles. From release 1.1 an edge arms a run only
+while no run is armed or running. The status of a run is copied into the TAP
+when it ends. In release 1.0 the copy stays until the next BIST_CTRL update,
+TRST or Test-Logic-Reset, from release 1.1 also until a later run ends,
+whose status then replaces it. To run again, ``start`` must be written 0 and
+then 1.
+
+From release 1.1 the TAP copies the result that the core holds for the
+memory test registers when any run ends, whichever source armed it. The copy
+is made on a rising edge of the TAP's synchronized ``done`` and no longer
+needs the TAP's ``start`` to be 1. TRST sets the TAP's edge register for ``done``, so after TRST only a
+``done`` that rises later is copied. Neither TRST nor Test-Logic-Reset brings
+an old run back.
+
+For runs armed at the TAP, BIST_STATUS ``done`` behaves as in release 1.0.
+Release 1.1 differs in these points:
+
+- A run armed from the register port is copied too, so BIST_STATUS can show
+  ``done`` 1 with the result of such a run.
+- A run that ends just as ``start`` is written 0, so that its ``done``
+  reaches the TAP after the update, is copied with a valid result. In
+  release 1.0 BIST_STATUS then shows ``done`` 0.
+- ``start`` written 1 while a run armed from the register port is pending or
+  running starts no new run, and the end of that run is copied.
 
 Where requests meet
 -------------------
@@ -381,11 +463,13 @@ Where requests meet
        either.
    * - A descriptor while a level request of the other slot is outstanding
      - Accepted if a slot is free. Outstanding loads do not block descriptors.
-   * - A BIST start while features are being tracked
+   * - A BIST start while features are being tracked, from the TAP or
+       (release 1.1) from the register port
      - ``desc_ready`` falls at once. The features in flight run to their
        records, their loads complete, then the run starts with
-       ``desc_ready`` and ``dma_ready`` low until it ends. ``start`` written
-       0 before the run starts withdraws it.
+       ``desc_ready`` and ``dma_ready`` low until it ends. In release 1.0
+       ``start`` written 0 before the run starts withdraws it, from release
+       1.1 only when both sources' ``start`` are 0.
    * - DMA beats with a stale tag, or during quarantine
      - Consumed and dropped.
    * - ``res_ready`` held low
@@ -403,3 +487,45 @@ Where requests meet
    * - A core reset during a BIST run
      - The run is abandoned and ``done`` stays 0. A reset of either side
        alone never starts a run.
+   * - A core reset during a BIST run (release 1.1)
+     - As above, whichever source armed the run. ``BIST_CTRL`` and
+       ``done`` are cleared, so the register view reads 0 until a later run
+       ends. The result of the last run that ended, kept in the core, and
+       the TAP's copy are unchanged.
+   * - Rising edges of both sources' ``start`` in one cycle (release 1.1)
+     - One run is armed, with the ``background`` of ``BIST_CTRL`` at the
+       register port. Its end is reported to both ports.
+   * - A rising edge of one source's ``start`` while a run armed by the
+       other is armed or running (release 1.1)
+     - Ignored. The pending run serves both sources and keeps its
+       ``background``. Its end is reported to both ports.
+   * - ``start`` written 0 by one source before the run ends (release 1.1)
+     - While the other source's ``start`` is 1, the run goes on. Once both
+       are 0, an armed run is withdrawn and a running run abandoned. That
+       run never ends, so it sets no ``done`` and the TAP makes no copy.
+       The core keeps the previous run's result, and the register view
+       reads 0 until a later run ends.
+   * - A core reset just after a run ends (release 1.1)
+     - The TAP either copies the run's result or, if the reset made
+       ``done`` fall before the TAP saw it rise, makes no copy. It never
+       copies a wrong result. The register view reads 0 after the reset.
+   * - A register ``start`` in the cycles after a run armed at the TAP has
+       ended, while the TAP copies (release 1.1)
+     - A new run is armed. The TAP's copy completes and holds the ended
+       run's result, which the core keeps until the new run ends. The
+       register view reads 0 until then. The end of the new run is copied
+       into the TAP as well.
+   * - A register ``start`` in quarantine, after a core reset and before
+       ``CTRL.restart`` (release 1.1)
+     - Allowed. The run starts, since both slots are empty. Stale DMA beats
+       are still consumed and dropped, and quarantine still ends only with
+       ``CTRL.restart``.
+   * - A register reset alone (release 1.1)
+     - ``BIST_CTRL``, ``BIST_RESULT`` and ``BIST_FAIL0`` to ``BIST_FAIL2``
+       are unchanged. It never arms, withdraws or abandons a run.
+   * - An access to the memory test registers in the first cycle after a
+       core reset or a register reset ends (release 1.1)
+     - Completes normally, with the same effect as at any other time. An
+       access made while the core is in reset waits for the reset to end,
+       as for every core register. After a core reset ``BIST_CTRL`` and the
+       register view read 0.

@@ -381,9 +381,11 @@ Counters
 
 Register handshake
   The register side answers ``ID``, ``STATUS`` and unused addresses in the
-  cycle after it sees the request. For a core register it holds word
-  address, write flag and data, then raises a request level one cycle
-  later. The core sees it through ``sync_cell``, makes the access in one
+  cycle after it sees the request. From release 1.1 the core registers also
+  include ``BIST_CTRL``, ``BIST_RESULT`` and ``BIST_FAIL0`` to
+  ``BIST_FAIL2``, which are unused addresses in release 1.0 (see BIST and
+  TAP). For a core register it holds word address, write flag and data,
+  then raises a request level one cycle later. The core sees it through ``sync_cell``, makes the access in one
   cycle, waits four cycles and raises its acknowledge, which returns
   through ``sync_cell``. The register side then drops its request, gives
   ``reg_ack`` with the core's read data, and starts a new request only
@@ -607,9 +609,11 @@ DMA beat is consumed and dropped until ``CTRL.restart`` is written. A stream
 that was in flight across the reset therefore cannot reach a new feature,
 even though tags restart from sequence 0. A register reset alone aborts a
 register access in progress (a write that had not been acknowledged may or
-may not take effect) and leaves the core running. A TRST alone returns the
-TAP to Test-Logic-Reset, clears BIST_CTRL and the captured BIST status, and
-leaves tracking alone.
+may not take effect) and leaves the core running. From release 1.1 a core
+reset also clears the register ``BIST_CTRL`` and the done flag of the
+register view, and a register reset alone leaves both, and any run,
+unchanged. A TRST alone returns the TAP to Test-Logic-Reset, clears
+BIST_CTRL and the captured BIST status, and leaves tracking alone.
 
 Modes
 -----
@@ -725,18 +729,59 @@ Start and done
   ``start`` that rises while the core is in reset is therefore ignored, and
   must be written 0 and 1 again.
 
+  From release 1.1 a run has a second source, the register ``BIST_CTRL``
+  (0x028), whose ``start`` and ``background`` are already on ``core_clk``.
+  Its ``start`` has an edge register of its own, also without reset and
+  following the bit in every cycle. A rising edge of either source's
+  ``start`` arms a run, but only when no run is armed or running. An edge
+  that comes while a run is armed or running is ignored, and the pending
+  run then serves both sources. The run takes the ``background`` of the
+  source whose edge armed it, and the register's when both edges come in
+  one cycle. The TAP's ``background`` is taken with its edge as in release
+  1.0.
+
   ``bist_armed`` holds the request. The run starts in the first cycle in
   which ``idle`` is high, but never in the first cycle of ``bist_armed``,
-  because a descriptor can still be accepted in that cycle. A ``start`` that
-  falls while armed withdraws the request. A ``start`` that falls during a
-  run abandons it, and so does a core reset. An abandoned run never sets
-  ``done``.
+  because a descriptor can still be accepted in that cycle. In release 1.0
+  a ``start`` that falls while armed withdraws the request, and a ``start``
+  that falls during a run abandons it. From release 1.1 the request is
+  withdrawn, and a run abandoned, only when both sources' ``start`` are 0
+  as the core sees them (the TAP's synchronized ``start`` and the register
+  bit). A core reset abandons a run in both releases. An abandoned run
+  never sets ``done``, and from release 1.1 a withdrawn or abandoned run
+  changes no result.
 
-  ``done`` rises with the capture of the last comparison and is cleared
-  when the synchronized ``start`` falls and by a core reset. Pass and the
-  failing addresses are not reset. They change only when the next run
-  starts, so a core reset just after a run cannot change them while the TAP
-  copies them.
+  ``done`` (``bist_done``, towards the TAP) rises with the capture of the
+  last comparison. In release 1.0 it is cleared when the synchronized
+  ``start`` falls and by a core reset. From release 1.1 it falls when both
+  sources' ``start`` are 0, at a core reset, or when a later run makes its
+  first read, at least 256 cycles after that run starts. A register
+  ``start`` that arms a run just after a TAP-armed run has ended therefore
+  cannot cut ``done`` short before the TAP has copied the result.
+
+  Pass and the failing addresses of the sequencer are not reset. They
+  change only when the next run starts. In release 1.0 the TAP copies them
+  directly, and a core reset just after a run cannot change them during the
+  copy. From release 1.1 they are the sequencer's working state,
+  which neither port reads.
+
+  Release 1.1 adds a result register of ten pass bits and 80 address bits
+  on ``core_clk``, without reset, which both ports read. It is loaded at the
+  edge at which the last comparison is captured, with the values that this
+  capture produces, and at no other time. A withdrawn or abandoned run
+  therefore leaves it holding the last run that ended, and a core reset
+  never changes it. The next run cannot end sooner than 2,560 ``core_clk``
+  cycles after it is armed, so the result register is stable for far longer
+  than the TAP's copy takes.
+
+  Release 1.1 also adds a done flag on ``core_clk`` for the register view.
+  It is set at the edge at which a run ends, and cleared by a core reset
+  and by every arming, but not when the sources' ``start`` return to 0. It
+  is bit 0 of ``BIST_RESULT`` and masks bits 10:1 and ``BIST_FAIL0`` to
+  ``BIST_FAIL2``, which therefore read 0 from the cycle in which a run is
+  armed, and after a core reset, until a run ends. Bit 11 (``busy``) is
+  ``bist_armed`` or ``bist_running`` and is not masked. STATUS bit 5 keeps
+  its meaning and counts runs armed by either source.
 
 TAP state machine
   The controller follows the state diagram of IEEE 1149.1 on ``tck`` and is
@@ -747,14 +792,35 @@ TAP state machine
   shift register. BIST_CTRL captures its current update value.
 
 Status copy
-  The TAP synchronizes ``done`` with ``sync_cell``. On a rising edge of the
-  synchronized ``done`` while ``start`` is set, it copies ``done``, pass and
-  the failing addresses. The copy is cleared on the rising edge that leaves
-  Update-DR with BIST_CTRL selected, in Test-Logic-Reset and by TRST. The
-  copy needs ``start``, because a run that ends just as ``start`` is written
-  0 still shows a rising ``done`` at the TAP after the update. Writing
-  ``start`` 1 while it is already 1 clears the copy and starts no run, and
-  the copy is then filled only by a run that was already in progress.
+  The TAP synchronizes ``done`` with ``sync_cell``. In release 1.0, on a
+  rising edge of the synchronized ``done`` while ``start`` is set, it copies
+  ``done``, pass and the failing addresses. The copy is cleared on the
+  rising edge that leaves Update-DR with BIST_CTRL selected, in
+  Test-Logic-Reset and by TRST. In release 1.0 the copy needs ``start``,
+  because a run that ends just as ``start`` is written 0 still shows a
+  rising ``done`` at the TAP after the update. Writing ``start`` 1 while it
+  is already 1 clears the copy and starts no run. In release 1.0 the copy is
+  then filled only by a run that was already in progress, from release 1.1
+  by the next run that ends.
+
+  From release 1.1 the TAP copies ``done`` and the result register on every
+  rising edge of the synchronized ``done``, whatever its own ``start``.
+  Every run that ends is copied, whichever source armed it, and a later
+  run's end replaces the copy, so both ports report the last run that
+  ended. The copy takes 3 ``tck`` cycles (60 ns) from the rise of ``done``
+  at the TAP's synchronizer. A run that ends just as ``start`` is written 0
+  is copied if its ``done`` reaches the TAP after the update, and its result
+  is valid. A run armed from the register port also fills BIST_STATUS. A
+  ``start`` written at the TAP while a register-armed run is pending or
+  running starts no run, and the end of that run is copied.
+
+  From release 1.1 TRST sets the edge register of the synchronized ``done``
+  instead of clearing it, so after TRST only a ``done`` that rises later is
+  copied, and neither TRST nor Test-Logic-Reset brings an old run back. A
+  ``done`` that falls again within about one ``tck`` cycle of its rise,
+  through a core reset or both sources' ``start`` returning to 0, can be
+  missed by the synchronizer, and no copy is then made. A wrong copy is
+  never made, because the result register changes only when a run ends.
 
 Macros
 ------
