@@ -19,6 +19,10 @@ include mk/reports.mk
 # TAP instruction table for the hand-off
 include mk/release.mk
 
+# release 1.1, a functional ECO on release 1.0's routed database
+include mk/eco1.mk
+include tools/eco1.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
@@ -49,15 +53,17 @@ early: stitch
 equivalence-stitched: stitch
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
 
-ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-feed-points check-floorplan early equivalence-stitched
+ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-feed-points check-floorplan early equivalence-stitched eco1-lock
 
 # own checks on the routed layout
 own-checks: backend-checks
 	python3 scripts/vt_share.py --max-share 0.32 $(FLOW_BUILD)/final.v
 	python3 scripts/check_m7_reservation.py $(FLOW_BUILD)/final.def
 
+# Both releases: 1.0 first, then the ECO of release 1.1 on its database.
 signoff: backend own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-signoff
 
 # A release is the same run with the release bars. Its record check holds the
 # figures to runs/signoff.csv, which a run of its own renews with --record.

@@ -110,7 +110,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    output logic [7:0]  bt_addr,
    output logic        bt_we,
    output logic        bt_read,
-@@ -21,6 +26,10 @@
+@@ -21,6 +26,11 @@
    logic       start_sync;
    logic       start_last;
    logic       start_rise;
@@ -118,10 +118,11 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 +  logic       reg_start_rise;
 +  logic       start_any;
 +  logic       arm;
++  logic       tap_background;
    logic       armed_before;
    logic       launch;
    logic       run_first;
-@@ -58,9 +67,22 @@
+@@ -58,9 +68,26 @@
  
    assign start_rise = start_sync & ~start_last;
  
@@ -138,6 +139,10 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 +  assign start_any = start_sync | reg_start;
 +  assign arm = (start_rise | reg_start_rise) & ~bist_armed & ~bist_running;
 +
++  // The TAP's background is held while its start is synchronized, so it is
++  // taken only with the synchronized edge.
++  assign tap_background = start_rise & bist_background_raw;
++
    // A descriptor can still be taken in the first cycle of bist_armed, before
    // desc_ready falls, so idle is only trusted from the second cycle on.
 -  assign launch = bist_armed & armed_before & idle & start_sync;
@@ -145,7 +150,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
  
    // request, run and done
    always_ff @(posedge clk) begin
-@@ -70,25 +92,36 @@
+@@ -70,25 +97,36 @@
        run_first <= 1'b0;
        bist_running <= 1'b0;
        bist_done <= 1'b0;
@@ -160,7 +165,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
          bist_armed <= 1'b1;
 -        bt_background <= bist_background_raw;
 -      end else if (launch || !start_sync) begin
-+        bt_background <= reg_start_rise ? reg_background : bist_background_raw;
++        bt_background <= reg_start_rise ? reg_background : tap_background;
 +      end else if (launch || !start_any) begin
          bist_armed <= 1'b0;
        end
@@ -188,7 +193,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
        end
      end
    end
-@@ -111,7 +144,7 @@
+@@ -111,7 +149,7 @@
        element <= 3'd0;
        index <= 8'd0;
        write_phase <= 1'b0;
@@ -197,7 +202,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
        stepping <= 1'b0;
      end else if (stepping) begin
        if (pair_element && !write_phase) begin
-@@ -139,9 +172,9 @@
+@@ -139,9 +177,9 @@
        bt_data_bit <= 1'b0;
        bt_expect_bit <= 1'b0;
      end else begin
@@ -210,7 +215,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
        bt_addr <= descending ? ~index : index;
        bt_data_bit <= (element == 3'd1) || (element == 3'd3);
        bt_expect_bit <= (element == 3'd2) || (element == 3'd4);
-@@ -169,8 +202,7 @@
+@@ -169,8 +207,7 @@
    end
  
    // first fail per macro
@@ -220,7 +225,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    // They are cleared in the first cycle of the run, 256 cycles before the
    // first read, to keep idle off the enables of all 90 flip-flops.
    for (genvar m = 0; m < 10; m++) begin : g_capture
-@@ -184,5 +216,23 @@
+@@ -184,5 +221,23 @@
        end
      end
    end

@@ -1,0 +1,166 @@
+# release 1.1: memory test from the register port, a functional ECO on the
+# routed database of release 1.0, in build folders of its own
+# Synthesis and equivalence of the patched copy are in tools/eco1.mk. The
+# checks and hand-off of release 1.0 run on the ECO's layout in a nested make
+# that sets ECO1_NESTED and reads neither file.
+
+ifndef ECO1_NESTED
+
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_BACKEND := $(ECO1_DIR)/backend
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+ECO1_FILES := $(addprefix $(ECO1_SRC)/,$(DESIGN_FILES))
+ECO1_NETLIST := $(ECO1_SYNTH)/$(DESIGN_TOP).v
+ECO1_CONFIG := signoff/klt_tracker_eco1.toml
+ECO1_VIEWS := views/eco1
+
+# the modules that the patch changes, by module for synthesis and by
+# instance for the layout
+ECO1_MODULES := register_port memory_bist jtag_tap
+ECO1_INSTANCES := u_regs u_bist u_tap
+
+# start: release 1.0 after its own timing ECO and before fill
+ECO1_START := build/flow/eco.odb
+
+ECO1_ENV = FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC)
+ECO1_LAYOUT := $(addprefix $(ECO1_FLOW)/,final.odb final.def final.v final.spef final.gds reserved_bands.txt)
+
+.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-layout eco1-checks eco1-handoff eco1-signoff \
+  eco1-design-bench eco1-views-commit eco1-lock release-eco1 record-eco1
+
+eco1-sources: $(ECO1_DESIGN)
+eco1-synth: $(ECO1_NETLIST)
+eco1-plan: $(ECO1_FLOW)/plan.tcl
+eco1: $(ECO1_FLOW)/eco.odb
+eco1-layout: $(ECO1_LAYOUT)
+
+# patched copy of rtl/, tb/ and design.json
+$(ECO1_DIR)/sources.stamp: backend-force
+	$(call backend_stamp,$@,$(ECO1_PATCHES) design.json $(DESIGN_FILES) $(wildcard tb/*.sv) scripts/eco_design.py,patch -p1)
+
+$(ECO1_DESIGN): $(ECO1_DIR)/sources.stamp
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb design.json $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; done
+	$(PYTHON) scripts/eco_design.py --source $(ECO1_SRC) --output $@
+
+$(ECO1_FILES): $(ECO1_DESIGN)
+
+# the start layout's netlist and the patch plan
+$(ECO1_FLOW)/start.v: $(ECO1_START) flow/eco1_start.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	@ECO_START=$(ECO1_START) ECO_START_NETLIST=$@ $(ECO1_ENV) $(PNR) flow/eco1_start.tcl > $(ECO1_FLOW)/start.log 2>&1 \
+	  || { tail -n 20 $(ECO1_FLOW)/start.log; rm -f $@; exit 1; }
+
+$(ECO1_FLOW)/plan.tcl: $(ECO1_FLOW)/start.v $(ECO1_NETLIST) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --start $(ECO1_FLOW)/start.v --patched $(ECO1_NETLIST) \
+	  --liberty $(SLOW_LIBS) --macro-lef $(MACRO_LEFS) --hold-port scan_en --ignore-output 'scan_out*' \
+	  --changed-module $(ECO1_INSTANCES) --timeout-ms 60000 --plan $@.new --report $(ECO1_FLOW)/plan.txt \
+	  2> $(ECO1_FLOW)/plan.log || { tail -n 20 $(ECO1_FLOW)/plan.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# the ECO stage, then fill and the layout's files as release 1.0 writes them
+$(ECO1_FLOW)/eco1.stamp: backend-force $(ECO1_FLOW)/plan.tcl
+	$(call backend_stamp,$@,flow/eco1.tcl $(BACKEND_SCENES) $(ECO1_FLOW)/plan.tcl $(ECO1_START),$(PNR))
+$(ECO1_FLOW)/finish.stamp: backend-force $(ECO1_FLOW)/eco.odb
+	$(call backend_stamp,$@,flow/finish.tcl $(BACKEND_COMMON) $(ECO1_FLOW)/eco.odb,$(PNR))
+$(ECO1_FLOW)/gds.stamp: backend-force $(ECO1_FLOW)/final.odb
+	$(call backend_stamp,$@,flow/merge_gds.py $(ECO1_FLOW)/final.def $(CELL_GDS),$(KLAYOUT))
+
+$(ECO1_FLOW)/eco.odb: $(ECO1_FLOW)/eco1.stamp
+	@echo "eco1: layout"
+	@$(ECO1_ENV) ECO_START=$(ECO1_START) ECO_PLAN=$(ECO1_FLOW)/plan.tcl $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(ECO1_FLOW)/eco1.log; echo "eco1: layout failed, see $(ECO1_FLOW)/eco1.log"; exit 1; }
+	@cat $(ECO1_FLOW)/eco1.rpt
+
+$(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/finish.stamp
+	@echo "eco1: finish"
+	@$(ECO1_ENV) $(PNR) flow/finish.tcl > $(ECO1_FLOW)/finish.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(ECO1_FLOW)/finish.log; exit 1; }
+$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef: $(ECO1_FLOW)/final.odb
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/gds.stamp
+	@echo "eco1: gds"
+	@$(KLAYOUT) -zz -rd layout_def=$(ECO1_FLOW)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd empty_cells='fakeram.*' \
+	  -r flow/merge_gds.py > $(ECO1_FLOW)/gds.log 2>&1 \
+	  || { rm -f $@; grep -v "No mapping" $(ECO1_FLOW)/gds.log | tail -n 20; exit 1; }
+
+# the floorplan is release 1.0's
+$(ECO1_FLOW)/reserved_bands.txt: $(FLOW_BUILD)/reserved_bands.txt
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+# release 1.0's checks and hand-off, run on the ECO's layout in its folders
+ECO1_SUBMAKE = $(MAKE) --no-print-directory ECO1_NESTED=1 FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) \
+  BACKEND_BUILD=$(ECO1_BACKEND) HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_BUILD=$(ECO1_HANDOFF) TAP_TABLE_RTL=$(ECO1_SRC)/rtl \
+  HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
+  HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl $(addprefix -o ,$(ECO1_LAYOUT))
+
+eco1-checks: eco1-handoff $(ECO1_BACKEND)/reg_bist_sim.txt $(ECO1_FLOW)/hold_buffer_area.txt $(ECO1_FLOW)/eco1_summary.txt
+	$(ECO1_SUBMAKE) chain-report clock-report scan-shift-sim reset-sim tap-bist-sim
+	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(ECO1_FLOW)/final.v
+	$(PYTHON) scripts/check_m7_reservation.py $(ECO1_FLOW)/final.def
+	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(ECO1_HANDOFF)/klt_tracker.lef
+
+$(ECO1_HANDOFF)/tap_instructions.rst: $(ECO1_DESIGN)
+	$(ECO1_SUBMAKE) tap-table
+
+eco1-handoff: $(ECO1_LAYOUT) $(ECO1_HANDOFF)/tap_instructions.rst
+	$(ECO1_SUBMAKE) handoff
+
+$(ECO1_FLOW)/hold_buffer_area.txt: $(ECO1_FLOW)/final.def scripts/hold_buffer_area.py
+	$(PYTHON) scripts/hold_buffer_area.py $< --prefix eco1_ --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# cells added and removed, against the cones that the plan found
+$(ECO1_FLOW)/eco1_summary.txt: $(ECO1_FLOW)/eco.odb $(ECO1_FLOW)/plan.txt
+	{ cat $(ECO1_FLOW)/plan.txt; head -n 5 $(ECO1_FLOW)/eco1_changes.rpt; } > $@
+	@cat $@
+
+# BIST started from the register port on the final netlist, with a planted
+# fault read back through the registers
+$(ECO1_BACKEND)/reg_bist_sim.txt: $(ECO1_FLOW)/final.v scripts/reg_bist_sim.py scripts/reg_bist_tb.sv scripts/gate_models.py \
+  $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/reg_bist_sim.py --netlist $< --work $(ECO1_BACKEND)/reg_bist --liberty $(SLOW_LIBS) \
+	  --models $(RAM_MODELS) --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads $(SIM_THREADS) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+# committed views of release 1.1
+eco1-views-commit: eco1-handoff
+	@mkdir -p $(ECO1_VIEWS)
+	cp -f $(addprefix $(ECO1_HANDOFF)/,klt_tracker.lef klt_tracker_*.lib klt_tracker_*.sdc scan_chains.txt tap_instructions.rst) \
+	  $(ECO1_VIEWS)/
+	@echo "$(ECO1_VIEWS) renewed from $(ECO1_HANDOFF); commit it with the layout it comes from"
+
+# sign-off of release 1.1
+eco1-design-bench: $(ECO1_DESIGN)
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco1_design_bench
+
+eco1-lock: $(ECO1_DESIGN)
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock --out build/signoff/eco1_lock
+
+eco1-signoff: eco1-checks eco1-handoff $(ECO1_NETLIST)
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+release-eco1:
+	$(MAKE) eco1-signoff SIGNOFF_FLAGS=--release
+
+record-eco1:
+	$(MAKE) eco1-signoff SIGNOFF_FLAGS=--record
+
+endif
