@@ -34,7 +34,7 @@ ECO1_LAYOUT := $(addprefix $(ECO1_FLOW)/,final.odb final.def final.v final.spef 
   eco1-design-bench eco1-views-commit eco1-lock release-eco1 record-eco1
 
 eco1-sources: $(ECO1_DESIGN)
-eco1-synth: $(ECO1_NETLIST)
+eco1-synth: $(ECO1_NETLIST) $(ECO1_SYNTH_PATCHED)
 eco1-plan: $(ECO1_FLOW)/plan.tcl
 eco1: $(ECO1_FLOW)/eco.odb
 eco1-layout: $(ECO1_LAYOUT)
@@ -66,9 +66,27 @@ $(ECO1_FLOW)/plan.tcl: $(ECO1_FLOW)/start.v $(ECO1_NETLIST) scripts/eco_cones.py
 	  2> $(ECO1_FLOW)/plan.log || { tail -n 20 $(ECO1_FLOW)/plan.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 
+# files.synth of the ECO's sign-off: release 1.0's synthesized netlist with the
+# same patch, since a whole resynthesis restructures unchanged arithmetic
+# (350 registers of the lanes were left undecided by equivalence)
+ECO1_SYNTH_PATCHED := $(ECO1_SYNTH)/klt_tracker_patched.v
+
+$(ECO1_SYNTH)/plan.tcl: $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO1_NETLIST) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --start $(SYNTH_DIR)/$(DESIGN_TOP).v --patched $(ECO1_NETLIST) \
+	  --liberty $(SLOW_LIBS) --macro-lef $(MACRO_LEFS) --ignore-output 'scan_out*' \
+	  --changed-module $(ECO1_INSTANCES) --timeout-ms 60000 --plan $@.new --report $(ECO1_SYNTH)/plan.txt \
+	  2> $(ECO1_SYNTH)/plan.log > /dev/null || { tail -n 20 $(ECO1_SYNTH)/plan.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+$(ECO1_SYNTH_PATCHED): $(ECO1_SYNTH)/plan.tcl $(SYNTH_DIR)/$(DESIGN_TOP).v flow/eco1_netlist.tcl flow/eco1_patch.tcl
+	@ECO_PLAN=$< ECO_NETLIST_START=$(SYNTH_DIR)/$(DESIGN_TOP).v ECO_NETLIST_OUT=$@.new $(ECO1_ENV) \
+	  $(PNR) flow/eco1_netlist.tcl > $(ECO1_SYNTH)/patched.log 2>&1 || { tail -n 20 $(ECO1_SYNTH)/patched.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@grep "^eco1:" $(ECO1_SYNTH)/patched.log
+
 # the ECO stage, then fill and the layout's files as release 1.0 writes them
 $(ECO1_FLOW)/eco1.stamp: backend-force $(ECO1_FLOW)/plan.tcl
-	$(call backend_stamp,$@,flow/eco1.tcl $(BACKEND_SCENES) $(ECO1_FLOW)/plan.tcl $(ECO1_START),$(PNR))
+	$(call backend_stamp,$@,flow/eco1.tcl flow/eco1_patch.tcl $(BACKEND_SCENES) $(ECO1_FLOW)/plan.tcl $(ECO1_START),$(PNR))
 $(ECO1_FLOW)/finish.stamp: backend-force $(ECO1_FLOW)/eco.odb
 	$(call backend_stamp,$@,flow/finish.tcl $(BACKEND_COMMON) $(ECO1_FLOW)/eco.odb,$(PNR))
 $(ECO1_FLOW)/gds.stamp: backend-force $(ECO1_FLOW)/final.odb
@@ -101,10 +119,14 @@ $(ECO1_FLOW)/reserved_bands.txt: $(FLOW_BUILD)/reserved_bands.txt
 	cp -f $< $@
 
 # release 1.0's checks and hand-off, run on the ECO's layout in its folders
+# The nested make must not rebuild the layout by release 1.0's rules, so the
+# layout's own prerequisites there are held old with -o. Holding the layout
+# files themselves old would hide a new layout from every view made from it.
+ECO1_HELD := $(addprefix $(ECO1_FLOW)/,finish.stamp gds.stamp floorplan.odb)
 ECO1_SUBMAKE = $(MAKE) --no-print-directory ECO1_NESTED=1 FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) \
   BACKEND_BUILD=$(ECO1_BACKEND) HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_BUILD=$(ECO1_HANDOFF) TAP_TABLE_RTL=$(ECO1_SRC)/rtl \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
-  HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl $(addprefix -o ,$(ECO1_LAYOUT))
+  HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl $(addprefix -o ,$(ECO1_HELD))
 
 eco1-checks: eco1-handoff $(ECO1_BACKEND)/reg_bist_sim.txt $(ECO1_FLOW)/hold_buffer_area.txt $(ECO1_FLOW)/eco1_summary.txt
 	$(ECO1_SUBMAKE) chain-report clock-report scan-shift-sim reset-sim tap-bist-sim
@@ -154,7 +176,7 @@ eco1-design-bench: $(ECO1_DESIGN)
 eco1-lock: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock --out build/signoff/eco1_lock
 
-eco1-signoff: eco1-checks eco1-handoff $(ECO1_NETLIST)
+eco1-signoff: eco1-checks eco1-handoff $(ECO1_NETLIST) $(ECO1_SYNTH_PATCHED)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 release-eco1:

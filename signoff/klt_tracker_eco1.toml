@@ -12,7 +12,7 @@ synth = "build/eco1/synth"
 layout = "build/eco1/flow"
 
 [files]
-synth = "$synth/klt_tracker.v"
+synth = "$synth/klt_tracker_patched.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
