@@ -14,6 +14,11 @@ MODEL_TOLERANCE ?= 2.0
 MODEL_PESSIMISM ?= 30.0
 # views that others build into the hand-off folder, such as the TAP instruction table
 HANDOFF_EXTRA ?= $(HANDOFF_DIR)/tap_instructions.rst
+# scripts that write the models and constraints and check the models; another
+# release's hand-off folder may take its own
+HANDOFF_MODEL_SCRIPT ?= flow/handoff_model.tcl
+HANDOFF_SDC_SCRIPT ?= scripts/handoff_sdc.py
+HANDOFF_CHECK_SCRIPT ?= scripts/check_timing_models.tcl
 
 DESIGN_NAME = klt_tracker
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib)) \
@@ -63,17 +68,17 @@ $(HANDOFF_LEF): flow/handoff_lef.tcl $(BACKEND_COMMON) $(FLOW_BUILD)/final.odb $
 
 # timing models, one mode and corner a session, each with the trace of its
 # constraints for the hand-off SDC
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/trace/%.json: flow/handoff_model.tcl $(HANDOFF_VIEW_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/trace/%.json: $(HANDOFF_MODEL_SCRIPT) $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)/trace
 	@echo "handoff: model $*"
 	@$(BACKEND_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.lib \
-	  HANDOFF_TRACE=$(HANDOFF_DIR)/trace/$*.json $(PNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  HANDOFF_TRACE=$(HANDOFF_DIR)/trace/$*.json $(PNR) $(HANDOFF_MODEL_SCRIPT) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/model_$*.log; rm -f $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.lib; exit 1; }
 
 # stand-alone constraints: -max budgets from the SS session, -min from the FF one
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/trace/%_ss.json $(HANDOFF_DIR)/trace/%_ff.json scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py --mode $* --sdc $(dir $(FLOW_SDC))$*.sdc --slow $(word 1,$^) --fast $(word 2,$^) --output $@
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/trace/%_ss.json $(HANDOFF_DIR)/trace/%_ff.json $(HANDOFF_SDC_SCRIPT)
+	$(PYTHON) $(HANDOFF_SDC_SCRIPT) --mode $* --sdc $(dir $(FLOW_SDC))$*.sdc --slow $(word 1,$^) --fast $(word 2,$^) --output $@
 
 # checks
 $(HANDOFF_CHECK)/lef.txt: $(HANDOFF_LEF) scripts/check_lef.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/reserved_bands.txt
@@ -98,11 +103,11 @@ $(HANDOFF_CHECK)/sdc.txt: $(HANDOFF_SDCS) scripts/check_handoff_sdc.py $(HANDOFF
 # each model against the routed netlist and its parasitics at the same corner,
 # under the same hand-off SDC
 define model_check
-$(HANDOFF_CHECK)/$(1)_$(2).netlist: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc scripts/check_timing_models.tcl $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
+$(HANDOFF_CHECK)/$(1)_$(2).netlist: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HANDOFF_CHECK_SCRIPT) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
 	@mkdir -p $$(@D)
 	@echo "handoff: netlist timing $(1) $(2)"
 	@$(BACKEND_ENV) CHECK_ROLE=netlist CHECK_CORNER=$(2) CHECK_SDC=$$< CHECK_FIGURES=$$@ \
-	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_timing_models.tcl > $$@.log 2>&1 \
+	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_CHECK_SCRIPT) > $$@.log 2>&1 \
 	  || { tail -n 20 $$@.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/$(1)_$(2).netlist $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib \
@@ -110,7 +115,7 @@ $(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/$(1)_$(2).netlist $(HANDO
 	@$(BACKEND_ENV) CHECK_ROLE=model CHECK_CORNER=$(2) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc \
 	  CHECK_FIGURES=$$< CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib CHECK_TOLERANCE=$(MODEL_TOLERANCE) CHECK_PESSIMISM=$(MODEL_PESSIMISM) \
 	  CHECK_WRAPPER=$(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v CHECK_REPORT=$$@ \
-	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/check_timing_models.tcl > $$@.log 2>&1 \
+	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_CHECK_SCRIPT) > $$@.log 2>&1 \
 	  || { grep -v "^Warning" $$@.log | tail -n 25; rm -f $$@; exit 1; }
 	@tail -n 1 $$@.log
 endef
