@@ -27,6 +27,6 @@ $(ECO1_EQCHECK)/inputs.sha256: $(ECO1_FLOW)/final.v content-stamp-always
 	$(call content_stamp,$(ECO1_FLOW)/final.v $(ECO1_NETLIST) $(ECO1_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
 
 $(ECO1_EQCHECK)/result.txt: $(ECO1_EQCHECK)/inputs.sha256
-	tools/eqcheck.sh $(ECO1_FLOW)/final.v $(@D) $(ECO1_SYNTH)/stages 1 $(EQCHECK_LIBS) -- $(ECO1_FILES)
+	tools/eqcheck.sh $(ECO1_FLOW)/final.v $(@D) $(SYNTH_DIR)/stages 1 $(EQCHECK_LIBS) -- $(ECO1_FILES)
 
 endif
