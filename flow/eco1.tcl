@@ -439,7 +439,9 @@ check_hold_area
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    $inst rename "${eco_prefix}$name"
+    if {![string match "${eco_prefix}*" $name]} {
+      $inst rename "${eco_prefix}$name"
+    }
     set name [$inst getName]
     lappend repaired $inst
     dict set new_names $name 1
