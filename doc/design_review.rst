@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a concrete
 failing case. A second reading of the plan against the requirements added
 findings S1 to S5, and a reading of the first signed-off layout's records
-added L1 to L6. The table keeps the result and names the test or run that
+added L1 to L6. A reading of the plan of release 1.1, a functional ECO, added
+E1 to E5. The table keeps the result and names the test or run that
 covers each finding. Bench runs are the ``+test=`` entries of the top-level
 testbench.
 
@@ -191,3 +192,58 @@ testbench.
      - Listed as not checked, with the reason, in the README and the
        integration notes.
      - README status, integration notes
+   * - E1
+     - Release 1.1 as a whole resynthesis of the patched RTL renumbers every
+       cell, so that by name nearly all cells look removed and added, new
+       names meet 1.0's (``_132008_``), and the frozen placement fails.
+     - serious
+     - The changed points are found by comparing the start layout's netlist
+       with the patched synthesis: signatures, then a solver proof for every
+       point whose cone reaches a changed module. The new logic is the
+       patched netlist's cones of those points only, cut at registers, ports,
+       macros and start nets proved equal. Only ``register_port``,
+       ``memory_bist`` and ``jtag_tap`` keep their hierarchy, and every new
+       cell and net is named ``eco1_*``.
+     - sign-off ``frozen``, ``equiv`` and ``rtl`` of
+       ``klt_tracker_eco1``, goals ``cells_added`` and ``cells_removed``
+       against the cones (``scripts/eco_cones.py``, ``flow/eco1.tcl``)
+   * - E2
+     - Starting the ECO at the route checkpoint skips 1.0's own timing ECO
+       (hold on chain 14 at -7.1 ps in run ``full2`` without it); starting
+       at the final database leaves no free sites, and every filler removed
+       counts as a start cell removed.
+     - serious
+     - The ECO starts at 1.0's database after its timing ECO and before fill
+       (``build/flow/eco.odb``), which is also the ``[frozen]`` start.
+     - sign-off ``slack`` (hold at FF in every mode) and ``frozen`` of
+       ``klt_tracker_eco1``
+   * - E3
+     - A register start just after a TAP-armed run ends could clear the
+       working results before the TAP's copy, 40 to 60 ns after the end, so
+       that the TAP reports a pass for a run that found a fault. A reset on
+       the results would do the same after a core reset.
+     - moderate
+     - A result register without reset, loaded only as a run ends, which both
+       ports read. The register view is masked by a done flag that a core
+       reset and each arming clear, and the TAP copies every run that ends.
+     - bench runs ``bist_sources`` (a register start swept over the cycles
+       around a faulty TAP run's end) and ``bist_resets``; the planted fault
+       ``eco1_result_every_cycle`` is caught by the bench
+   * - E4
+     - Nothing bound the ECO's configuration to the locked limits, and the
+       record had no rows for it.
+     - moderate
+     - ``signoff/klt_tracker_eco1.limits.toml`` is locked with 1.0's limits
+       and included. The ECO's figures are recorded in ``runs/signoff.csv``
+       before its release run.
+     - ``signoff run --only lock`` on both configurations in CI, the ECO's
+       record check
+   * - E5
+     - 1.0 and the ECO shared build folders and views, so that 1.0's sign-off
+       would judge the ECO's layout, or its rebuilt check would fail on the
+       ECO's chain description.
+     - moderate
+     - The ECO builds into ``build/eco1`` (patched sources, synthesis, flow,
+       hand-off) and commits its views to ``views/eco1``, with its own
+       ``[files]`` and ``[[rebuilt]]``. 1.0's configuration is unchanged.
+     - ``make signoff`` runs both configurations

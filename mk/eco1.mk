@@ -30,7 +30,7 @@ ECO1_START := build/flow/eco.odb
 ECO1_ENV = FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC)
 ECO1_LAYOUT := $(addprefix $(ECO1_FLOW)/,final.odb final.def final.v final.spef final.gds reserved_bands.txt)
 
-.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-layout eco1-checks eco1-handoff eco1-signoff \
+.PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-layout eco1-checks eco1-handoff eco1-signoff eco1-frozen \
   eco1-design-bench eco1-views-commit eco1-lock release-eco1 record-eco1
 
 eco1-sources: $(ECO1_DESIGN)
@@ -161,6 +161,12 @@ $(ECO1_BACKEND)/reg_bist_sim.txt: $(ECO1_FLOW)/final.v scripts/reg_bist_sim.py s
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
+
+# the [frozen] table and cell-count goals of the ECO's configuration,
+# generated from the stage's record and committed
+eco1-frozen: $(ECO1_FLOW)/eco.odb
+	$(PYTHON) scripts/eco_frozen.py --changes $(ECO1_FLOW)/eco1_changes.rpt --plan $(ECO1_FLOW)/plan.txt \
+	  --start build/flow/eco.def --output signoff/klt_tracker_eco1.frozen.toml
 
 # committed views of release 1.1
 eco1-views-commit: eco1-handoff
