@@ -179,8 +179,10 @@ eco1-views-commit: eco1-handoff
 eco1-design-bench: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco1_design_bench
 
+# In CI the lock is not applicable and a run must judge something, so the
+# design check of the patched copy runs with it.
 eco1-lock: $(ECO1_DESIGN)
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock --out build/signoff/eco1_lock
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design -j 4 --out build/signoff/eco1_lock
 
 eco1-signoff: eco1-checks eco1-handoff $(ECO1_NETLIST) $(ECO1_SYNTH_PATCHED)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
