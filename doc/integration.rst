@@ -89,9 +89,9 @@ floorplan places the array with the current alignment.
 
 Each timing model is written with clocks propagated on the extracted layout,
 without the driving cell of the constraints, so that it counts from the
-block's ports. The models are nominal: the writer derates the setup and hold
-arcs but not the clock-to-output arcs, so the derates of sign-off (5% early
-and late, 10% on the memory macros) are left to the chip. Test arcs stand in
+block's ports. The models of release 1.0 are nominal in every arc, so the derates of
+sign-off (5% early and late, 10% on the memory macros) are left to the chip;
+release 1.1 changes that (see Release 1.1). Test arcs stand in
 the modes that time them (scan chains and 10 ns shift clocks in shift).
 
 The hand-off constraints source nothing. A port budget is given from the
@@ -300,6 +300,68 @@ buses. Measured from the die's west edge, the first band spans 9.024 to
 17.024 um and the others follow every 24 um, the last at 225.024 to
 233.024 um. M8 and M9 carry the
 block's supply straps only, which the chip joins from above.
+
+Release 1.1
+-----------
+
+Release 1.1 adds memory test from the register port, so that software can
+test the ten macros at every start-up, where the TAP is not reachable. It is
+a functional ECO on the routed database of release 1.0, and 1.0 stays
+buildable and signed off as it was.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Five core registers are new, reached by the existing four-phase handshake:
+``BIST_CTRL`` (0x028), ``BIST_RESULT`` (0x02C) and ``BIST_FAIL0`` to
+``BIST_FAIL2`` (0x030 to 0x038). The interface specification (sections
+"Registers" and "Where requests meet") gives their bits, the software
+sequence and every case where the two start sources, a reset or quarantine
+meet. The TAP's instructions and BIST_STATUS layout are unchanged, and the
+TAP now also reports runs started from the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Ports, pins, pin order, outline
+     - unchanged: sign-off's ``frozen`` check, and the abstract's outline
+       and every pin shape equal 1.0's (``scripts/compare_lef.py``)
+   * - Port budgets and constraints
+     - unchanged; the hand-off SDCs differ only in their header and the note
+       on derates
+   * - Clocks
+     - 94 new flops on existing ``core_clk`` leaves, no new tree buffer;
+       skew and insertion as in 1.0 (table below)
+   * - Scan
+     - 16 chains of 781 and 782 flops (was 775 and 776), new chain
+       description in ``views/eco1/scan_chains.txt``
+   * - Timing models
+     - derated alike in every arc (below)
+
+Timing models of 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The models of release 1.0 are nominal in every arc. A chip that applies its
+derates to them derates the clock-to-output arcs but not the setup and hold
+checks, which a derate on delays does not reach, and so reads input setup and
+hold about 20 ps optimistic at SS and 11 ps at FF. The models of release 1.1
+carry sign-off's derates in every arc instead: the writer derates the setup
+and hold checks, and every delay table is scaled by the constraints' global
+factors (0.95 early, 1.05 late). The chip must time the 1.1 models without
+derates of its own on them. The model check of 1.1 times the netlist with the
+same derates and holds every model within the same bounds as in 1.0.
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and bench changes are patches in ``eco/`` that make applies to a copy
+in ``build/eco1/src``. The changed points are found by comparing the start
+layout's netlist with the patched synthesis, and only the cones of those
+points are copied into the layout, named ``eco1_*``, beside the cells they
+connect to and with every other cell locked. Routing, timing and hold repair
+touch only the changed nets. The record of the change is ``runs/eco1.rst``.
 
 Not checked, and estimates
 --------------------------

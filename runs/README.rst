@@ -101,6 +101,16 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 12,903
      - ``release1.rst``
+   * - eco1
+     - release 1.1 patch / ``8345452``
+     - ECO on 1.0's routed database, GDS
+     - +29.4 (sign-off +33.5)
+     - 0
+     - +15.2 (sign-off +11.2)
+     - 0
+     - 0
+     - 12,970
+     - ``eco1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
