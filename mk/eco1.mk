@@ -184,13 +184,18 @@ eco1-design-bench: $(ECO1_DESIGN)
 eco1-lock: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design -j 4 --out build/signoff/eco1_lock
 
+# The ECO's run takes the flags of 1.0's unless ECO1_SIGNOFF_FLAGS says
+# otherwise: 'make signoff ECO1_SIGNOFF_FLAGS=--record' rebuilds both releases
+# and records only the ECO's figures.
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 eco1-signoff: eco1-checks eco1-handoff $(ECO1_NETLIST) $(ECO1_SYNTH_PATCHED)
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS)
 
 release-eco1:
-	$(MAKE) eco1-signoff SIGNOFF_FLAGS=--release
+	$(MAKE) eco1-signoff ECO1_SIGNOFF_FLAGS=--release
 
 record-eco1:
-	$(MAKE) eco1-signoff SIGNOFF_FLAGS=--record
+	$(MAKE) eco1-signoff ECO1_SIGNOFF_FLAGS=--record
 
 endif
