@@ -188,10 +188,12 @@ $(BACKEND_BUILD)/reset_sim.txt: $(FLOW_BUILD)/final.v scripts/reset_sim.py scrip
 	@cat $@
 
 # TAP and BIST on the final netlist, held to the hand-off's TAP table
-$(BACKEND_BUILD)/tap_bist_sim.txt: $(FLOW_BUILD)/final.v build/handoff/tap_instructions.rst scripts/tap_bist_sim.py \
+# (another release's checks name the table of its own hand-off folder)
+TAP_BIST_TABLE ?= build/handoff/tap_instructions.rst
+$(BACKEND_BUILD)/tap_bist_sim.txt: $(FLOW_BUILD)/final.v $(TAP_BIST_TABLE) scripts/tap_bist_sim.py \
   scripts/gate_models.py scripts/tap_bist_tb.sv $(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/tap_bist_sim.py --netlist $< --table build/handoff/tap_instructions.rst \
+	$(PYTHON) scripts/tap_bist_sim.py --netlist $< --table $(TAP_BIST_TABLE) \
 	  --work $(BACKEND_BUILD)/tap_bist --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads $(SIM_THREADS) > $@.new \

@@ -31,7 +31,7 @@ ECO1_ENV = FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_
 ECO1_LAYOUT := $(addprefix $(ECO1_FLOW)/,final.odb final.def final.v final.spef final.gds reserved_bands.txt)
 
 .PHONY: eco1-sources eco1-synth eco1-plan eco1 eco1-layout eco1-checks eco1-handoff eco1-signoff eco1-frozen \
-  eco1-design-bench eco1-views-commit eco1-lock release-eco1 record-eco1
+  eco1-design-bench eco1-views-commit eco1-lock eco1-ir release-eco1 record-eco1
 
 eco1-sources: $(ECO1_DESIGN)
 eco1-synth: $(ECO1_NETLIST) $(ECO1_SYNTH_PATCHED)
@@ -125,6 +125,7 @@ $(ECO1_FLOW)/reserved_bands.txt: $(FLOW_BUILD)/reserved_bands.txt
 ECO1_HELD := $(addprefix $(ECO1_FLOW)/,finish.stamp gds.stamp floorplan.odb)
 ECO1_SUBMAKE = $(MAKE) --no-print-directory ECO1_NESTED=1 FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) \
   BACKEND_BUILD=$(ECO1_BACKEND) HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_BUILD=$(ECO1_HANDOFF) TAP_TABLE_RTL=$(ECO1_SRC)/rtl \
+  TAP_BIST_TABLE=$(ECO1_HANDOFF)/tap_instructions.rst \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
   HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl $(addprefix -o ,$(ECO1_HELD))
 
@@ -133,6 +134,12 @@ eco1-checks: eco1-handoff $(ECO1_BACKEND)/reg_bist_sim.txt $(ECO1_FLOW)/hold_buf
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(ECO1_FLOW)/final.v
 	$(PYTHON) scripts/check_m7_reservation.py $(ECO1_FLOW)/final.def
 	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(ECO1_HANDOFF)/klt_tracker.lef
+
+# static drop of the ECO's layout on both workloads at every offset of the
+# bump array, as release 1.0's own checks compute it
+eco1-ir: $(ECO1_LAYOUT)
+	$(ECO1_SUBMAKE) ir-bist ir-tracking
+	@cat $(ECO1_FLOW)/ir_bist.rpt $(ECO1_FLOW)/ir_tracking.rpt
 
 $(ECO1_HANDOFF)/tap_instructions.rst: $(ECO1_DESIGN)
 	$(ECO1_SUBMAKE) tap-table
