@@ -66,6 +66,9 @@ $(ECO1_FLOW)/plan.tcl: $(ECO1_FLOW)/start.v $(ECO1_NETLIST) scripts/eco_cones.py
 	  2> $(ECO1_FLOW)/plan.log || { tail -n 20 $(ECO1_FLOW)/plan.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 
+# the plan's report comes with it
+$(ECO1_FLOW)/plan.txt: $(ECO1_FLOW)/plan.tcl
+
 # files.synth of the ECO's sign-off: release 1.0's synthesized netlist with the
 # same patch, since a whole resynthesis restructures unchanged arithmetic
 # (350 registers of the lanes were left undecided by equivalence)
