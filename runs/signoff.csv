@@ -18,3 +18,22 @@ klt_tracker,setup_slack_ns,0.032861
 klt_tracker,synth_cells,76520
 klt_tracker,timed_endpoints,143294
 klt_tracker,wire_length_um,567905
+klt_tracker_eco1,bench_cycles,52286
+klt_tracker_eco1,bench_iteration_cycles,228
+klt_tracker_eco1,bench_load_stall_cycles,128
+klt_tracker_eco1,bench_power_window_end_ns,53761
+klt_tracker_eco1,bench_power_window_start_ns,50761
+klt_tracker_eco1,bench_solve_cycles,224
+klt_tracker_eco1,cell_area_um2,12969.6
+klt_tracker_eco1,core_area_um2,37225.1
+klt_tracker_eco1,die_area_um2,38947.1
+klt_tracker_eco1,excepted_endpoints,11942
+klt_tracker_eco1,exceptions,29
+klt_tracker_eco1,hold_slack_ns,0.011241
+klt_tracker_eco1,max_delays_ns,35.111
+klt_tracker_eco1,period_ns,1.111
+klt_tracker_eco1,power_mw,100.517
+klt_tracker_eco1,setup_slack_ns,0.033462
+klt_tracker_eco1,synth_cells,76983
+klt_tracker_eco1,timed_endpoints,144328
+klt_tracker_eco1,wire_length_um,605045
