@@ -31,6 +31,7 @@ BUFFER_NAME = re.compile(r"(hold|rebuffer|input|output|load_slew)\d+$")
 SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 MACRO_FILL = 0x3A3F47
+HIGHLIGHT_COLOUR = 0x000001
 BAND_COLOUR = 0x000000
 PIN_COLOUR = 0x000000
 TEXT_COLOUR = 0x000000
@@ -226,6 +227,9 @@ def main():
                         help="least share of a pixel that cells must cover to be drawn")
     parser.add_argument("--window", type=int, default=1, help="pixels on each side that share a pixel's vote")
     parser.add_argument("--note", default="", help="PNG comment")
+    parser.add_argument("--highlight", default="",
+                        help="draw the cells whose names start with this prefix on top, in black")
+    parser.add_argument("--highlight-label", default="highlighted cells", help="their legend entry")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -351,6 +355,22 @@ def main():
                     view_x0 + start * pixel, view_y0 + line * pixel,
                     view_x0 + end * pixel, view_y0 + (line + 1) * pixel))
 
+    # highlighted cells, such as an ECO's, each drawn over the units
+    highlighted = 0
+    if args.highlight:
+        for name, box in cells:
+            if not name.startswith(args.highlight):
+                continue
+            x0, y0, x1, y1 = (value / scale for value in box)
+            x_middle, y_middle = (x0 + x1) / 2, (y0 + y1) / 2
+            half_width, half_height = max(x1 - x0, pixel) / 2, max(y1 - y0, pixel) / 2
+            top.shapes(layer("highlight")).insert(db.DBox(
+                x_middle - half_width, y_middle - half_height, x_middle + half_width, y_middle + half_height))
+            highlighted += 1
+        if not highlighted:
+            fail(f"no placed cell starts with {args.highlight}")
+        print(f"{args.highlight_label}: {highlighted} cells")
+
     # clock tree cells would lose every vote, so each is drawn
     for (name, box), category in zip(cells, categories):
         if category == clock_category:
@@ -420,6 +440,8 @@ def main():
 
     # legend
     entries = legend_entries + [("SRAM macro", MACRO_FILL), ("reserved M7 band", None)]
+    if highlighted:
+        entries.append((args.highlight_label, HIGHLIGHT_COLOUR))
     column_width = (view.right - view.left) / 3
     swatch = 9 * pixel
     for index, (label, colour) in enumerate(entries):
@@ -429,6 +451,8 @@ def main():
         box = db.DBox(x, y, x + swatch, y + swatch)
         if index < len(legend_entries):
             key = ("unit", index + 1)
+        elif colour == HIGHLIGHT_COLOUR:
+            key = "highlight"
         elif colour is not None:
             key = "macro legend"
         else:
@@ -459,6 +483,7 @@ def main():
     for unit in range(len(UNITS)):
         show(("macro", unit), MACRO_FILL, UNITS[unit][1], 0, 2)
     show("macro legend", MACRO_FILL)
+    show("highlight", HIGHLIGHT_COLOUR)
     show("band", BAND_COLOUR, BAND_COLOUR, 11, 1)
     show("macro label", MACRO_FILL)
     show("macro text", 0xFFFFFF)
