@@ -339,6 +339,20 @@ TAP now also reports runs started from the register port.
        description in ``views/eco1/scan_chains.txt``
    * - Timing models
      - derated alike in every arc (below)
+   * - Power and drop
+     - tracking 100.5 mW at TT (was 100.3), static drop 1.49% VDD and
+       1.54% VSS at the required bump offset, as in 1.0 (sign-off, run
+       ``rel11``); all-macro BIST 76.5 mW, 1.38% and 1.36% (own run); over
+       the 32 offsets of the bump array the drop moves by at most 0.01
+       points from 1.0's, with the same five offsets over 2.4% on tracking
+       and two on BIST (``make eco1-ir``). The required alignment and the
+       budget left to the chip are unchanged.
+   * - Slack and hold
+     - worst setup +33.5 ps and hold +11.2 ps over five modes at SS, TT and
+       FF (1.0: +32.9 and +11.0 ps)
+   * - Utilization
+     - 52.2% (was 52.0%): 809 cells added by the patch and 48 by repair,
+       398 removed
 
 Timing models of 1.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -111,11 +111,35 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 12,970
      - ``eco1.rst``
+   * - rel11
+     - ``3cfb47c``
+     - clean checkout, empty build folder: ``make signoff`` rebuilt 1.0 and
+       the ECO, both whole sign-off runs (PASS), the ECO's with
+       ``--record``
+     - sign-off +33.5
+     - 0
+     - sign-off +11.2
+     - 0
+     - 0
+     - 12,970
+     - ``eco1.rst``
+   * - release11
+     - ``d9776f8``
+     - the layout of rel11, the ECO's whole sign-off with the release bars
+       (PASS)
+     - +33.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,970
+     - ``eco1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
 their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
 ``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. ``signoff.csv``
-holds the figures that run ``full5`` recorded, which ``release1``'s record
-check found unchanged.
+holds the figures that run ``full5`` recorded for release 1.0, which
+``release1``'s and ``rel11``'s record checks found unchanged, and those that
+run ``rel11`` recorded for the ECO of release 1.1.
