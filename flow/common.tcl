@@ -1,4 +1,10 @@
 source flow/settings.tcl
+
+# a release's own settings, over the shared ones
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 set_thread_count $threads
 file mkdir $build_dir
 

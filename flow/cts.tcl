@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 read_mode func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # macro clocks
@@ -137,8 +137,8 @@ estimate_parasitics -placement
 # repair at every corner and mode at once
 # The SRAM inputs need about 50 ps of hold at every corner; the margin covers
 # the change from estimated to extracted wires.
-set hold_margin 10
-repair_timing -setup
+set hold_margin $cts_hold_margin
+repair_timing -setup {*}$cts_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_hold_area
 detailed_placement

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_repair_modes
 source $platform_dir/setRC.tcl
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # slack that the round aims for; a test may ask for more

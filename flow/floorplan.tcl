@@ -68,9 +68,20 @@ puts $report [format "core %.3f x %.3f um, %d rows; die %.3f x %.3f um" $core_wi
 close $report
 print_file $build_dir/floorplan_size.rpt
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+# A release that keeps an earlier outline takes its die and core as they
+# stand, and its utilization is measured instead of set.
+set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set core_box $fixed_core
+  set report [open $build_dir/floorplan_size.rpt a]
+  puts $report [format "fixed outline: core %.3f x %.3f um, %d rows; die %.3f x %.3f um" \
+    [expr {[lindex $core_box 2] - [lindex $core_box 0]}] [expr {[lindex $core_box 3] - [lindex $core_box 1]}] \
+    [expr {int(round(([lindex $core_box 3] - [lindex $core_box 1]) / $row_height))}] $die_width $die_height]
+  close $report
+}
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macros
@@ -178,78 +189,131 @@ for {set i 0} {$i < $bands} {incr i} {
 close $band_file
 
 # pins
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-foreach {side patterns} $pin_sides {
-  foreach pattern $patterns {
-    if {[ports_matching $pattern] eq ""} {
-      fail "no port matches $pattern"
-    }
-  }
-}
-set unassigned {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set matched 0
-  foreach {side patterns} $pin_sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
+# A release that keeps an earlier outline takes every pin from that
+# release's abstract, shape and layer included.
+proc place_pins_from_abstract {path} {
+  set stream [open $path]
+  set pins {}
+  set name ""
+  while {[gets $stream line] >= 0} {
+    set words [string map {; ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN {
+        set name [lindex $words 1]
+        set use SIGNAL
+        set layer ""
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$name ne "" && $use eq "SIGNAL" && ![dict exists $pins $name]} {
+          dict set pins $name [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $name} {
+          set name ""
+        }
       }
     }
   }
-  if {!$matched} {
-    lappend unassigned $name
+  close $stream
+  dict for {name shape} $pins {
+    lassign $shape layer x0 y0 x1 y1
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      fail "pin $name of $path is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   }
-}
-if {[llength $unassigned]} {
-  fail "ports without a side: [lrange $unassigned 0 20]"
-}
-
-# each port in its stretch of the edge, and ports without one anywhere on their side
-set edge_name {west left east right south bottom north top}
-set constrained [list $clock_pin]
-foreach {pattern region} $pin_regions {
-  lassign $region side from to
-  set length [expr {$side in {west east} ? $die_height : $die_width}]
-  set names {}
-  foreach name [ports_matching $pattern] {
-    if {$name ni $constrained} {
-      lappend names $name
-      lappend constrained $name
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $pins [$bterm getName]]} {
+      fail "port [$bterm getName] has no pin in $path"
     }
   }
-  if {[llength $names]} {
-    set_io_pin_constraint -pin_names $names \
-      -region [format "%s:%.3f-%.3f" [dict get $edge_name $side] [expr {$from * $length}] [expr {$to * $length}]]
-  }
+  puts "pins: [dict size $pins] placed from $path"
 }
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
+
+if {[info exists fixed_pin_abstract]} {
+  place_pins_from_abstract $fixed_pin_abstract
+} else {
+  proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend names [$bterm getName]
+      }
+    }
+    return $names
+  }
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[ports_matching $pattern] eq ""} {
+        fail "no port matches $pattern"
+      }
+    }
+  }
+  set unassigned {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach {side patterns} $pin_sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+    }
+    if {!$matched} {
+      lappend unassigned $name
+    }
+  }
+  if {[llength $unassigned]} {
+    fail "ports without a side: [lrange $unassigned 0 20]"
+  }
+
+  # each port in its stretch of the edge, and ports without one anywhere on their side
+  set edge_name {west left east right south bottom north top}
+  set constrained [list $clock_pin]
+  foreach {pattern region} $pin_regions {
+    lassign $region side from to
+    set length [expr {$side in {west east} ? $die_height : $die_width}]
+    set names {}
     foreach name [ports_matching $pattern] {
       if {$name ni $constrained} {
         lappend names $name
         lappend constrained $name
       }
     }
+    if {[llength $names]} {
+      set_io_pin_constraint -pin_names $names \
+        -region [format "%s:%.3f-%.3f" [dict get $edge_name $side] [expr {$from * $length}] [expr {$to * $length}]]
+    }
   }
-  if {[llength $names]} {
-    set_io_pin_constraint -pin_names $names -region "[dict get $edge_name $side]:*"
+  foreach {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach name [ports_matching $pattern] {
+        if {$name ni $constrained} {
+          lappend names $name
+          lappend constrained $name
+        }
+      }
+    }
+    if {[llength $names]} {
+      set_io_pin_constraint -pin_names $names -region "[dict get $edge_name $side]:*"
+    }
   }
-}
 
-# the core clock enters at the middle of the south edge, under the root of its tree
-set clock_x [expr {round(($die_width / 2) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name $clock_pin -layer [lindex $pin_layers_vertical 0] -location [list $clock_x 0.042] \
-  -pin_size {0.024 0.084}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 4 -min_distance 0.2
+  # the core clock enters at the middle of the south edge, under the root of its tree
+  set clock_x [expr {round(($die_width / 2) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $clock_pin -layer [lindex $pin_layers_vertical 0] -location [list $clock_x 0.042] \
+    -pin_size {0.024 0.084}
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 4 -min_distance 0.2
+}
 
 write_checkpoint floorplan

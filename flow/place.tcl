@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # timing at the slow corner, with the derates that the constraints set
 read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 check_endpoints
 
@@ -37,7 +37,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # electrical and setup repair, legal placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" {*}$place_setup_options
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/place_check.rpt
 global_connect

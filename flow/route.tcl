@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_repair_modes
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}]
+set_dont_use [get_lib_cells $repair_dont_use]
 
 # layers
 # Signals stay on M2 to M7 and keep out of the floorplan's M7 bands, which are
@@ -40,9 +40,9 @@ close $stream
 # repair on the global routes
 # The hold margin is kept from the tree's repair, for the change to extracted
 # wires.
-set hold_margin 10
+set hold_margin $route_hold_margin
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_hold_area
 detailed_placement
@@ -56,7 +56,7 @@ write_checkpoint global
 
 # Detailed routing starts only from a route that meets timing within a small
 # share of the period, since repair after it is slow and moves wires.
-set setup_floor -20
+set setup_floor $detail_route_setup_floor
 set setup [worst_slack max]
 set hold [worst_slack min]
 if {$setup < $setup_floor || $hold < 0} {

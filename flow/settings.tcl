@@ -172,6 +172,17 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set case_held_ports {test_mode}
 set report_paths 5
 
+# repair
+# Cells that no repair may use: the smallest gates, as in the platform, flops
+# without a scan twin, scan flops and clock gates.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set place_setup_options {}
+set cts_setup_options {}
+set route_setup_options {}
+set cts_hold_margin 10
+set route_hold_margin 10
+set detail_route_setup_floor -20
+
 # ECO on the routed layout
 # Sign-off's extraction read hold 8 to 11 ps worse than the router's own on
 # the scan input paths into gated branches (full2: scan_in[14], -7.1 ps at

@@ -13,12 +13,13 @@ PYTHON ?= python3
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/klt_tracker.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SETTINGS ?=
 BACKEND_BUILD ?= build/backend
 SIM_THREADS ?= 4
 
-BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+BACKEND_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 BACKEND_SDC = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
-BACKEND_COMMON = flow/common.tcl flow/settings.tcl
+BACKEND_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
 BACKEND_SCENES = $(BACKEND_COMMON) flow/scenes.tcl $(BACKEND_SDC)
 
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -208,6 +209,7 @@ $(BACKEND_BUILD)/bist_activity/window.txt: $(FLOW_BUILD)/final.v scripts/bist_ac
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(PYTHON) scripts/bist_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
+	  --period-ns $(BENCH_PERIOD) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
 
@@ -234,7 +236,7 @@ $(FLOW_BUILD)/tracking_power.rpt: $(BACKEND_BUILD)/tracking_activity/window.txt 
 $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
   scripts/ir_workload.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
 	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/bist_activity/bist_power.vcd IR_WINDOW=$< IR_SCOPE=bist_power_tb/dut \
-	  IR_SDC=constraints/bist.sdc IR_LABEL=BIST IR_STEM=ir_bist IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_bist_offsets.csv \
+	  IR_SDC=$(dir $(FLOW_SDC))bist.sdc IR_LABEL=BIST IR_STEM=ir_bist IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_bist_offsets.csv \
 	  $(PNR) scripts/ir_workload.tcl > $(FLOW_BUILD)/ir_bist.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/ir_bist.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
@@ -244,7 +246,7 @@ $(FLOW_BUILD)/ir_bist.rpt: $(BACKEND_BUILD)/bist_activity/window.txt $(FLOW_BUIL
 $(FLOW_BUILD)/ir_tracking.rpt: $(BACKEND_BUILD)/tracking_activity/window.txt $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef \
   scripts/ir_workload.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
 	$(BACKEND_ENV) IR_DUMP=$(BACKEND_BUILD)/tracking_activity/tracking_power.vcd IR_WINDOW=$< IR_SCOPE=klt_tracker_tb/dut \
-	  IR_SDC=constraints/func.sdc IR_LABEL=tracking IR_STEM=ir_tracking IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_tracking_offsets.csv \
+	  IR_SDC=$(FLOW_SDC) IR_LABEL=tracking IR_STEM=ir_tracking IR_REPORT=$@.new IR_TABLE=$(FLOW_BUILD)/ir_tracking_offsets.csv \
 	  $(PNR) scripts/ir_workload.tcl > $(FLOW_BUILD)/ir_tracking.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/ir_tracking.log; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@

@@ -8,10 +8,12 @@ OPENROAD ?= $(error OPENROAD is not set; include tools/tools.mk)
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/klt_tracker.v
 FLOW_SDC ?= constraints/func.sdc
+# settings of another release, over flow/settings.tcl
+FLOW_SETTINGS ?=
 
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/common.tcl flow/settings.tcl
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
 SCAN_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/floorplan.odb
@@ -73,7 +75,7 @@ check-feed-points: $(FLOW_BUILD)/ir_floorplan.rpt
 	@echo "feed points: signoff/klt_tracker.power.toml matches the floorplan"
 
 check-floorplan: $(FLOW_BUILD)/placed.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.tcl $(FLOW_SETTINGS)
 
 # pictures: the placed layout for the README, the floorplan with its grid, and the drop maps
 PICTURES = build/klt_tracker.png $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/ir_VDD.png $(FLOW_BUILD)/ir_VSS.png

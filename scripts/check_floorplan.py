@@ -17,13 +17,13 @@ SIGNAL_STACK = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TOLERANCE = 0.002
 
 
-def read_settings(path):
-    script = f"source {{{path}}}\n"
+def read_settings(paths):
+    script = "".join(f"source {{{path}}}\n" for path in paths)
     for name in SETTINGS:
         script += "puts [list %s [string map {\\n { }} [set %s]]]\n" % (name, name)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        raise RuntimeError(f"reading {path}: {result.stderr.strip()}")
+        raise RuntimeError(f"reading {' '.join(paths)}: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, value = tcl_list(line)
@@ -109,7 +109,7 @@ class Check:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="shared settings, then a release's own")
     args = parser.parse_args()
 
     try:
