@@ -12,6 +12,7 @@ parser.add_argument("--liberty", nargs="+", required=True, help="libraries whose
 parser.add_argument("--models", nargs="+", required=True, help="macro models, packages first")
 parser.add_argument("--cells", nargs="*", default=[], help="hand-written cell models, which win over the libraries")
 parser.add_argument("--bench", default="scripts/bist_power_tb.sv")
+parser.add_argument("--period-ns", default="1.111", help="core_clk period of the release")
 parser.add_argument("--window", type=int, default=2000, help="core_clk cycles dumped")
 parser.add_argument("--fault", help="macro instance given a stuck-at fault")
 parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
@@ -39,14 +40,14 @@ with open(os.path.join(arguments.work, "verilator.log"), "w") as log:
         fail(f"Verilator failed, see {log.name}")
 
 dump = os.path.join(arguments.work, "bist_power.vcd")
-plusargs = [f"+window={arguments.window}", f"+dump={dump}"]
+plusargs = [f"+period_ns={arguments.period_ns}", f"+window={arguments.window}", f"+dump={dump}"]
 if arguments.fault:
     plusargs.append(f"+fault={arguments.fault}")
 result = subprocess.run([binary, *plusargs], capture_output=True, text=True)
 output = result.stdout + result.stderr
 with open(os.path.join(arguments.work, "run.log"), "w") as log:
     log.write(output)
-print("\n".join(line for line in output.splitlines() if re.match(r"(FAIL|BIST|WINDOW)", line))[-4000:])
+print("\n".join(line for line in output.splitlines() if re.match(r"(FAIL|BIST|WINDOW|PERIOD)", line))[-4000:])
 window = re.search(r"^WINDOW (\d+) (\d+) ps", output, re.M)
 if result.returncode or "BIST PASS" not in output or "FAIL" in output or not window:
     fail("the BIST simulation failed")

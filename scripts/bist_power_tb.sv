@@ -2,7 +2,6 @@
 
 module bist_power_tb;
 
-  localparam real CORE_PERIOD = 1.111;
   localparam real REG_PERIOD = 4.0;
   localparam real TCK_PERIOD = 20.0;
   localparam int MACROS = 10;
@@ -42,7 +41,15 @@ module bist_power_tb;
 
   klt_tracker dut (.*);
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // core_clk's period comes from the release's design file
+  initial begin
+    real core_period;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.111;
+    end
+    $display("PERIOD core_clk %.3f ns", core_period);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
   always #(TCK_PERIOD / 2) tck = ~tck;
 

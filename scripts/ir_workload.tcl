@@ -73,6 +73,8 @@ set table [open $::env(IR_TABLE) w]
 puts $table "offset_x_um,offset_y_um,rail,feed_points,drop_mv,drop_pct,instance,x_um,y_um"
 puts $report [format "%s workload, %s to %s in the dump, at %.2f V, limit %.2f%% a rail" \
   $label $window_begin $window_end $ir_supply $ir_limit_pct]
+puts $report [format "core_clk period %s ps in %s; macro figures %s mW" \
+  [get_property [get_clocks core_clk] period] $::env(IR_SDC) $macro_power_mw]
 puts $report [format "activity from the dump on %d of %d pins (%.1f%%)" $annotated \
   [expr {$annotated + $unannotated}] $annotated_share]
 puts $report [format "power %.1f mW: cells and macro views %.1f mW, macro figures added %.1f mW" \
