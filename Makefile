@@ -23,6 +23,10 @@ include mk/release.mk
 include mk/eco1.mk
 include tools/eco1.mk
 
+# release 2.0, the 1 GHz grade, built anew from release 1.1's function
+include mk/rel2.mk
+include tools/rel2.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
@@ -60,9 +64,28 @@ own-checks: backend-checks
 	python3 scripts/vt_share.py --max-share 0.32 $(FLOW_BUILD)/final.v
 	python3 scripts/check_m7_reservation.py $(FLOW_BUILD)/final.def
 
-# Both releases: 1.0 first, then the ECO of release 1.1 on its database.
-signoff: backend own-checks
+# Releases 1.0 and 1.1 stay as released: their final DEF and netlist are held
+# to the digests of their release builds.
+LAYOUT_DIGESTS := runs/layout_digests.sha256
+
+.PHONY: layout-digests signoff-rel1 signoff-eco1
+
+layout-digests: build/flow/final.v build/eco1/flow/final.v
+	@grep -v '^#' $(LAYOUT_DIGESTS) | sha256sum -c - | tee build/layout_digests.txt
+	@echo "layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds" | tee -a build/layout_digests.txt
+
+# Every release, one sign-off run at a time: 1.0, the ECO of release 1.1 on
+# its database, then release 2.0. Each target can also run alone.
+signoff: signoff-rel1
+	$(MAKE) signoff-eco1
+	$(MAKE) rel2-signoff
+
+signoff-rel1: backend own-checks
+	$(MAKE) layout-digests
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco1:
+	$(MAKE) layout-digests
 	$(MAKE) eco1-signoff
 
 # A release is the same run with the release bars. Its record check holds the

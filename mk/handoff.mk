@@ -42,7 +42,7 @@ check-handoff-lef: $(HANDOFF_CHECK)/lef.txt
 check-handoff-sdc: $(HANDOFF_CHECK)/sdc.txt
 
 # sign-off compares the committed views with these
-signoff: handoff
+signoff-rel1: handoff
 
 # layout views, as the backend wrote them
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/final.gds

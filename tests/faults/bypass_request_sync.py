@@ -1,7 +1,7 @@
 # deliberate test bug: the register request reaches the core through one flip-flop
 import sys
 
-layout = "build/flow/final.def"
+layout = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
 first = "( u_regs.u_req_sync.stage1_q$_DFF_P_ D )"
 second = "( u_regs.u_req_sync.stage2_q$_DFF_P_ D )"
 text = open(layout).read()

@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-netlist = "build/flow/final.v"
+netlist = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.v"
 text = open(netlist).read()
 inputs = list(re.finditer(r"\.SI\(([^()]+)\)", text))
 if len(inputs) < 1000:
@@ -18,6 +18,6 @@ with open(netlist, "w") as stream:
     stream.write(swapped)
 print(f"swapped scan inputs {first.group(1)} and {second.group(1)}")
 
-for stale in ["build/backend/scan_shift_sim.txt"]:
+for stale in sys.argv[2:] or ["build/backend/scan_shift_sim.txt"]:
     if os.path.exists(stale):
         os.remove(stale)

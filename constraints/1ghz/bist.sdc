@@ -1,0 +1,20 @@
+# BIST mode times March C- on all ten macros, with all three clocks at speed.
+set here [file dirname [info script]]
+source [file join $here clocks_func.sdc]
+
+# Test is off: resets pass their synchronizers, and flops and clock gates
+# take functional data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# A BIST run holds every RAM wrapper on its BIST side, so the macros are timed
+# from the sequencer alone. The running register stores the select, and its
+# inverted output is held at 0.
+set_case_analysis 0 [get_pins {u_bist.bist_running$*/QN}]
+
+source [file join $here ports.sdc]
+source [file join $here resets.sdc]
+source [file join $here crossings_tck.sdc]
+source [file join $here crossings_reg_clk.sdc]
+source [file join $here scan_cut.sdc]
+source [file join $here derates.sdc]

@@ -1,0 +1,13 @@
+# clocks at speed, core_clk at 1.0 GHz for release 2.0
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 100 [get_clocks reg_clk]
+set_clock_uncertainty -setup 500 [get_clocks tck]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
