@@ -865,14 +865,186 @@ The macros stand flush with the north edge, where the data flow starts.
 Each lane's four patch banks form a 2x2 cluster, mirrored in pairs so that
 the pins of each pair face a shared 12 um channel: lane 0 at x = 22.1 and
 50.9 um, lane 1 at 156.4 and 185.2 um. The template pair sits between the
-clusters at x = 97.6 and 118.0 um with its own channel. The column west of
-lane 0 takes the DMA and descriptor registers and the load controller. Each
-lane's address and footprint logic falls into its channel, its
-interpolation and products south of its cluster, the accumulator and solver
-in the middle below the templates, and the convergence controller towards
-the east edge and the result pins. Halos are 1.08 um. The pin channels are
-left open to placement because the hold buffers at the macro inputs (about
-3,700) belong there.
+clusters at x = 97.6 and 118.0 um with its own channel. The two macro rows
+start at y = 116.6 and 73.4 um. Halos are 1.08 um. The pin channels are left
+open to placement. Placement is timing-driven and has no regions for the
+units, so the units are arranged by the data that passes between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Bits
+     - When
+   * - Patch banks to each lane, read data
+     - 256 (4 x 64)
+     - every sample cycle
+   * - Each lane to its banks, addresses and enables
+     - 36
+     - every sample cycle
+   * - Template pair to the lanes
+     - 32
+     - every sample cycle
+   * - Warp generator to each lane, used bits of the position and window
+       coordinates
+     - 36
+     - every sample cycle
+   * - Each lane to the accumulator, 43 products in 30-bit fields
+     - 1,052 significant
+     - every sample cycle
+   * - Accumulator to solver, snapshot
+     - 1,720 (1,439 significant)
+     - held for the solve, read one 40-bit entry per cycle
+   * - Solver to convergence controller, increments
+     - 192 (8 x 24)
+     - once per iteration
+   * - Convergence controller to warp generator, parameters
+     - 192 (6 x 32)
+     - once per iteration
+   * - Convergence controller to the lanes, gains and biases
+     - 60
+     - static
+   * - Load controller to all eight patch banks
+     - 256 data, 8 address, 1 enable
+     - every DMA beat of a load
+   * - BIST to the ten wrappers
+     - 13, and 10 fail bits back
+     - during a memory test
+
+Each lane delivers four times as many bits to the accumulator as it reads
+from its banks, and every accumulator entry adds the same product of both
+lanes. Both lanes' product stages are therefore placed in the middle of the
+core, interleaved with the accumulator (the product registers of lane 0
+centre on x = 112 um, those of lane 1 on x = 118 um). The footprint select,
+which takes the unregistered macro read data and passes on 128 bits, stays
+in the lane's pin channel. Between the two ends a lane is narrow, with 36
+bits leaving the interpolation. Lane 0's interpolation lies beside its east
+banks and lane 1's between the template pair and its own cluster. The
+residual and base products of both lanes lie between lane 0's cluster and
+the templates' channel. Lane 1's logic thus lies west of its own cluster,
+around the accumulator, and not south of it.
+
+The solver reads the held snapshot one 40-bit entry per cycle, through a
+multiplexer placed at the accumulator's east edge. The rest of the solver is
+only loosely bound to the accumulator and takes the free area in the east,
+south of lane 1's cluster and beside its lower banks. Its increment
+registers are placed beside the convergence controller that reads them.
+
+The convergence controller, the warp generator and the register port lie in
+the south-west, near the descriptor and register pins, and the load
+controller lies in the column west of lane 0 beside the DMA pins. The
+controller stays in the west, although the result pins are on the east edge,
+because the descriptor pins, the warp generator, the register port and the
+solver's increment registers are there. Its result register is placed mostly
+in the west, and the 128 result wires cross the core. BIST broadcasts to the
+ten wrappers and passes 90 result bits to the TAP, and both sit near the
+north edge between lane 0's cluster and the template pair. The TAP pins are
+on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Centroid (um)
+     - 80% box, x and y (um)
+     - Position
+   * - ``u_lane0``
+     - 18,109
+     - 2,608
+     - 90.8, 66.5
+     - 60 to 145, 6 to 119
+     - footprint select in its channel, 76% of the cells east of its cluster
+   * - ``u_lane1``
+     - 17,213
+     - 2,510
+     - 121.8, 75.4
+     - 82 to 153, 5 to 132
+     - footprint select in its channel, 94% of the cells west of its cluster
+   * - ``u_accum``
+     - 13,330
+     - 2,592
+     - 136.8, 50.0
+     - 88 to 184, 2 to 84
+     - below the macros from the template pair to lane 1's channel
+   * - ``u_solver``
+     - 15,014
+     - 2,393
+     - 196.5, 58.1
+     - 175 to 238, 22 to 97
+     - south of lane 1's cluster and in the east column
+   * - ``u_warp``
+     - 2,215
+     - 330
+     - 38.3, 61.0
+     - 13 to 55, 43 to 72
+     - south of lane 0's cluster
+   * - ``u_control``
+     - 7,002
+     - 966
+     - 32.2, 42.1
+     - 3 to 48, 20 to 61
+     - south-west, at the descriptor pins
+   * - ``u_load``
+     - 1,333
+     - 204
+     - 30.0, 132.0
+     - 12 to 46, 107 to 159
+     - west column and lane 0's channel, at the DMA pins
+   * - ``u_regs``
+     - 509
+     - 91
+     - 41.7, 10.6
+     - 32 to 50, 2 to 16
+     - at its pins on the south edge
+   * - ``u_bist``
+     - 478
+     - 81
+     - 79.7, 133.1
+     - 69 to 93, 128 to 142
+     - between lane 0's cluster and the templates
+   * - ``u_tap``
+     - 773
+     - 137
+     - 83.1, 133.5
+     - 71 to 95, 129 to 143
+     - beside ``u_bist``
+   * - clock tree
+     - 1,071
+     - 194
+     - 133.4, 61.2
+     - 32 to 226, 6 to 109
+     - over the whole core
+   * - hold buffers
+     - 4,709
+     - 378
+     - 98.8, 65.1
+     - 10 to 185, 2 to 117
+     - before the registers they delay
+   * - repair buffers
+     - 5,111
+     - 352
+     - 100.3, 67.7
+     - 5 to 181, 2 to 127
+     - over the whole core
+   * - scan buffers
+     - 601
+     - 63
+     - 128.2, 57.2
+     - 32 to 226, 3 to 106
+     - over the whole core
+
+The figures are those of the routed layout of release 1.0, in die
+coordinates. Cells are assigned to units as in the floorplan picture, by
+register name and otherwise by the nets they share. Each lane includes its
+four patch wrappers, and each reset synchronizer counts with the unit it
+serves. The centroid is weighted by cell area, and the box
+is the smallest that holds 80% of the unit's cells. Of the hold buffers,
+2,149 stand before the accumulator's registers and two drive a macro input.
+
+Release 2.0 keeps this arrangement unless a path report of release 2.0 asks
+for a change.
 
 Pins: descriptors and DMA on the west edge, results on the east edge, and
 the register port, scan, TAP, test mode, clocks and resets on the south
