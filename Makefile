@@ -57,7 +57,11 @@ early: stitch
 equivalence-stitched: stitch
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
 
-ci: model-test unit bench-sim design-bench synth equivalence place ir-floorplan check-feed-points check-floorplan early equivalence-stitched eco1-lock
+# The flow part follows the release under development, release 2.0: synthesis
+# and its equivalence, placement with the floorplan's drop run and checks,
+# the early run and the stitched netlist's equivalence.
+ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel2-synth rel2-equivalence-synth rel2-ci-flow \
+  rel2-early rel2-equivalence-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks

@@ -25,7 +25,7 @@ REL2_CONFIG := signoff/klt_tracker_1ghz.toml
 REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
-.PHONY: rel2-sources rel2-synth rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-handoff rel2-ir \
+.PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-handoff rel2-ir \
   rel2-timing-paths rel2-picture rel2-views-commit rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
@@ -60,6 +60,9 @@ REL2_TRACKING_BENCH = $(addprefix $(REL2_SRC)/,tb/bench_pkg.sv tb/register_maste
 rel2-place: $(REL2_NETLIST)
 	$(REL2_SUBMAKE) place check-floorplan
 
+rel2-ci-flow: $(REL2_NETLIST)
+	$(REL2_SUBMAKE) place check-floorplan ir-floorplan check-feed-points
+
 rel2-stitch: $(REL2_NETLIST)
 	$(REL2_SUBMAKE) stitch
 
@@ -92,6 +95,7 @@ rel2-checks: rel2-handoff
 	$(MAKE) --no-print-directory $(REL2_BACKEND)/reg_bist_sim.txt rel2-equivalence
 	$(REL2_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL2_FLOW)/final.v
+	$(PYTHON) scripts/unit_report.py $(REL2_FLOW)/final.v --output $(REL2_FLOW)/unit_report.txt
 	$(PYTHON) scripts/check_m7_reservation.py $(REL2_FLOW)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(REL2_FLOW)/final.def --settings flow/settings.tcl $(REL2_SETTINGS)
 	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(REL2_HANDOFF)/klt_tracker.lef
