@@ -36,7 +36,7 @@ proc record_command {command arguments frame} {
   if {![dict exists $frame file] || [file dirname [file normalize [dict get $frame file]]] ne $::sdc_dir} {
     return
   }
-  set record [dict create command $command file [file join [file tail $::sdc_dir] [file tail [dict get $frame file]]] \
+  set record [dict create command $command file [file join [file dirname $::func_sdc] [file tail [dict get $frame file]]] \
     line [dict get $frame line] text [dict get $frame cmd]]
   if {$command in {set_input_delay set_output_delay}} {
     set side [expr {"-min" in $arguments ? "min" : "max"}]
