@@ -143,3 +143,33 @@ their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
 holds the figures that run ``full5`` recorded for release 1.0, which
 ``release1``'s and ``rel11``'s record checks found unchanged, and those that
 run ``rel11`` recorded for the ECO of release 1.1.
+   * - ghz1
+     - ``436d851`` (1.1 RTL at 1 GHz)
+     - GDS, sign-off slack and electrical
+     - +22.4
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 11.3% SLVT
+     - ``ghz.rst``
+   * - ghz2
+     - ``9159f90`` (DMA decode patch)
+     - GDS, sign-off slack and electrical
+     - +15.7
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 6.8% SLVT, 4,914 hold buffers
+     - ``ghz.rst``
+   * - r20a
+     - ``436d851``, releases 1.0 and 1.1
+     - whole sign-off of both, from a clean checkout
+     - +32.9 / +33.5
+     - 0
+     - +11.0 / +11.2
+     - 0
+     - 0
+     - layouts equal to the release builds
+     - ``ghz.rst``

@@ -1,0 +1,159 @@
+Release 2.0 at 1 GHz: first layouts
+===================================
+
+Release 2.0 is release 1.1's function with ``core_clk`` at 1.000 ns, built
+anew from synthesis in release 1.0's die, core, rows and pins
+(``flow/settings_1ghz.tcl``), with its own mode constraints in
+``constraints/1ghz`` and its design copy in ``build/rel2``. Two layouts were
+taken to GDS, and sign-off's ``slack`` and ``electrical`` checks were run on
+each. The whole sign-off of ``signoff/klt_tracker_1ghz.toml`` has not been
+run yet.
+
+Outline
+-------
+
+The shared floorplan script, left to size the core from 2.0's synthesis
+(11,331 um2 of cells against 1.0's 11,022), gives a core of 238.518 x 158.760
+um and a die of 242.838 x 163.080 um (39,602 um2, over the 38,950 um2 goal).
+With the fixed outline the report reads::
+
+  core 238.518 x 158.760 um, 588 rows; die 242.838 x 163.080 um
+  fixed outline: core 237.708 x 156.600 um, 580 rows; die 242.028 x 160.920 um
+  pins: 646 placed from views/klt_tracker.lef
+
+The floorplan check passes at 51.44% placed and 53.52% with the budgeted
+growth (tolerance 50 to 54%).
+
+Run ghz1: release 1.1's RTL at 1 GHz
+------------------------------------
+
+Synthesis at 1.0 ns estimated the clock missed by 158 ps with wires and port
+buffers, and by 4 ps with ideal trees. Its worst path ran from ``dma_tag[3]``
+into ``u_load.tw_word_q``; the next were lane 0's interpolation
+(``s3_fx`` to ``s4``), lane 1's gradient product (``s7_gy`` to ``s8_gy_gy``)
+and lane 0's stage-9 product (``s8_uv`` to ``h01``). After placement and
+repair, setup was +10.2 ps on ideal clocks. ``ghz/place_paths_ghz1.rst``
+tables the 300 worst endpoints by unit and cause. The lanes' products and the
+square root are logic depth and Vt (mostly RVT arcs, 19 to 23 of them, 2 to 6
+ps of wire), and the DMA inputs are a port budget with 13 cell arcs.
+
+The flow reached GDS with +22.7 ps of setup and +13.6 ps of hold on its own
+extraction. Sign-off's ``slack`` and ``electrical`` (``--only``, out folder
+``rel2_slack1``) passed, 120 of 120 and 31 of 31, at +22.4 ps setup and
++13.8 ps hold. The worst setup path was the DMA input::
+
+  Startpoint: dma_tag[3] (input port clocked by core_clk)
+  Endpoint: u_load.count_q[7]$_DFFE_PP_
+                    0.0257    0.0006    0.2856 ^ u_lane0.s8_t_t[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                              0.6100    0.8956 ^ input external delay
+                                        1.1547   data arrival time
+     21    9.3127    0.0228    0.0303    1.2418 ^ clkbuf_leaf_66_core_clk/Y (BUFx8_ASAP7_75t_L)
+                                        0.0224   slack (MET)
+
+From pin to flop it took 238 ps in 11 arcs, all SLVT after repair, with no
+hold buffer, and the capturing register sat 44 ps before the reference
+register on the tree. SLVT was 11.3% of the cells (10,145), over the plan's
+10%.
+
+Run ghz2: the DMA decode restructured
+-------------------------------------
+
+``release2/load_decode.patch`` computes every term of the load controller
+that depends only on registers for both slots ahead of the port, so the DMA
+pins only compare the tag, select and enable. No register is added or
+renamed. ``release2/proof`` holds a k-induction proof (SymbiYosys) that the
+patched module equals release 1.1's at all 342 output bits and 12 registers
+in every cycle; it passes, a copy with ``<`` changed to ``<=`` on the
+template count fails. The DMA paths at placement went from 13 to 9 cell arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ghz1
+     - ghz2
+   * - Synthesized cells
+     - 78,768
+     - 78,887
+   * - Placement, worst setup (ideal clocks)
+     - +10.2 ps
+     - +10.5 ps
+   * - Worst DMA path at placement
+     - +15.7 ps, 13 arcs
+     - +20.0 ps, 9 arcs
+   * - After the tree (flow)
+     - +5.6 ps
+     - +4.2 ps
+   * - Routed, after the ECO stage (flow)
+     - +22.7 / +13.6 ps
+     - +20.2 / +16.2 ps
+   * - Sign-off slack, setup / hold
+     - +22.4 / +13.8 ps
+     - +15.7 / +16.2 ps
+   * - SLVT
+     - 11.3%
+     - 6.8%
+   * - Hold buffers
+     - 4,747, 2.88%
+     - 4,914, 2.96%
+
+Run ghz2's layout is the one carried on. The DMA decode no longer needs SLVT
+to close, and the repair put 4,000 fewer SLVT cells into the design, most of
+the saving outside the load controller. ``ghz/unit_report_ghz2.txt`` gives
+cells, Vt and hold buffers by unit. SLVT lies in the lanes (8.5%), the solver
+(9.6%) and the controller (6.9%); the accumulator holds 2,330 of the 4,914
+hold buffers, in front of its registers, and the load controller 751. Sign-off
+``slack`` passed on ghz2 (out folder ``rel2_slack2``).
+
+Bench at 1.000 ns
+-----------------
+
+Release 1.1's locked bench at 1.000 ns passes eleven of its twelve runs, with
+and without the load decode patch. ``test=bist_resets`` fails::
+
+  33665.362 ns FAIL core reset -4 cycles after the end of a TAP run: the abandoned run was copied
+
+A simulation with probes bound into a scratch copy of the bench gave the same
+cycles at both periods. The reset's first sampling edge (edge 1) is the run's
+last cycle, the BIST is reset at edge 5 as the specification's reset sequence
+gives, and ``done`` is high for four cycles in between. This is the
+interface's case of a core reset just after a run ends, where the TAP may
+copy. At 1.000 ns a tck rise falls inside the 4 ns pulse and the TAP copies
+the run's correct result; at 1.111 ns both tck rises miss it. Seeds 1 to 9
+behave alike. A reset abandons a run only from offset -8. No RTL change is
+right, because the run ends before any synchronized copy of the reset exists,
+and the bench is locked. The run stays in, listed in ``tb/pending``.
+
+Releases 1.0 and 1.1 unchanged
+------------------------------
+
+The shared flow changed (a settings file of a release's own, the fixed
+outline, repair cells and margins as settings, the drop runs' period and
+macro figures). Run ``r20a``, ``make signoff-rel1`` then
+``make signoff-eco1`` in a clean checkout of commit ``436d851`` with an empty
+build folder (09:15 to 12:30), rebuilt both releases, found their final DEF
+and netlist equal to the digests in ``runs/layout_digests.sha256`` (from the
+build of runs ``rel11`` and ``release11``), ran the own checks and both whole
+sign-off runs::
+
+  layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds
+  SIGNOFF PASS klt_tracker: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS klt_tracker_eco1: 32 passed; not applicable: antenna, levels
+
+Four commits came after ``436d851``: the specification's floorplan text, the
+2.0 RTL patch, CI and ``tb/pending``, and the hand-off model script's trace,
+which now names constraint files from the project's root. That last one is
+read by release 1.1's hand-off; its trace text is the same for 1.1's
+constraints, but no run of 1.1 has been made since.
+
+Not done yet
+------------
+
+The own checks and hand-off of ghz2 (``make rel2-checks``) were started but
+had not finished; the first attempt stopped at the hand-off SDC writer, which
+could not find ``constraints/1ghz``, and was restarted after the fix above.
+Not run on release 2.0: the whole sign-off with ``--record`` and then
+``--release``, the own equivalence run of the final netlist (it proved ghz1's
+final netlist equal to its RTL in 49 s), the drop at every bump offset, the
+TAP/BIST, register-port BIST, scan and reset simulations, the committed views
+in ``views/1ghz``, and the comparison of 2.0's abstract with 1.0's.
