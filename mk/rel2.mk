@@ -25,7 +25,7 @@ REL2_CONFIG := signoff/klt_tracker_1ghz.toml
 REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
-.PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-handoff rel2-ir \
+.PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-checks-rest rel2-handoff rel2-ir \
   rel2-timing-paths rel2-picture rel2-views-commit rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
@@ -91,7 +91,10 @@ rel2-scan-shift-sim:
 	$(REL2_SUBMAKE) scan-shift-sim
 
 # own checks on the final layout
-rel2-checks: rel2-handoff
+rel2-checks: rel2-handoff rel2-checks-rest
+
+# the own checks that do not read the hand-off views
+rel2-checks-rest: $(REL2_NETLIST)
 	$(MAKE) --no-print-directory $(REL2_BACKEND)/reg_bist_sim.txt rel2-equivalence
 	$(REL2_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL2_FLOW)/final.v

@@ -146,14 +146,56 @@ which now names constraint files from the project's root. That last one is
 read by release 1.1's hand-off; its trace text is the same for 1.1's
 constraints, but no run of 1.1 has been made since.
 
+Own checks on ghz2
+------------------
+
+``make rel2-checks-rest`` on ghz2's final layout (15:00 to 15:15) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Equivalence of the final netlist with the design copy
+     - proved, 48 s
+   * - Scan shift through every chain
+     - pass, 16 chains of 781 to 782 flops
+   * - Four-state reset simulation
+     - pass
+   * - TAP and BIST on the netlist
+     - pass; planted stuck-at in ``u_patch_l1_b2`` first fails at 0xA7
+   * - Register-port BIST with a planted fault
+     - pass, done 2,589 cycles after the write
+   * - Hold buffers
+     - 4,914, 2.96% of the cell area
+   * - ``core_clk`` at the register clock pins (slow)
+     - insertion 270.7 ps mean, skew 16.9 ps, slew 51.2 ps
+   * - Tracking workload, 1.000 ns, macros 4.45 and 2.78 mW
+     - 112.9 mW; 1.62% at the required bump offset (margin 0.78 points);
+       worst of 32 offsets 3.13%, six offsets over 2.4%
+   * - BIST workload, 1.000 ns
+     - 84.6 mW; 1.54% at the required offset; worst 2.97%, the same six
+       offsets over 2.4%
+
+Each drop report names its period and macro figures::
+
+  core_clk period 1000.000000 ps in constraints/1ghz/func.sdc; macro figures fakeram_256x64 4.45 fakeram7_256x32 2.78 mW
+
+The hand-off views were written, but the model check failed on two ports:
+the func-mode slow model reads hold on ``desc_data[46]`` and
+``desc_data[47]`` 34 and 35 ps more pessimistic than the netlist (-33.1
+against +0.8 ps), over the check's 30 ps allowance. The cause has not been
+read yet.
+
 Not done yet
 ------------
 
-The own checks and hand-off of ghz2 (``make rel2-checks``) were started but
-had not finished; the first attempt stopped at the hand-off SDC writer, which
-could not find ``constraints/1ghz``, and was restarted after the fix above.
 Not run on release 2.0: the whole sign-off with ``--record`` and then
-``--release``, the own equivalence run of the final netlist (it proved ghz1's
-final netlist equal to its RTL in 49 s), the drop at every bump offset, the
-TAP/BIST, register-port BIST, scan and reset simulations, the committed views
-in ``views/1ghz``, and the comparison of 2.0's abstract with 1.0's.
+``--release``, the committed views in ``views/1ghz`` (held back while the
+model check fails), and the comparison of 2.0's abstract with 1.0's (its pins
+are placed from 1.0's abstract, but the comparison itself was not run). The
+SLVT share and leakage by unit are in the unit report; the Vt plan is not yet
+written into the specification, and the integration notes have no section on
+release 2.0 yet. Mutants and coverage on the 2.0 RTL run only in its whole
+sign-off. The floorplan text of the specification describes release 1.0's
+layout; 2.0's was not measured.
