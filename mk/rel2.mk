@@ -100,7 +100,7 @@ rel2-checks-rest: $(REL2_NETLIST)
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL2_FLOW)/final.v
 	$(PYTHON) scripts/unit_report.py $(REL2_FLOW)/final.v --output $(REL2_FLOW)/unit_report.txt
 	$(PYTHON) scripts/check_m7_reservation.py $(REL2_FLOW)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $(REL2_FLOW)/final.def --settings flow/settings.tcl $(REL2_SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --def $(REL2_FLOW)/placed.def --settings flow/settings.tcl $(REL2_SETTINGS)
 	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(REL2_HANDOFF)/klt_tracker.lef
 
 # BIST started from the register port on the final netlist, with a planted

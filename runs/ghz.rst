@@ -181,6 +181,12 @@ Each drop report names its period and macro figures::
 
   core_clk period 1000.000000 ps in constraints/1ghz/func.sdc; macro figures fakeram_256x64 4.45 fakeram7_256x32 2.78 mW
 
+The floorplan check first ran on the final DEF, which it cannot read (fill
+cells counted as placed, routed M7 wires misread as shapes in the bands,
+while the own M7 reservation check passed on the same DEF); it reads the
+placed DEF, as CI runs it, and passes there at 51.44%. The utilization of the
+final layout without fill was not measured in this run.
+
 The hand-off views were written, but the model check failed on two ports:
 the func-mode slow model reads hold on ``desc_data[46]`` and
 ``desc_data[47]`` 34 and 35 ps more pessimistic than the netlist (-33.1
