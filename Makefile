@@ -83,6 +83,7 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 signoff: signoff-rel1
 	$(MAKE) signoff-eco1
 	$(MAKE) rel2-signoff
+	$(MAKE) rel2-checks
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests

@@ -230,6 +230,23 @@ proc place_pins_from_abstract {path} {
     place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
       -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   }
+  # The pin placer centres each shape on the grid, so a shape of an odd
+  # number of database units grows by one. The shapes are drawn again as
+  # the abstract gives them, so that every pin shape equals its own.
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  dict for {name shape} $pins {
+    lassign $shape layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus $status
+  }
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $pins [$bterm getName]]} {
       fail "port [$bterm getName] has no pin in $path"

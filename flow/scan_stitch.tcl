@@ -111,42 +111,83 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 set second_of {}
+set seconds {}
 foreach element $elements {
   set name [[lindex $element 2] getName]
-  if {![string match $sync_first_stage $name]} {
-    continue
+  if {[string match $sync_first_stage $name]} {
+    set second [string map {stage1_q stage2_q} $name]
+    if {![dict exists $stripe_of $second]} {
+      fail "first stage $name has no scan flop $second after it"
+    }
+    dict set second_of $name $second
+    dict set seconds $second $name
   }
-  set second [string map {stage1_q stage2_q} $name]
-  if {![dict exists $stripe_of $second]} {
-    fail "first stage $name has no scan flop $second after it"
-  }
-  dict set second_of $name $second
+}
+
+# moves the flop $name from its stripe into stripe $to, in trade for the
+# first ordinary flop of its clock there; returns 0 where there is none
+proc trade_into {name to avoid_seconds} {
+  upvar #0 stripes stripes stripe_of stripe_of clock_of clock_of seconds seconds sync_first_stage sync_first_stage
   set from [dict get $stripe_of $name]
-  set to [dict get $stripe_of $second]
-  if {$from == $to} {
-    continue
-  }
+  set source [lindex $stripes $from]
+  set own [lsearch -exact -index 2 $source [[ord::get_db_block] findInst $name]]
   set target [lindex $stripes $to]
+  set second [string map {stage1_q stage2_q} $name]
   set partner -1
   for {set i 0} {$i < [llength $target]} {incr i} {
-    set candidate [lindex $target $i 2]
-    set candidate_name [$candidate getName]
+    set candidate_name [[lindex $target $i 2] getName]
     if {[dict get $clock_of $candidate_name] eq [dict get $clock_of $name]
-        && ![string match $sync_first_stage $candidate_name] && $candidate_name ne $second} {
+        && ![string match $sync_first_stage $candidate_name] && $candidate_name ne $second
+        && !($avoid_seconds && [dict exists $seconds $candidate_name])} {
       set partner $i
       break
     }
   }
   if {$partner < 0} {
-    fail "no flop of [dict get $clock_of $name] in chain $to to trade with $name"
+    return 0
   }
-  set source [lindex $stripes $from]
-  set own [lsearch -exact -index 2 $source [lindex $element 2]]
+  set element [lindex $source $own]
   set moved [lindex $target $partner]
   lset stripes $to $partner $element
   lset stripes $from $own $moved
   dict set stripe_of $name $to
   dict set stripe_of [[lindex $moved 2] getName] $from
+  return 1
+}
+
+# The first pass moves each first stage into its second stage's stripe. A
+# trade there may take a second stage whose first stage was settled before,
+# so later passes trade no second stage away, and where the second stage's
+# stripe has no flop to give, bring the second stage to its first. (Where the
+# first pass settles every first stage, the second changes nothing.)
+for {set pass 1} {1} {incr pass} {
+  set traded 0
+  foreach element $elements {
+    set name [[lindex $element 2] getName]
+    if {![dict exists $second_of $name]} {
+      continue
+    }
+    set second [dict get $second_of $name]
+    set from [dict get $stripe_of $name]
+    set to [dict get $stripe_of $second]
+    if {$from == $to} {
+      continue
+    }
+    if {[trade_into $name $to [expr {$pass > 1}]]} {
+      incr traded
+    } elseif {$pass > 1 && [trade_into $second $from 1]} {
+      incr traded
+    } else {
+      fail "no flop of [dict get $clock_of $name] in chain $to to trade with $name"
+    }
+  }
+  if {!$traded} {
+    break
+  }
+  if {$pass == 10} {
+    fail "first stages still apart from their second stages after $pass passes"
+  }
+  puts "scan: pass $pass traded $traded first stages or their second stages between chains"
 }
 
 set chains {}

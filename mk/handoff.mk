@@ -33,13 +33,15 @@ HANDOFF_CHECKS = $(HANDOFF_CHECK)/lef.txt $(HANDOFF_CHECK)/sdc.txt $(HANDOFF_CHE
 HANDOFF_COMMITTED = $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
 HANDOFF_VIEW_INPUTS = $(BACKEND_COMMON) $(BACKEND_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 
-.PHONY: handoff check-timing-models check-handoff-lef check-handoff-sdc views-commit
+.PHONY: handoff handoff-views check-timing-models check-handoff-lef check-handoff-sdc views-commit
 .PRECIOUS: $(HANDOFF_DIR)/trace/%.json $(HANDOFF_CHECK)/%.netlist
 
 handoff: $(HANDOFF_DIR)/manifest.json $(HANDOFF_EXTRA)
 check-timing-models: $(HANDOFF_CHECK)/models.txt
 check-handoff-lef: $(HANDOFF_CHECK)/lef.txt
 check-handoff-sdc: $(HANDOFF_CHECK)/sdc.txt
+# the views that views/ holds, without the checks of the manifest
+handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF_COMMITTED) $(HANDOFF_EXTRA)
 
 # sign-off compares the committed views with these
 signoff-rel1: handoff

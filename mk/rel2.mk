@@ -26,7 +26,7 @@ REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
 .PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-checks-rest rel2-handoff rel2-ir \
-  rel2-timing-paths rel2-picture rel2-views-commit rel2-lock rel2-early rel2-design-bench rel2-signoff \
+  rel2-timing-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
 rel2-sources: $(REL2_DESIGN)
@@ -78,6 +78,10 @@ $(REL2_HANDOFF)/tap_instructions.rst: $(REL2_DESIGN)
 rel2-handoff: $(REL2_NETLIST) $(REL2_HANDOFF)/tap_instructions.rst
 	$(REL2_SUBMAKE) backend handoff
 
+# the views alone, which sign-off compares with views/1ghz
+rel2-handoff-views: $(REL2_NETLIST) $(REL2_HANDOFF)/tap_instructions.rst
+	$(REL2_SUBMAKE) backend handoff-views
+
 # the worst paths of the final layout by unit and cause
 rel2-timing-paths: $(REL2_NETLIST)
 	$(REL2_SUBMAKE) timing-paths
@@ -127,7 +131,7 @@ doc/images/klt_tracker_1ghz.png: $(REL2_FLOW)/final.def $(REL2_FLOW)/final.v scr
 	@cat $(REL2_BACKEND)/picture.log
 
 # committed views of release 2.0
-rel2-views-commit: rel2-handoff
+rel2-views-commit: rel2-handoff-views
 	@mkdir -p $(REL2_VIEWS)
 	cp -f $(addprefix $(REL2_HANDOFF)/,klt_tracker.lef klt_tracker_*.lib klt_tracker_*.sdc scan_chains.txt tap_instructions.rst) \
 	  $(REL2_VIEWS)/
@@ -147,7 +151,9 @@ rel2-early: $(REL2_NETLIST)
 
 REL2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-rel2-signoff: rel2-checks rel2-handoff
+# The own checks run apart (make rel2-checks, after it in make signoff), so
+# that a miss there, which is listed, does not stop the sign-off run.
+rel2-signoff: rel2-handoff-views
 	$(SIGNOFF) run $(REL2_CONFIG) -j $(SIGNOFF_JOBS) $(REL2_SIGNOFF_FLAGS)
 
 release-rel2:
