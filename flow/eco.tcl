@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+hold_port_nets
 global_route -start_incremental
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin

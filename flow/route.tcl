@@ -41,6 +41,7 @@ close $stream
 # The hold margin is kept from the tree's repair, for the change to extracted
 # wires.
 set hold_margin $route_hold_margin
+hold_port_nets
 repair_design
 repair_timing -setup {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin

@@ -97,3 +97,31 @@ proc extracted_timing {name} {
     read_spef -corner [$scene name] $::build_dir/$name.spef
   }
 }
+
+# port nets held from repair
+# Where a release's settings set hold_port_nets, the net from each signal pin
+# to its port buffer is marked do-not-touch, so that setup repair after the
+# tree keeps a buffer behind every pin, as the port budgets and sign-off's
+# port buffer rule assume. The mark is stored in the database, so later
+# stages keep it. Clock pins are left out.
+proc hold_port_nets {} {
+  if {![info exists ::hold_port_nets] || !$::hold_port_nets} {
+    return
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "port nets: $held held from repair"
+}
