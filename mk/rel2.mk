@@ -26,7 +26,7 @@ REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
 .PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-checks-rest rel2-handoff rel2-ir \
-  rel2-timing-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-lock rel2-early rel2-design-bench rel2-signoff \
+  rel2-timing-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-rtl-1111 rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
 rel2-sources: $(REL2_DESIGN)
@@ -91,8 +91,11 @@ rel2-ir: $(REL2_NETLIST) $(REL2_DESIGN)
 	$(REL2_SUBMAKE) ir-bist ir-tracking
 	@cat $(REL2_FLOW)/ir_bist.rpt $(REL2_FLOW)/ir_tracking.rpt
 
+# The layout's netlist and chain file are held old, so that the simulation
+# reads them as they stand (sign-off's fault of swapped scan inputs edits the
+# netlist in a copy that has no build stamps).
 rel2-scan-shift-sim:
-	$(REL2_SUBMAKE) scan-shift-sim
+	$(REL2_SUBMAKE) -o $(REL2_FLOW)/final.v -o $(REL2_FLOW)/scan_chains.txt scan-shift-sim
 
 # own checks on the final layout
 rel2-checks: rel2-handoff rel2-checks-rest
@@ -173,6 +176,18 @@ rel2-views-commit: rel2-handoff-views
 	@echo "$(REL2_VIEWS) renewed from $(REL2_HANDOFF); commit it with the layout it comes from"
 
 # sign-off of release 2.0
+# Sign-off's coverage and mutants need every bench run to pass, and the locked
+# bench's run test=bist_resets fails at 1.000 ns (tb/pending). This runs the
+# same RTL checks on release 2.0's design copy with core_clk at 1.111 ns,
+# where every run passes; it stands beside the pending rows, not for them.
+REL2_DESIGN_1111 := $(REL2_DIR)/design_1111.json
+$(REL2_DESIGN_1111): $(REL2_DESIGN) scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --source $(REL2_SRC) --clock core_clk=1.111 --output $@
+
+rel2-rtl-1111: $(REL2_DESIGN_1111)
+	$(SIGNOFF) run $(REL2_CONFIG) --only design,bench,mutants,coverage -D rel2_design=$(REL2_DESIGN_1111) -j 8 \
+	  --out build/signoff/rel2_rtl_1111
+
 rel2-design-bench: $(REL2_DESIGN)
 	$(SIGNOFF) run $(REL2_CONFIG) --only lock,design,bench -j 8 --out build/signoff/rel2_design_bench
 

@@ -1,13 +1,16 @@
 # release 2.0: release 1.1's function with core_clk at 1.0 GHz, implemented
 # anew from synthesis in the outline and pins of release 1.0
 include = ["signoff/klt_tracker_1ghz.limits.toml", "signoff/klt_tracker.power.toml"]
-design = "build/rel2/design.json"
+# The design file may be swapped for a copy at another period by -D
+# rel2_design=PATH (make rel2-rtl-1111), for the RTL checks only.
+design = "$rel2_design"
 
 # In shift mode core_clk and reg_clk run in phase from the tester and are timed
 # together; in every other mode the constraints time them apart.
 related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
+rel2_design = "build/rel2/design.json"
 synth = "build/rel2/synth"
 layout = "build/rel2/flow"
 
