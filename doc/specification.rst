@@ -1043,8 +1043,111 @@ serves. The centroid is weighted by cell area, and the box
 is the smallest that holds 80% of the unit's cells. Of the hold buffers,
 2,149 stand before the accumulator's registers and two drive a macro input.
 
-Release 2.0 keeps this arrangement unless a path report of release 2.0 asks
-for a change.
+Release 2.0 (1 GHz) has the same floorplan: die, core, rows, pins, macro
+positions, halos and power grid are 1.0's, taken as fixed values, and
+placement again has no regions. No path report of 2.0 asked for a change to
+them (the worst paths at placement were logic depth and the DMA port budget,
+see the record of the 1 GHz runs). The timing-driven placer arranged the
+units differently, however, and the layout of 2.0 puts them as follows:
+
+- Both lanes' product stages and the accumulator share the east half, south
+  of lane 1's cluster and east of the template pair. The accumulator's
+  running and held sums centre on x = 173 um, lane 0's stage-9 products on
+  x = 175 um and lane 1's on x = 178 um. The reason is the one of 1.0: each
+  lane hands the accumulator four times the bits it reads from its banks.
+- Each lane's footprint select stays beside its banks (lane 0's at x = 69
+  um, just east of its east banks; lane 1's in its pin channel at x = 171
+  um), and the interpolation lies north, between the clusters (lane 0's at
+  x = 85 um, lane 1's at x = 141 um). Lane 0's narrow part, 36 bits after
+  the interpolation, then crosses the middle of the core eastward to its
+  products. Lane 0's logic thus lies mostly east of its own cluster.
+- The solver lies in the south-west: its matrix registers, multiply-add unit
+  and reciprocal square root between x = 7 and 68 um, below the warp
+  generator and the test logic, beside the descriptor pins and the
+  convergence controller, which reads its increments. Only its read of the
+  held snapshot (41 cells, one 40-bit entry per cycle) sits at the
+  accumulator's west edge, at x = 130 um. This is the loosest connection
+  between two large units, and at 1 GHz the placer traded it for the
+  solver's own short loops.
+- The convergence controller and the warp generator lie in the middle of the
+  west half (x = 88 and 95 um), between the solver and lane 0's cluster; the
+  load controller in the column east of lane 0's west banks, at the DMA
+  pins; the register port, BIST and TAP between the solver and lane 0's
+  lower banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (release 2.0)
+     - Cells
+     - Area (um2)
+     - Centroid (um)
+     - 80% box, x and y (um)
+   * - ``u_lane0``
+     - 18,710
+     - 2,706
+     - 146.3, 70.3
+     - 79 to 234, 21 to 124
+   * - ``u_lane1``
+     - 17,172
+     - 2,527
+     - 165.6, 81.2
+     - 117 to 212, 33 to 139
+   * - ``u_accum``
+     - 13,612
+     - 2,627
+     - 174.9, 49.6
+     - 124 to 238, 4 to 92
+   * - ``u_solver``
+     - 15,678
+     - 2,449
+     - 45.9, 34.9
+     - 4 to 73, 4 to 65
+   * - ``u_warp``
+     - 2,183
+     - 324
+     - 94.9, 101.6
+     - 73 to 109, 93 to 108
+   * - ``u_control``
+     - 6,977
+     - 958
+     - 88.0, 64.9
+     - 73 to 105, 30 to 93
+   * - ``u_load``
+     - 1,408
+     - 210
+     - 49.0, 129.1
+     - 40 to 49, 105 to 158
+   * - ``u_regs``
+     - 570
+     - 97
+     - 48.3, 54.8
+     - 31 to 59, 51 to 58
+   * - ``u_bist``
+     - 895
+     - 146
+     - 45.9, 71.8
+     - 25 to 54, 56 to 78
+   * - ``u_tap``
+     - 767
+     - 137
+     - 39.8, 70.4
+     - 22 to 51, 60 to 82
+   * - hold buffers
+     - 4,360
+     - 349
+     - 127.0, 66.8
+     - 37 to 239, 6 to 109
+   * - repair buffers
+     - 5,064
+     - 352
+     - 116.3, 68.7
+     - 10 to 234, 19 to 116
+
+These figures are those of the routed layout of run ``ghz4``, measured as
+for 1.0 above by ``scripts/unit_positions.py``; the stage positions within
+the lanes, the accumulator and the solver come from the cells' register
+and module names in the same layout (``scripts/lane_stages.py``). The picture is ``doc/images/klt_tracker_1ghz.png``.
 
 Pins: descriptors and DMA on the west edge, results on the east edge, and
 the register port, scan, TAP, test mode, clocks and resets on the south
@@ -1088,6 +1191,86 @@ project's own run on a BIST dump of the final netlist) 2.34% and 1.46%, so
 tracking is the heavier load. Both peak in the north-west corner, which is
 the farthest from a VDD bump. M8 and M9 straps on a 16 um pitch gave 3.58% on VDD, and on an
 8 um pitch 1.77%, which set the 5.2 um pitch.
+
+Threshold voltages
+------------------
+
+The cells come in three threshold flavours of the kit with the same
+footprints: RVT, LVT and SLVT. The plan is the same for every release, and
+release 2.0 holds it at 1 GHz:
+
+- Synthesis maps to LVT and RVT only. The scan flops and clock gates are
+  RVT, and the clock tree's buffers LVT.
+- The layout's repair (after placement, after the tree, on the global routes
+  and in the ECO stage) may choose any of the three, and takes SLVT only
+  where a path misses. No unit is barred from SLVT, and none is fenced to it.
+- The limit is SLVT under 32% of the cells. The plan holds the block at 10%
+  at most, and every unit of over 1,000 cells under 12%, so that a later
+  change to the solver's multiply-add loop, the lanes' products or the
+  square root still has faster cells to take.
+- Leakage is reported by flavour on every final layout
+  (``scripts/leakage_report.tcl``, at TT, sign-off's power corner, and at
+  SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, release 2.0
+     - Cells
+     - LVT
+     - SLVT
+     - SLVT share
+   * - ``u_lane0``
+     - 17,875
+     - 3,798
+     - 1,303
+     - 7.3%
+   * - ``u_lane1``
+     - 17,792
+     - 3,661
+     - 1,219
+     - 6.9%
+   * - ``u_solver``
+     - 17,285
+     - 4,147
+     - 1,398
+     - 8.1%
+   * - ``u_accum``
+     - 17,033
+     - 1,922
+     - 730
+     - 4.3%
+   * - ``u_control``
+     - 8,623
+     - 1,809
+     - 402
+     - 4.7%
+   * - ``u_load``
+     - 1,862
+     - 305
+     - 93
+     - 5.0%
+   * - the rest
+     - 8,535
+     - 556
+     - 84
+     - 1.0%
+   * - all
+     - 89,005
+     - 16,198
+     - 5,229
+     - 5.9%
+
+Release 2.0's figures are those of run ``ghz4`` (``scripts/unit_report.py``,
+which counts cells by unit from the netlist's names, so its total includes
+the 10 macros). Release 1.0 has 4.6% SLVT and 13.6% LVT.
+
+Leakage of the standard cells at TT is 62.6 uW in release 2.0 (RVT 8.0, LVT
+16.4, SLVT 38.3 uW) against 51.2 uW in release 1.0: SLVT, at 5.9% of the
+cells, gives 61% of it. At SS it is 501 uW in release 2.0, and the macros'
+views give 1,289 uW at both corners. The cells' leakage is about 0.06% of
+the block's power at TT and 0.4% at SS, so the plan bounds the SLVT share
+for timing room, not for power.
 
 Sizes and margins
 -----------------
