@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was shown with a concrete
 failing case. A second reading of the plan against the requirements added
 findings S1 to S5, and a reading of the first signed-off layout's records
 added L1 to L6. A reading of the plan of release 1.1, a functional ECO, added
-E1 to E5. The table keeps the result and names the test or run that
+E1 to E5, and a reading of the plan of release 2.0, the 1 GHz grade, added G1
+to G5. The table keeps the result and names the test or run that
 covers each finding. Bench runs are the ``+test=`` entries of the top-level
 testbench.
 
@@ -247,3 +248,65 @@ testbench.
        hand-off) and commits its views to ``views/eco1``, with its own
        ``[files]`` and ``[[rebuilt]]``. 1.0's configuration is unchanged.
      - ``make signoff`` runs both configurations
+   * - G1
+     - The port budgets left out the early clock at the port register: from
+       pin to flop the DMA inputs have about 285 ps at 1 GHz, not 330.
+       Release 1.0's ``dma_tag[3]`` path into ``u_load.count_q`` took 363
+       ps, 73 of them hold buffers, and about 289 ps without them. An input
+       register is ruled out by the bench.
+     - serious
+     - The first placement at 1 GHz tables the worst paths by unit and cause
+       (``scripts/place_paths.tcl``, ``scripts/path_table.py``). The load
+       controller's beat decode is restructured within the cycle
+       (``release2/load_decode.patch``, proved equal to release 1.1's module
+       by k-induction in ``release2/proof``): the DMA paths went from 13 to 9
+       cell arcs. Hold repair runs after the tree at FF, and the nets from
+       the pins to their port buffers are held from repair at the route and
+       ECO stages.
+     - runs ``ghz1`` and ``ghz2`` (path tables in ``runs/ghz/``), sign-off
+       ``slack`` of ``klt_tracker_1ghz`` on runs ``ghz4``, ``rec20`` and
+       ``rel20``
+   * - G2
+     - The shared floorplan script sizes the core from the synthesized
+       area, so release 2.0's outline would grow to 242.838 x 163.080 um
+       (39,602 um2, over the 38,950 um2 goal) and the pins would move.
+     - serious
+     - Release 2.0's settings take 1.0's die, core and rows as fixed values
+       and place every pin from 1.0's abstract, drawing each shape as the
+       abstract gives it. Utilization is measured against the fixed core.
+     - sign-off ``goals`` (die area) and ``placement`` of
+       ``klt_tracker_1ghz``, the own floorplan check, and
+       ``scripts/compare_lef.py`` of 2.0's abstract against 1.0's (648 pins,
+       738 shapes, equal from run ``ghz3`` on; run ``ghz2`` differed on 250
+       west pins by one database unit)
+   * - G3
+     - The clock period stands only in the shared mode SDCs, so 2.0 would be
+       built and signed off at 1.111 ns, or an edit would break 1.0's slack
+       and 1.0's and 1.1's ``rebuilt`` checks.
+     - serious
+     - Release 2.0 has its own mode constraints with a 1.000 ns ``core_clk``
+       in ``constraints/1ghz``, read by its synthesis, layout, hand-off,
+       drop runs and sign-off; the released SDC files are unchanged.
+     - sign-off ``sdc`` and ``rebuilt`` of all three configurations (runs
+       ``r20a`` for 1.0 and 1.1, ``rec20`` and ``rel20`` for 2.0)
+   * - G4
+     - The record check's 2% bounds cannot show that 1.0's and 1.1's layouts
+       are unchanged by a shared-script change.
+     - minor
+     - The digests of 1.0's and 1.1's final DEF and netlist from their
+       release builds are committed in ``runs/layout_digests.sha256``;
+       ``make layout-digests`` runs before 1.0's and 1.1's sign-off and
+       fails on any difference.
+     - run ``r20a`` (clean checkout, both layouts equal, both SIGNOFF PASS),
+       and ``make layout-digests`` after each later shared-script change
+       (recorded in ``runs/ghz.rst``)
+   * - G5
+     - The own BIST power and drop run would stay at 900 MHz with 1.0's
+       macro powers.
+     - minor
+     - The BIST power bench takes its period from the release's design file
+       (``+period_ns``), the drop runs read the macro powers from the
+       release's settings (4.45 and 2.78 mW for 2.0), and every drop report
+       prints both.
+     - 2.0's own drop runs on both workloads at every bump offset
+       (``make rel2-ir``, run ``ghz4``)

@@ -377,6 +377,120 @@ points are copied into the layout, named ``eco1_*``, beside the cells they
 connect to and with every other cell locked. Routing, timing and hold repair
 touch only the changed nets. The record of the change is ``runs/eco1.rst``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz part: release 1.1's function, registers, ports and
+pins, implemented anew from synthesis to GDS with ``core_clk`` at 1.000 ns,
+in the same slot. Releases 1.0 and 1.1 remain the 900 MHz part, unchanged.
+Its views are in ``views/1ghz`` and, with the GDS, netlist and parasitics,
+in ``build/rel2/handoff`` after ``make rel2-handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against 1.1
+   * - Ports, pins, pin order, outline
+     - unchanged: the abstract's outline and all 648 pins and 738 pin shapes
+       equal 1.0's (``scripts/compare_lef.py``), so the chip can place either
+       part in the same slot; the M7 bands, the M9 straps and the bump sites
+       in the abstract are 1.0's
+   * - Function and registers
+     - release 1.1's. The load controller's DMA decode is computed ahead of
+       the port inside the same cycle (proved equal to 1.1's module in every
+       cycle); no register, port or cycle of behaviour changes
+   * - ``core_clk``
+     - 1.000 ns in ``func``, ``capture``, ``bist`` and ``tap``; 10 ns in
+       ``shift``. ``reg_clk``, ``tck``, uncertainties, OCV and corners are
+       unchanged
+   * - Port budgets
+     - unchanged in ns (DMA 610 ps, descriptors 450 ps, results 500 ps,
+       register port 2.0 ns, scan 4 ns, TAP 9 ns), so the block's internal
+       share of each shrinks by 111 ps. The hand-off SDCs in ``views/1ghz``
+       state them with the 1.000 ns clock
+   * - Clock tree
+     - same structure; at SS 12,420 sinks, insertion 280.2 ps mean (273.0
+       to 290.9), skew 17.9 ps; at FF 167.3 ps mean, skew 16.5 ps. The chip
+       balances its tree to the block's pin as for 1.0, with about 10 ps
+       more insertion at SS
+   * - Scan
+     - 16 chains of 781 and 782 flops, new order in
+       ``views/1ghz/scan_chains.txt``; shift stays at 10 ns
+   * - Timing models
+     - derated in every arc as in 1.1, written from 2.0's layout at the new
+       period. The SS models read hold on ``desc_data[46]`` and
+       ``desc_data[47]`` 34 to 35 ps more pessimistic than the block's
+       netlist (below)
+   * - Slack
+     - worst setup +25.1 ps and hold +15.4 ps over five modes at SS, TT
+       and FF (sign-off)
+   * - Power, tracking at TT
+     - 113.0 mW (1.1: 100.5 mW): cells and macro views 71.8 mW and the macro
+       figures 41.2 mW, now 4.45 mW a 256x64 and 2.78 mW a 256x32 macro
+   * - Power, all-macro BIST
+     - 84.8 mW (1.1: 76.5 mW)
+   * - Leakage of the cells
+     - 62.6 uW at TT, 501 uW at SS (1.0: 51.2 uW at TT); SLVT is 5.9% of
+       the cells
+   * - Utilization
+     - 51.4% placed against 1.0's fixed core (sign-off ``placement``)
+
+Supply at 1 GHz
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at TT
+     - Static drop, VDD and VSS, required offset
+     - At 1.25 times the power
+     - Worst of 32 offsets
+   * - Full-rate tracking
+     - 113.0 mW
+     - 1.62%, 1.60%
+     - 2.03%
+     - 3.12% (VSS, offset 25.0, 37.5 um), six offsets over 2.4%
+   * - All-macro BIST
+     - 84.8 mW
+     - 1.53%, 1.51%
+     - 1.91%
+     - 2.97%, the same six offsets over 2.4%
+
+The figures are the project's own drop runs on run ``ghz4``'s layout, each
+at 1.000 ns with the scaled macro figures (``make rel2-ir``). Tracking stays
+the heavier workload. At the required alignment the block takes 2.03% of the
+3% budget at 1.25 times its power, so 0.97% of VDD (6.8 mV) is left for the
+chip's grid, package and bumps, against 1.08% for releases 1.0 and 1.1. The
+required alignment of the bump array is unchanged and matters more: six of
+the 32 offsets are over the limit (five at 900 MHz): four with the array
+37.5 um up in y, and two with no y shift at 25 and 75 um in x.
+
+Timing models of 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The models follow 1.1's method, and the chip times them without derates of
+its own. The model check passes every FF model (at most 17.9 ps
+pessimistic, 0.14 ps optimistic) and fails every SS model on two ports: the
+hold figure of ``desc_data[46]`` and ``desc_data[47]`` is 35.2 and 33.8 ps
+more pessimistic than the netlist's, over the check's 30 ps allowance. The
+layout tool's model writer reads those two ports' hold arcs too high where
+the port's net reaches two inputs of one cell; a nominal model written by
+the timing analyzer from the same netlist agrees with the netlist there, but
+misses its clock-to-output figures, so the committed models are the layout
+tool's. For the chip this is safe: at SS it may see hold on those two
+descriptor bits up to 35 ps worse than the block is, and may add hold delay
+there that it does not need. Setup and clock-to-output agree as in 1.0.
+
+What stays
+~~~~~~~~~~
+
+The resets and their minimum lengths, the test modes, ``test_mode`` and
+``scan_en`` per mode, the TAP instructions and IDCODE, the register map, the
+M7 bands, the required bump alignment, the BUFx4 driver and 10 fF load of
+the port budgets, and everything in "Not checked, and estimates" below.
+
 Not checked, and estimates
 --------------------------
 
