@@ -434,7 +434,11 @@ in ``build/rel2/handoff`` after ``make rel2-handoff``.
      - 62.6 uW at TT, 501 uW at SS (1.0: 51.2 uW at TT); SLVT is 5.9% of
        the cells
    * - Utilization
-     - 51.4% placed against 1.0's fixed core (sign-off ``placement``)
+     - 52.7% of 1.0's fixed core, cells and macros (sign-off
+       ``placement``; 1.0: 52.0%)
+   * - Sign-off power and drop
+     - 112.4 mW at TT, 1.67% drop at the required offset (sign-off
+       ``power`` and ``ir``, run ``rec20``)
 
 Supply at 1 GHz
 ~~~~~~~~~~~~~~~

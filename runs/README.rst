@@ -135,14 +135,6 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 12,970
      - ``eco1.rst``
 
-The floorplan IR run, the testbench's four-state reset failure, the scan
-stitch failure, the mutant survivors and the static drop on the BIST
-workload and the drop at every offset of the bump array have records of
-their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
-``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. ``signoff.csv``
-holds the figures that run ``full5`` recorded for release 1.0, which
-``release1``'s and ``rel11``'s record checks found unchanged, and those that
-run ``rel11`` recorded for the ECO of release 1.1.
    * - ghz1
      - ``436d851`` (1.1 RTL at 1 GHz)
      - GDS, sign-off slack and electrical
@@ -173,3 +165,43 @@ run ``rel11`` recorded for the ECO of release 1.1.
      - 0
      - layouts equal to the release builds
      - ``ghz.rst``
+   * - ghz3
+     - ``4b1e9fb`` (pins as the abstract's shapes, stitching passes)
+     - GDS, sign-off slack and electrical (electrical failed: two DMA port
+       buffers removed by repair)
+     - +22.1
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - abstract equal to 1.0's
+     - ``ghz.rst``
+   * - ghz4
+     - ``a5da466`` (port nets held from repair), release 2.0's layout
+     - GDS, sign-off slack and electrical, own checks
+     - +25.1
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 13,142 um2; 5.9% SLVT, 4,360 hold buffers
+     - ``ghz.rst``
+   * - rec20
+     - ``8d71379`` (views of ghz4)
+     - release 2.0's whole sign-off with ``--record``
+     - +25.1
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 13,145 um2
+     - ``ghz.rst``
+
+The floorplan IR run, the testbench's four-state reset failure, the scan
+stitch failure, the mutant survivors and the static drop on the BIST
+workload and the drop at every offset of the bump array have records of
+their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
+``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. ``signoff.csv``
+holds the figures that run ``full5`` recorded for release 1.0, which
+``release1``'s and ``rel11``'s record checks found unchanged, and those that
+run ``rel11`` recorded for the ECO of release 1.1.

@@ -301,5 +301,108 @@ SS models are 34 to 35 ps pessimistic in hold on ``desc_data[46]`` and
 ``desc_data[47]``, which is safe for the chip but may cost it hold buffers
 there. The model check stays failed, and is listed.
 
+Own checks on ghz4
+------------------
+
+``make -k rel2-checks`` on ghz4 (16:37 to 17:55) passed every own check but
+the model check: the abstract check (646 signal pins, 10 bands open on M7,
+20 bump sites), the five hand-off SDCs read alone, register-port BIST with
+the planted fault read back at 0xA7 (done 2,589 cycles after the write),
+equivalence of the final netlist proved in 45 s, 16 chains of 781 and 782
+flops (``SCAN PASS``), four-state reset (``RESET PASS``), TAP and BIST
+(``TAP BIST PASS``), the clock report (``core_clk`` at SS: 12,420 sinks,
+insertion 273.0 to 290.9 ps, mean 280.2, skew 17.9 ps, slew 52.9 ps), SLVT
+5.9%, M7 reservation, the floorplan check on the placed layout, the
+abstract comparison with 1.0's, and leakage by flavour. The drop runs at
+1.000 ns with the scaled macro figures::
+
+  tracking: power 113.0 mW: cells and macro views 71.8 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.62%, margin 0.78 points
+  over 32 offsets: worst 3.12% at 25.0 37.5; over the limit at 6 offsets
+  BIST: power 84.8 mW: cells and macro views 43.6 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.53%, margin 0.87 points
+  over 32 offsets: worst 2.97% at 25.0 37.5; over the limit at 6 offsets
+
+Hold buffers on port setup paths: of the 697 worst setup paths from the DMA
+and descriptor inputs (a timing session of the final netlist at SS in func
+mode), 261 carry 2 to 6 hold buffers. The worst DMA path,
+``dma_data`` into ``u_load.beat_q[58]`` at +20.5 ps, carries six; the
+``dma_tag`` decode into the load count carries none. They are the port's
+hold repair at FF, and setup at 1 GHz carries them.
+
+Whole sign-off, run rec20
+-------------------------
+
+``signoff run signoff/klt_tracker_1ghz.toml -j 8 --record`` (the command of
+``make record-rel2``, whose prerequisites were up to date) on ghz4 at commit
+``8d71379``, 16:56 to about 18:10, ended::
+
+  SIGNOFF FAIL klt_tracker_1ghz (not signed off): 25 passed; failed: coverage, mutants, gatesim, faults; open: bench; not applicable: frozen, antenna, levels, record
+
+It wrote 19 figures to ``runs/signoff.csv`` (committed as ``76ca6f8``):
+setup +25.1 ps, hold +15.4 ps, 112.4 mW at TT (1.36 mW leakage, macros
+69.5 mW), drop 1.67% at the required offset, utilization 52.7%, 88,995
+placed cells, 13,145 um2 of cells, die 38,947 um2, 78,877 synthesized cells,
+iteration 229 cycles, load stall 128, solve 224, clock skew 16.5 ps, port
+skew 9.2 ps, clock slew 21.2 ps. Every layout, timing and electrical check
+passed: slack 120 of 120, electrical 31, sdc 49, clocks 55, rebuilt 19,
+drc, lvs, ir, power, placement, routing, grid, corners, equiv, rtl,
+crossings, goals.
+
+What failed, and why:
+
+- ``bench``: the run ``test=bist_resets`` (11 of 12 runs pass), listed in
+  ``tb/pending`` (section "Bench at 1.000 ns").
+- ``coverage`` and ``mutants``: both need every bench run to pass, so they
+  stop on the same run. ``gatesim`` fails that run on the synthesized and
+  the final netlist (22 of 24 pass). These rows were added to
+  ``tb/pending`` after the run.
+- ``faults``: the three patched faults ended in ``SIGNOFF ERROR: there are
+  two lists of open items``, because a ``signoff/pending`` was written while
+  the run went; the rows now stand in ``tb/pending`` only. The fault of
+  swapped scan inputs was not caught: its nested make had no build stamps in
+  the fault's copy and rebuilt the layout over the swapped netlist, so the
+  simulation passed. ``make rel2-scan-shift-sim`` now holds the netlist and
+  chain file old in the nested make; in a fresh clone with only those two
+  files, the swapped netlist then failed as it should (``SCAN FAIL: 847
+  mismatches``, ``the scan shift simulation failed``).
+
+RTL checks at 1.111 ns, run rtl1111
+-----------------------------------
+
+``make rel2-rtl-1111`` ran sign-off's design, bench, mutants and coverage on
+release 2.0's design copy with ``core_clk`` at 1.111 ns (a design file that
+differs only in the period, passed with ``-D rel2_design=``), at commit
+``40f069c``. All twelve bench runs pass there, ``bist_resets`` included:
+
+- coverage: 98.3% of lines (1,187 of 1,207) and 95.1% of branches (559 of
+  588), against 90%;
+- mutants: 28 of 30 caught over all modules and 17 of 20 in control logic,
+  against 26 and 14 (the bars of the limits: 85% and 70%).
+
+The five survivors are the five of release 1.0 (``runs/mutants1.rst``:
+``u_warp.row_x[23]``, ``u_regs.u_reg_up_sync`` stage 2, ``u_accum.sum_valid``,
+``u_solver.u_sequencer.scale_ready``, ``!pick_factor``); none lies in the
+load controller that the 2.0 patch changes. The run itself ended in
+``SIGNOFF FAIL`` only on the three pending rows, under which nothing fails
+at 1.111 ns (``nothing fails under the pending row ...: remove the row``).
+These figures stand beside the pending rows of 2.0 and do not close them:
+sign-off runs the bench at the design file's period, 1.000 ns.
+
 Not done yet
 ------------
+
+- The bench run ``test=bist_resets`` at 1.000 ns, and with it sign-off's
+  coverage, mutants and two gate-level runs on 2.0. No RTL change was tried.
+  One that could serve, not yet designed or proved: hold the TAP's copy of a
+  finished run back by the reset synchronizer's latency and drop it when
+  the synchronized core reset arrives, so that a reset asserted before the
+  run's end at the pin never reaches the TAP's copy. It would change when
+  the TAP copies in the case that the interface leaves open, and would need
+  its own proof against release 1.1's behaviour at every other offset.
+- The model check of the SS models (two ports, the layout tool's writer).
+- One ``make signoff`` of all three releases from one clean checkout: 1.0
+  and 1.1 ran in ``r20a`` at ``436d851``; since then their layouts were
+  found equal to their digests after every shared-script change, but their
+  sign-off was not run again (1.1's hand-off trace now names files from the
+  project's root; its trace text is the same).
