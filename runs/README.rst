@@ -196,6 +196,27 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 13,145 um2
      - ``ghz.rst``
+   * - rel20
+     - ``40f069c``, clean clone, empty build folder
+     - release 2.0 rebuilt (layout equal to ghz4) and its whole sign-off
+       with ``--release`` (FAIL on the four pending rows, 27 passed)
+     - +25.1
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 13,145 um2
+     - ``ghz.rst``
+   * - rtl1111
+     - ``40f069c``
+     - sign-off's RTL checks on 2.0's design copy at 1.111 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 98.3% / 95.1%, mutants 28/30, 17/20
+     - ``ghz.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST

@@ -367,6 +367,30 @@ What failed, and why:
   files, the swapped netlist then failed as it should (``SCAN FAIL: 847
   mismatches``, ``the scan shift simulation failed``).
 
+Release run, rel20
+------------------
+
+``make release-rel2`` in a clean clone of commit ``40f069c`` whose build
+folder began empty (19:00 to 20:26), at -j 8: synthesis, layout, hand-off
+views and the whole sign-off of ``signoff/klt_tracker_1ghz.toml`` with
+``--release``. The rebuilt final DEF and netlist equal ghz4's (SHA-256
+``2851744c...`` and ``4313f66f...`` in both trees). It ended::
+
+  PASS  rebuilt      19 of 19 items passed
+  PASS  slack        120 of 120 items passed
+  PASS  faults       4 of 4 items passed, 314 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF FAIL klt_tracker_1ghz (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels
+
+The four failures are the rows in ``tb/pending``, which the release bars do
+not allow: the bench run ``test=bist_resets``, coverage and mutants, which
+stop on it, and that run on both netlists in ``gatesim``. Everything else
+passed, the four planted faults were caught (the always-pass BIST
+comparator and the result register loaded every cycle by the bench, the
+bypassed register-port synchronizer by ``crossings``, the swapped scan inputs
+by the own scan shift simulation), and every recorded figure of ``rec20``
+was met again. Release 2.0 is therefore not signed off.
+
 RTL checks at 1.111 ns, run rtl1111
 -----------------------------------
 
