@@ -26,7 +26,7 @@ REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
 .PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-checks-rest rel2-handoff rel2-ir \
-  rel2-timing-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-rtl-1111 rel2-lock rel2-early rel2-design-bench rel2-signoff \
+  rel2-timing-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-proofs rel2-rtl-1111 rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
 rel2-sources: $(REL2_DESIGN)
@@ -97,12 +97,32 @@ rel2-ir: $(REL2_NETLIST) $(REL2_DESIGN)
 rel2-scan-shift-sim:
 	$(REL2_SUBMAKE) -o $(REL2_FLOW)/final.v -o $(REL2_FLOW)/scan_chains.txt scan-shift-sim
 
+# proofs that release 2.0's RTL patches keep release 1.1's behaviour at their
+# modules' ports (k-induction, with a cover task so that neither is vacuous):
+# the load controller equal in every cycle, and memory_bist equal but for
+# its done towards the TAP, which is 1.1's four cycles later
+SBY ?= sby
+REL2_PROOF := $(REL2_DIR)/proof
+REL2_PROOFS := load_decode tap_done
+rel2-proofs: $(REL2_DESIGN)
+	@rm -rf $(REL2_PROOF)
+	@mkdir -p $(REL2_PROOF)/base
+	@cp -r rtl $(REL2_PROOF)/base/
+	@patch -s -p1 -d $(REL2_PROOF)/base < eco/rtl.patch
+	@ln -s ../src $(REL2_PROOF)/src
+	@cp $(addprefix release2/proof/,$(addsuffix .sby,$(REL2_PROOFS)) $(addsuffix _miter.sv,$(REL2_PROOFS))) $(REL2_PROOF)/
+	@for proof in $(REL2_PROOFS); do \
+	  (cd $(REL2_PROOF) && $(SBY) -f $$proof.sby > $$proof.log 2>&1) \
+	    || { tail -n 20 $(REL2_PROOF)/$$proof.log; echo "rel2-proofs: $$proof failed"; exit 1; }; \
+	  grep -h "DONE (" $(REL2_PROOF)/$$proof.log | sed "s/^/$$proof: /"; \
+	done
+
 # own checks on the final layout
 rel2-checks: rel2-handoff rel2-checks-rest
 
 # the own checks that do not read the hand-off views
 rel2-checks-rest: $(REL2_NETLIST)
-	$(MAKE) --no-print-directory $(REL2_BACKEND)/reg_bist_sim.txt rel2-equivalence
+	$(MAKE) --no-print-directory $(REL2_BACKEND)/reg_bist_sim.txt rel2-equivalence rel2-proofs
 	$(REL2_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL2_FLOW)/final.v
 	$(PYTHON) scripts/unit_report.py $(REL2_FLOW)/final.v --output $(REL2_FLOW)/unit_report.txt
