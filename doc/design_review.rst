@@ -229,7 +229,11 @@ testbench.
        reset and each arming clear, and the TAP copies every run that ends.
      - bench runs ``bist_sources`` (a register start swept over the cycles
        around a faulty TAP run's end) and ``bist_resets``; the planted fault
-       ``eco1_result_every_cycle`` is caught by the bench
+       ``eco1_result_every_cycle`` is caught by the bench. At 1.000 ns
+       (release 2.0) ``bist_resets`` needed ``done`` towards the TAP to
+       trail the run's end by four stages that the core reset clears
+       (``release2/tap_done.patch``, proved against 1.1's module in
+       ``release2/proof``; run ``ghz5``)
    * - E4
      - Nothing bound the ECO's configuration to the locked limits, and the
        record had no rows for it.

@@ -399,7 +399,12 @@ in ``build/rel2/handoff`` after ``make rel2-handoff``.
    * - Function and registers
      - release 1.1's. The load controller's DMA decode is computed ahead of
        the port inside the same cycle (proved equal to 1.1's module in every
-       cycle); no register, port or cycle of behaviour changes
+       cycle); no register or port changes. One timing of the memory test
+       changes: ``done`` reaches the TAP four ``core_clk`` cycles after a
+       run's end, through stages that the core reset clears, so a core
+       reset asserted at the pin before the end leaves no copy in
+       BIST_STATUS (specification, section "BIST and TAP"); the TAP's copy
+       stands 4 ns later than in 1.1, and the register view is unchanged
    * - ``core_clk``
      - 1.000 ns in ``func``, ``capture``, ``bist`` and ``tap``; 10 ns in
        ``shift``. ``reg_clk``, ``tck``, uncertainties, OCV and corners are

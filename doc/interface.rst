@@ -509,6 +509,11 @@ Where requests meet
      - The TAP either copies the run's result or, if the reset made
        ``done`` fall before the TAP saw it rise, makes no copy. It never
        copies a wrong result. The register view reads 0 after the reset.
+   * - A core reset asserted at the pin before a run ends (release 2.0)
+     - The run is abandoned and the TAP makes no copy: its ``done`` trails
+       the run's end by four ``core_clk`` cycles, within which the
+       synchronized reset clears it. A reset asserted after the run's end
+       behaves as in the row above.
    * - A register ``start`` in the cycles after a run armed at the TAP has
        ended, while the TAP copies (release 1.1)
      - A new run is armed. The TAP's copy completes and holds the ended

@@ -759,6 +759,15 @@ Start and done
   ``start`` that arms a run just after a TAP-armed run has ended therefore
   cannot cut ``done`` short before the TAP has copied the result.
 
+  In release 2.0 ``done`` towards the TAP is that flag four ``core_clk``
+  cycles later: it passes three stages and the output register, which the
+  logic reset clears. A core reset asserted at the pin before a run's end
+  reaches the logic through the reset synchronizer within those four
+  cycles, so ``done`` never rises at the TAP for a run that the pins saw
+  abandoned; at 1.000 ns the run could otherwise end, and its ``done`` stand
+  for a ``tck`` rise, before the synchronized reset arrives. The register
+  view's done flag and the result register are timed as in release 1.1.
+
   Pass and the failing addresses of the sequencer are not reset. They
   change only when the next run starts. In release 1.0 the TAP copies them
   directly, and a core reset just after a run cannot change them during the
@@ -808,7 +817,8 @@ Status copy
   Every run that ends is copied, whichever source armed it, and a later
   run's end replaces the copy, so both ports report the last run that
   ended. The copy takes 3 ``tck`` cycles (60 ns) from the rise of ``done``
-  at the TAP's synchronizer. A run that ends just as ``start`` is written 0
+  at the TAP's synchronizer. In release 2.0 ``done`` reaches the synchronizer
+  four ``core_clk`` cycles (4 ns) after the run's end. A run that ends just as ``start`` is written 0
   is copied if its ``done`` reaches the TAP after the update, and its result
   is valid. A run armed from the register port also fills BIST_STATUS. A
   ``start`` written at the TAP while a register-armed run is pending or

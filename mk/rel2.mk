@@ -196,10 +196,10 @@ rel2-views-commit: rel2-handoff-views
 	@echo "$(REL2_VIEWS) renewed from $(REL2_HANDOFF); commit it with the layout it comes from"
 
 # sign-off of release 2.0
-# Sign-off's coverage and mutants need every bench run to pass, and the locked
-# bench's run test=bist_resets fails at 1.000 ns (tb/pending). This runs the
-# same RTL checks on release 2.0's design copy with core_clk at 1.111 ns,
-# where every run passes; it stands beside the pending rows, not for them.
+# Sign-off's RTL checks on release 2.0's design copy with core_clk at
+# 1.111 ns (run rtl1111). They stood beside the pending rows while the locked
+# bench's run test=bist_resets failed at 1.000 ns, before
+# release2/tap_done.patch; the whole sign-off runs them at 1.000 ns.
 REL2_DESIGN_1111 := $(REL2_DIR)/design_1111.json
 $(REL2_DESIGN_1111): $(REL2_DESIGN) scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py --source $(REL2_SRC) --clock core_clk=1.111 --output $@

@@ -120,9 +120,12 @@ gives, and ``done`` is high for four cycles in between. This is the
 interface's case of a core reset just after a run ends, where the TAP may
 copy. At 1.000 ns a tck rise falls inside the 4 ns pulse and the TAP copies
 the run's correct result; at 1.111 ns both tck rises miss it. Seeds 1 to 9
-behave alike. A reset abandons a run only from offset -8. No RTL change is
-right, because the run ends before any synchronized copy of the reset exists,
-and the bench is locked. The run stays in, listed in ``tb/pending``.
+behave alike. A reset abandons a run only from offset -8. The bench is
+locked, and at the time no RTL change was tried, on the reading that the run
+ends before any synchronized copy of the reset exists; the run was listed in
+``tb/pending``. That reading left out that the copy towards the TAP can wait
+for the synchronized reset: run ``ghz5`` below delays ``done`` towards the TAP
+by four stages that the reset clears, and the run passes.
 
 Releases 1.0 and 1.1 unchanged
 ------------------------------
