@@ -33,35 +33,35 @@ set_load 10 [all_outputs]
 # outputs) and at FF for -min (early for inputs, late for outputs). Common
 # clock path credit between that register and the launching one is left out.
 # descriptors
-set_input_delay -clock core_clk -max 720.3 [get_ports {desc_valid desc_data[*]}]
-set_input_delay -clock core_clk -min 139.9 [get_ports {desc_valid desc_data[*]}]
-set_output_delay -clock core_clk -max 217.0 [get_ports desc_ready]
-set_output_delay -clock core_clk -min -161.4 [get_ports desc_ready]
+set_input_delay -clock core_clk -max 719.7 [get_ports {desc_valid desc_data[*]}]
+set_input_delay -clock core_clk -min 143.0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay -clock core_clk -max 222.6 [get_ports desc_ready]
+set_output_delay -clock core_clk -min -164.5 [get_ports desc_ready]
 # pyramid load
-set_input_delay -clock core_clk -max 880.3 [get_ports {dma_valid dma_data[*] dma_tag[*] dma_last}]
-set_input_delay -clock core_clk -min 139.9 [get_ports {dma_valid dma_data[*] dma_tag[*] dma_last}]
-set_output_delay -clock core_clk -max 377.0 [get_ports dma_ready]
-set_output_delay -clock core_clk -min -161.4 [get_ports dma_ready]
+set_input_delay -clock core_clk -max 879.7 [get_ports {dma_valid dma_data[*] dma_tag[*] dma_last}]
+set_input_delay -clock core_clk -min 143.0 [get_ports {dma_valid dma_data[*] dma_tag[*] dma_last}]
+set_output_delay -clock core_clk -max 382.6 [get_ports dma_ready]
+set_output_delay -clock core_clk -min -164.5 [get_ports dma_ready]
 # results
-set_input_delay -clock core_clk -max 770.3 [get_ports res_ready]
-set_input_delay -clock core_clk -min 139.9 [get_ports res_ready]
-set_output_delay -clock core_clk -max 267.0 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -161.4 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 769.7 [get_ports res_ready]
+set_input_delay -clock core_clk -min 143.0 [get_ports res_ready]
+set_output_delay -clock core_clk -max 272.6 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -164.5 [get_ports {res_valid res_data[*]}]
 # scan enable, held at 0 by case analysis at speed
-set_input_delay -clock core_clk -max 4270.3 [get_ports scan_en]
-set_input_delay -clock core_clk -min 139.9 [get_ports scan_en]
+set_input_delay -clock core_clk -max 4269.7 [get_ports scan_en]
+set_input_delay -clock core_clk -min 143.0 [get_ports scan_en]
 # register port
-set_input_delay -clock reg_clk -max 2083.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock reg_clk -min 46.2 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock reg_clk -max 1928.7 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min -53.6 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock reg_clk -max 2073.7 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock reg_clk -min 39.6 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock reg_clk -max 1936.1 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min -45.5 [get_ports {reg_ack reg_rdata[*]}]
 # TAP
 # tdo and tdo_en leave falling-edge registers and are strobed at the next
 # rising edge of tck.
-set_input_delay -clock tck -max 9125.9 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 69.4 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 8893.3 [get_ports {tdo tdo_en}]
-set_output_delay -clock tck -min -81.2 [get_ports {tdo tdo_en}]
+set_input_delay -clock tck -max 9130.9 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 70.8 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 8887.9 [get_ports {tdo tdo_en}]
+set_output_delay -clock tck -min -82.2 [get_ports {tdo tdo_en}]
 
 # asynchronous resets
 # Each reset port may change at any time. It enters its domain through a reset
@@ -100,8 +100,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # scan ports at speed
-set_output_delay -clock core_clk -max 3767.0 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -161.4 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max 3772.6 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -164.5 [get_ports {scan_out[*]}]
 # With scan_en held at 0 the chains are deselected, and the tester applies
 # and strobes scan data only in shift, so these ports carry no test data
 # here. A chain may begin on a reg_clk flop, so scan_in has no clock and
