@@ -24,19 +24,19 @@ klt_tracker_1ghz,bench_load_stall_cycles,128
 klt_tracker_1ghz,bench_power_window_end_ns,48714
 klt_tracker_1ghz,bench_power_window_start_ns,45714
 klt_tracker_1ghz,bench_solve_cycles,224
-klt_tracker_1ghz,cell_area_um2,13144.7
+klt_tracker_1ghz,cell_area_um2,13250.2
 klt_tracker_1ghz,core_area_um2,37225.1
 klt_tracker_1ghz,die_area_um2,38947.1
-klt_tracker_1ghz,excepted_endpoints,11976
+klt_tracker_1ghz,excepted_endpoints,11960
 klt_tracker_1ghz,exceptions,29
-klt_tracker_1ghz,hold_slack_ns,0.015417
+klt_tracker_1ghz,hold_slack_ns,0.016193
 klt_tracker_1ghz,max_delays_ns,35
 klt_tracker_1ghz,period_ns,1
-klt_tracker_1ghz,power_mw,112.409
-klt_tracker_1ghz,setup_slack_ns,0.025133
-klt_tracker_1ghz,synth_cells,78877
-klt_tracker_1ghz,timed_endpoints,144338
-klt_tracker_1ghz,wire_length_um,603597
+klt_tracker_1ghz,power_mw,112.293
+klt_tracker_1ghz,setup_slack_ns,0.02078
+klt_tracker_1ghz,synth_cells,79092
+klt_tracker_1ghz,timed_endpoints,144372
+klt_tracker_1ghz,wire_length_um,585757
 klt_tracker_eco1,bench_cycles,52286
 klt_tracker_eco1,bench_iteration_cycles,228
 klt_tracker_eco1,bench_load_stall_cycles,128
