@@ -1,3 +1,8 @@
+# the flow scripts' platform files (the kit), where the environment does not
+# name them; the flow's Tcl reads the same variable
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # tool commands, synthesis and equivalence rules
 include tools/tools.mk
 
