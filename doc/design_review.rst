@@ -269,7 +269,9 @@ testbench.
        ECO stages.
      - runs ``ghz1`` and ``ghz2`` (path tables in ``runs/ghz/``), sign-off
        ``slack`` of ``klt_tracker_1ghz`` on runs ``ghz4``, ``rec20`` and
-       ``rel20``
+       ``rel20``, and on the layout of release 2.0, ``ghz5`` (runs
+       ``rec20b`` and ``rel20b``); hold buffers on the port setup paths by
+       ``make rel2-port-hold-paths``
    * - G2
      - The shared floorplan script sizes the core from the synthesized
        area, so release 2.0's outline would grow to 242.838 x 163.080 um
@@ -292,7 +294,8 @@ testbench.
        in ``constraints/1ghz``, read by its synthesis, layout, hand-off,
        drop runs and sign-off; the released SDC files are unchanged.
      - sign-off ``sdc`` and ``rebuilt`` of all three configurations (runs
-       ``r20a`` for 1.0 and 1.1, ``rec20`` and ``rel20`` for 2.0)
+       ``r20a`` for 1.0 and 1.1, ``rec20``, ``rel20``, ``rec20b`` and
+       ``rel20b`` for 2.0)
    * - G4
      - The record check's 2% bounds cannot show that 1.0's and 1.1's layouts
        are unchanged by a shared-script change.
@@ -313,4 +316,4 @@ testbench.
        release's settings (4.45 and 2.78 mW for 2.0), and every drop report
        prints both.
      - 2.0's own drop runs on both workloads at every bump offset
-       (``make rel2-ir``, run ``ghz4``)
+       (``make rel2-ir``, runs ``ghz4`` and ``ghz5``)

@@ -415,35 +415,34 @@ in ``build/rel2/handoff`` after ``make rel2-handoff``.
        share of each shrinks by 111 ps. The hand-off SDCs in ``views/1ghz``
        state them with the 1.000 ns clock
    * - Clock tree
-     - same structure; at SS 12,420 sinks, insertion 280.2 ps mean (273.0
-       to 290.9), skew 17.9 ps; at FF 167.3 ps mean, skew 16.5 ps. The chip
-       balances its tree to the block's pin as for 1.0, with about 10 ps
-       more insertion at SS
+     - same structure; at SS 12,424 sinks, insertion 282.0 ps mean (274.6
+       to 291.5), skew 16.9 ps; at FF 167.2 ps mean, skew 19.0 ps (own
+       clock report, run ``ghz5``). The chip balances its tree to the
+       block's pin as for 1.0, with about 10 ps more insertion at SS
    * - Scan
      - 16 chains of 781 and 782 flops, new order in
        ``views/1ghz/scan_chains.txt``; shift stays at 10 ns
    * - Timing models
      - derated in every arc as in 1.1, written from 2.0's layout at the new
-       period. The SS models read hold on ``desc_data[46]`` and
-       ``desc_data[47]`` 34 to 35 ps more pessimistic than the block's
-       netlist (below)
+       period; every model agrees with the block's netlist within the
+       check's allowance (below)
    * - Slack
-     - worst setup +25.1 ps and hold +15.4 ps over five modes at SS, TT
-       and FF (sign-off)
+     - worst setup +20.8 ps and hold +16.2 ps over five modes at SS, TT
+       and FF (sign-off, run ``rec20b``)
    * - Power, tracking at TT
-     - 113.0 mW (1.1: 100.5 mW): cells and macro views 71.8 mW and the macro
+     - 112.9 mW (1.1: 100.5 mW): cells and macro views 71.7 mW and the macro
        figures 41.2 mW, now 4.45 mW a 256x64 and 2.78 mW a 256x32 macro
    * - Power, all-macro BIST
      - 84.8 mW (1.1: 76.5 mW)
    * - Leakage of the cells
-     - 62.6 uW at TT, 501 uW at SS (1.0: 51.2 uW at TT); SLVT is 5.9% of
+     - 59.0 uW at TT, 482 uW at SS (1.0: 51.2 uW at TT); SLVT is 5.1% of
        the cells
    * - Utilization
-     - 52.7% of 1.0's fixed core, cells and macros (sign-off
+     - 53.0% of 1.0's fixed core, cells and macros (sign-off
        ``placement``; 1.0: 52.0%)
    * - Sign-off power and drop
-     - 112.4 mW at TT, 1.67% drop at the required offset (sign-off
-       ``power`` and ``ir``, run ``rec20``)
+     - 112.3 mW at TT, 1.69% drop at the required offset (sign-off
+       ``power`` and ``ir``, run ``rec20b``)
 
 Supply at 1 GHz
 ~~~~~~~~~~~~~~~
@@ -457,20 +456,20 @@ Supply at 1 GHz
      - At 1.25 times the power
      - Worst of 32 offsets
    * - Full-rate tracking
-     - 113.0 mW
-     - 1.62%, 1.60%
-     - 2.03%
-     - 3.12% (VSS, offset 25.0, 37.5 um), six offsets over 2.4%
+     - 112.9 mW
+     - 1.60%, 1.60%
+     - 2.00%
+     - 3.13% (VSS, offset 25.0, 37.5 um), six offsets over 2.4%
    * - All-macro BIST
      - 84.8 mW
-     - 1.53%, 1.51%
+     - 1.53%, 1.50%
      - 1.91%
-     - 2.97%, the same six offsets over 2.4%
+     - 2.98%, the same six offsets over 2.4%
 
-The figures are the project's own drop runs on run ``ghz4``'s layout, each
+The figures are the project's own drop runs on run ``ghz5``'s layout, each
 at 1.000 ns with the scaled macro figures (``make rel2-ir``). Tracking stays
-the heavier workload. At the required alignment the block takes 2.03% of the
-3% budget at 1.25 times its power, so 0.97% of VDD (6.8 mV) is left for the
+the heavier workload. At the required alignment the block takes 2.00% of the
+3% budget at 1.25 times its power, so 1.00% of VDD (7.0 mV) is left for the
 chip's grid, package and bumps, against 1.08% for releases 1.0 and 1.1. The
 required alignment of the bump array is unchanged and matters more: six of
 the 32 offsets are over the limit (five at 900 MHz): four with the array
@@ -480,17 +479,16 @@ Timing models of 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 The models follow 1.1's method, and the chip times them without derates of
-its own. The model check passes every FF model (at most 17.9 ps
-pessimistic, 0.14 ps optimistic) and fails every SS model on two ports: the
-hold figure of ``desc_data[46]`` and ``desc_data[47]`` is 35.2 and 33.8 ps
-more pessimistic than the netlist's, over the check's 30 ps allowance. The
-layout tool's model writer reads those two ports' hold arcs too high where
-the port's net reaches two inputs of one cell; a nominal model written by
-the timing analyzer from the same netlist agrees with the netlist there, but
-misses its clock-to-output figures, so the committed models are the layout
-tool's. For the chip this is safe: at SS it may see hold on those two
-descriptor bits up to 35 ps worse than the block is, and may add hold delay
-there that it does not need. Setup and clock-to-output agree as in 1.0.
+its own. On release 2.0's layout (run ``ghz5``) the model check passes all
+eleven models: at SS at most 18.6 ps pessimistic, at FF 9.3 ps, and at most
+0.14 ps optimistic. On the earlier layout ``ghz4`` it had failed the SS
+models on two ports, ``desc_data[46]`` and ``desc_data[47]``, whose hold
+figures the layout tool's model writer read 34 to 35 ps more pessimistic
+than the netlist, where the port's net reached two inputs of one cell. That
+cause was not removed, only no longer built, so a later layout of 2.0 must
+pass the check again before its models replace these; an error of that kind
+is pessimistic, safe for the chip, and may cost it hold delay it does not
+need. Setup and clock-to-output agree as in 1.0.
 
 What stays
 ~~~~~~~~~~

@@ -1057,33 +1057,38 @@ Release 2.0 (1 GHz) has the same floorplan: die, core, rows, pins, macro
 positions, halos and power grid are 1.0's, taken as fixed values, and
 placement again has no regions. No path report of 2.0 asked for a change to
 them (the worst paths at placement were logic depth and the DMA port budget,
-see the record of the 1 GHz runs). The timing-driven placer arranged the
-units differently, however, and the layout of 2.0 puts them as follows:
+see the record of the 1 GHz runs). The timing-driven placer arranges the
+units by itself; in release 2.0's layout (run ``ghz5``) they lie much as in
+1.0:
 
-- Both lanes' product stages and the accumulator share the east half, south
-  of lane 1's cluster and east of the template pair. The accumulator's
-  running and held sums centre on x = 173 um, lane 0's stage-9 products on
-  x = 175 um and lane 1's on x = 178 um. The reason is the one of 1.0: each
-  lane hands the accumulator four times the bits it reads from its banks.
-- Each lane's footprint select stays beside its banks (lane 0's at x = 69
-  um, just east of its east banks; lane 1's in its pin channel at x = 171
-  um), and the interpolation lies north, between the clusters (lane 0's at
-  x = 85 um, lane 1's at x = 141 um). Lane 0's narrow part, 36 bits after
-  the interpolation, then crosses the middle of the core eastward to its
-  products. Lane 0's logic thus lies mostly east of its own cluster.
-- The solver lies in the south-west: its matrix registers, multiply-add unit
-  and reciprocal square root between x = 7 and 68 um, below the warp
-  generator and the test logic, beside the descriptor pins and the
-  convergence controller, which reads its increments. Only its read of the
-  held snapshot (41 cells, one 40-bit entry per cycle) sits at the
-  accumulator's west edge, at x = 130 um. This is the loosest connection
-  between two large units, and at 1 GHz the placer traded it for the
-  solver's own short loops.
-- The convergence controller and the warp generator lie in the middle of the
-  west half (x = 88 and 95 um), between the solver and lane 0's cluster; the
-  load controller in the column east of lane 0's west banks, at the DMA
-  pins; the register port, BIST and TAP between the solver and lane 0's
-  lower banks.
+- Both lanes' product stages lie in the middle of the core, interleaved
+  with the accumulator: lane 0's stage-9 products centre on x = 112 um,
+  lane 1's on x = 122 um, and the accumulator's running and held sums on
+  x = 136 um. The reason is the one of 1.0: each lane hands the accumulator
+  four times the bits it reads from its banks, and every entry adds the
+  same product of both lanes.
+- Each lane's footprint select and interpolation stay at its banks (lane 0's
+  at x = 28 um, among and below its west banks; lane 1's at x = 189 um, in
+  its pin channel). Between the two ends a lane is narrow, 36 bits after the
+  interpolation, and that part crosses towards the middle: lane 0's logic
+  lies mostly east of its cluster, lane 1's mostly west of its own, around
+  the accumulator, and not south of it.
+- The solver takes the east column south of lane 1's cluster: its matrix
+  registers at x = 211 um, the multiply-add unit at x = 228 um, the
+  reciprocal square root at x = 215 um below lane 1's lower banks, and its
+  sequencer at x = 182 um. Its read of the held snapshot (41 cells, one
+  40-bit entry per cycle) sits at the accumulator's east edge, at x = 159
+  um.
+- The convergence controller and the warp generator lie in the south-west
+  and west, at the descriptor pins (x = 42 and 37 um); the load controller
+  in the west column at the DMA pins; the register port, BIST and TAP in the
+  south-west corner, beside their pins on the south edge.
+
+The layout of run ``ghz4`` had put the solver in the south-west and both
+lanes' products with the accumulator in the east half; ghz5 differs from it
+only in its RTL (``done`` towards the TAP four stages later) and its
+synthesis, so the placer's choice between the two arrangements is not
+bound by any constraint, and both met timing.
 
 .. list-table::
    :header-rows: 1
@@ -1094,70 +1099,71 @@ units differently, however, and the layout of 2.0 puts them as follows:
      - Centroid (um)
      - 80% box, x and y (um)
    * - ``u_lane0``
-     - 18,710
-     - 2,706
-     - 146.3, 70.3
-     - 79 to 234, 21 to 124
+     - 18,330
+     - 2,659
+     - 86.0, 66.7
+     - 40 to 144, 7 to 126
    * - ``u_lane1``
-     - 17,172
-     - 2,527
-     - 165.6, 81.2
-     - 117 to 212, 33 to 139
+     - 17,261
+     - 2,536
+     - 138.1, 80.6
+     - 91 to 184, 6 to 133
    * - ``u_accum``
-     - 13,612
-     - 2,627
-     - 174.9, 49.6
-     - 124 to 238, 4 to 92
+     - 13,813
+     - 2,653
+     - 132.3, 62.6
+     - 87 to 181, 3 to 102
    * - ``u_solver``
-     - 15,678
-     - 2,449
-     - 45.9, 34.9
-     - 4 to 73, 4 to 65
+     - 15,592
+     - 2,448
+     - 200.0, 54.4
+     - 182 to 238, 18 to 102
    * - ``u_warp``
-     - 2,183
-     - 324
-     - 94.9, 101.6
-     - 73 to 109, 93 to 108
+     - 2,371
+     - 343
+     - 37.3, 55.1
+     - 3 to 65, 49 to 59
    * - ``u_control``
-     - 6,977
-     - 958
-     - 88.0, 64.9
-     - 73 to 105, 30 to 93
+     - 7,092
+     - 972
+     - 41.5, 36.1
+     - 10 to 65, 17 to 49
    * - ``u_load``
-     - 1,408
+     - 1,405
      - 210
-     - 49.0, 129.1
-     - 40 to 49, 105 to 158
+     - 46.5, 122.3
+     - 40 to 50, 106 to 158
    * - ``u_regs``
-     - 570
-     - 97
-     - 48.3, 54.8
-     - 31 to 59, 51 to 58
+     - 595
+     - 99
+     - 35.8, 11.5
+     - 26 to 46, 2 to 18
    * - ``u_bist``
-     - 895
-     - 146
-     - 45.9, 71.8
-     - 25 to 54, 56 to 78
+     - 850
+     - 143
+     - 20.8, 22.6
+     - 9 to 30, 3 to 27
    * - ``u_tap``
-     - 767
-     - 137
-     - 39.8, 70.4
-     - 22 to 51, 60 to 82
+     - 770
+     - 138
+     - 14.7, 12.0
+     - 4 to 21, 2 to 25
    * - hold buffers
-     - 4,360
-     - 349
-     - 127.0, 66.8
-     - 37 to 239, 6 to 109
+     - 5,209
+     - 421
+     - 105.1, 71.5
+     - 28 to 181, 4 to 126
    * - repair buffers
-     - 5,064
-     - 352
-     - 116.3, 68.7
-     - 10 to 234, 19 to 116
+     - 5,213
+     - 366
+     - 104.5, 68.5
+     - 2 to 218, 16 to 119
 
-These figures are those of the routed layout of run ``ghz4``, measured as
+These figures are those of the routed layout of run ``ghz5``, measured as
 for 1.0 above by ``scripts/unit_positions.py``; the stage positions within
 the lanes, the accumulator and the solver come from the cells' register
-and module names in the same layout (``scripts/lane_stages.py``). The picture is ``doc/images/klt_tracker_1ghz.png``.
+and module names in the same layout (``scripts/lane_stages.py``). The
+picture is ``doc/images/klt_tracker_1ghz.png``.
 
 Pins: descriptors and DMA on the west edge, results on the east edge, and
 the register port, scan, TAP, test mode, clocks and resets on the south
@@ -1231,54 +1237,56 @@ release 2.0 holds it at 1 GHz:
      - SLVT
      - SLVT share
    * - ``u_lane0``
-     - 17,875
-     - 3,798
-     - 1,303
-     - 7.3%
+     - 17,974
+     - 4,001
+     - 977
+     - 5.4%
    * - ``u_lane1``
-     - 17,792
-     - 3,661
-     - 1,219
-     - 6.9%
+     - 18,016
+     - 4,131
+     - 1,018
+     - 5.7%
    * - ``u_solver``
-     - 17,285
-     - 4,147
-     - 1,398
-     - 8.1%
+     - 17,241
+     - 4,289
+     - 1,341
+     - 7.8%
    * - ``u_accum``
-     - 17,033
-     - 1,922
-     - 730
-     - 4.3%
+     - 17,640
+     - 1,947
+     - 614
+     - 3.5%
    * - ``u_control``
-     - 8,623
-     - 1,809
-     - 402
-     - 4.7%
+     - 6,808
+     - 1,081
+     - 308
+     - 4.5%
    * - ``u_load``
-     - 1,862
-     - 305
-     - 93
-     - 5.0%
+     - 2,048
+     - 253
+     - 128
+     - 6.2%
    * - the rest
-     - 8,535
-     - 556
-     - 84
-     - 1.0%
+     - 10,543
+     - 1,389
+     - 216
+     - 2.0%
    * - all
-     - 89,005
-     - 16,198
-     - 5,229
-     - 5.9%
+     - 90,270
+     - 17,091
+     - 4,602
+     - 5.1%
 
-Release 2.0's figures are those of run ``ghz4`` (``scripts/unit_report.py``,
-which counts cells by unit from the netlist's names, so its total includes
-the 10 macros). Release 1.0 has 4.6% SLVT and 13.6% LVT.
+Release 2.0's figures are those of run ``ghz5`` (``scripts/unit_report.py``,
+which counts cells by unit from the netlist's names and each added buffer
+with the unit of the cell it drives, so its total includes the 10 macros).
+Release 1.0 has 4.6% SLVT and 13.6% LVT; release 2.0's earlier layout
+``ghz4`` had 5.9% and 18.2%.
 
-Leakage of the standard cells at TT is 62.6 uW in release 2.0 (RVT 8.0, LVT
-16.4, SLVT 38.3 uW) against 51.2 uW in release 1.0: SLVT, at 5.9% of the
-cells, gives 61% of it. At SS it is 501 uW in release 2.0, and the macros'
-views give 1,289 uW at both corners. The cells' leakage is about 0.06% of
+Leakage of the standard cells at TT is 59.0 uW in release 2.0 (RVT 8.0, LVT
+17.0, SLVT 34.0 uW) against 51.2 uW in release 1.0: SLVT, at 5.1% of the
+cells, gives 58% of it. At SS it is 482 uW in release 2.0, and the macros'
+views give 1,289 uW at both corners. The cells' leakage is about 0.05% of
 the block's power at TT and 0.4% at SS, so the plan bounds the SLVT share
 for timing room, not for power.
 

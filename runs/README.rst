@@ -217,6 +217,49 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - coverage 98.3% / 95.1%, mutants 28/30, 17/20
      - ``ghz.rst``
+   * - rtl1000
+     - ``0dcf759``
+     - sign-off's lock, design, bench, coverage and mutants on 2.0's design
+       copy at 1.000 ns with the TAP done patch: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 98.4% / 95.1%, mutants 28/30, 17/20
+     - ``ghz.rst``
+   * - ghz5
+     - ``0dcf759`` / ``c7c5085``
+     - GDS and hand-off views; own checks in a clean clone (all pass)
+     - +17.9
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 13,250 um2, 5,209 hold buffers
+     - ``ghz.rst``
+   * - rec20b
+     - ``c7c5085``
+     - release 2.0's whole sign-off with ``--record`` on ghz5
+       (SIGNOFF PASS, 30 passed)
+     - +20.8
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 13,250 um2
+     - ``ghz.rst``
+   * - rel20b
+     - ``dbe051b``, clean clone, empty build folder
+     - release 2.0 rebuilt and its whole sign-off with ``--release``
+       (SIGNOFF PASS, 31 passed, nothing pending)
+     - +20.8
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 13,250 um2
+     - ``ghz.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST

@@ -1,13 +1,16 @@
-Release 2.0 at 1 GHz: first layouts
-===================================
+Release 2.0 at 1 GHz: layouts and sign-off
+==========================================
 
 Release 2.0 is release 1.1's function with ``core_clk`` at 1.000 ns, built
 anew from synthesis in release 1.0's die, core, rows and pins
 (``flow/settings_1ghz.tcl``), with its own mode constraints in
-``constraints/1ghz`` and its design copy in ``build/rel2``. Two layouts were
-taken to GDS, and sign-off's ``slack`` and ``electrical`` checks were run on
-each. The whole sign-off of ``signoff/klt_tracker_1ghz.toml`` has not been
-run yet.
+``constraints/1ghz`` and its design copy in ``build/rel2``. Five layouts
+were made, ghz1 to ghz5, each judged with sign-off's ``slack`` and
+``electrical`` checks or a whole run. Release 2.0 is ghz5's layout: its
+whole sign-off ``rec20b`` (``--record``) and its release run ``rel20b``
+(``--release``, clean clone) ended in SIGNOFF PASS. The earlier whole runs
+``rec20`` and ``rel20`` on ghz4 failed on the locked bench's run
+``test=bist_resets`` at 1.000 ns, which ghz5's RTL fixes.
 
 Outline
 -------
@@ -416,20 +419,197 @@ at 1.111 ns (``nothing fails under the pending row ...: remove the row``).
 These figures stand beside the pending rows of 2.0 and do not close them:
 sign-off runs the bench at the design file's period, 1.000 ns.
 
-Not done yet
-------------
+Run ghz5: the TAP's done behind the core reset
+----------------------------------------------
 
-- The bench run ``test=bist_resets`` at 1.000 ns, and with it sign-off's
-  coverage, mutants and two gate-level runs on 2.0. No RTL change was tried.
-  One that could serve, not yet designed or proved: hold the TAP's copy of a
-  finished run back by the reset synchronizer's latency and drop it when
-  the synchronized core reset arrives, so that a reset asserted before the
-  run's end at the pin never reaches the TAP's copy. It would change when
-  the TAP copies in the case that the interface leaves open, and would need
-  its own proof against release 1.1's behaviour at every other offset.
-- The model check of the SS models (two ports, the layout tool's writer).
-- One ``make signoff`` of all three releases from one clean checkout: 1.0
-  and 1.1 ran in ``r20a`` at ``436d851``; since then their layouts were
-  found equal to their digests after every shared-script change, but their
-  sign-off was not run again (1.1's hand-off trace now names files from the
-  project's root; its trace text is the same).
+The failing run ``test=bist_resets`` asserts the core reset at the pin four
+cycles before a TAP-started run's end and expects no copy. The run ended,
+and ``done`` stood for four cycles, before the reset's synchronized copy
+reached the BIST. ``release2/tap_done.patch`` (applied after the ECO patch
+and the load decode patch) keeps release 1.1's ``done`` as an internal
+register and sends it to the TAP through three stages and the output
+register, all cleared by the logic reset. A reset asserted at the pin before
+the end reaches the logic before ``done`` leaves the chain, so the TAP sees
+no rise. The register view's done flag, the result register, the run and
+its cycles are 1.1's; the crossing's source keeps its name
+(``u_bist.bist_done``).
+
+``make rel2-proofs`` proves it against release 1.1's ``memory_bist``
+(``release2/proof/tap_done.sby``, k-induction): every other output and
+register equals 1.1's in every cycle, and ``done`` towards the TAP equals
+1.1's ``done`` four cycles earlier, through stages cleared by the reset.
+It passes in 9 s; with a three-stage chain it fails (base case, the
+equality of ``done`` towards the TAP). Its cover task is reached at step 0
+only, since the proof starts from any state equal in both copies and a run
+needs 2,560 cycles from reset; the bench, not the proof, shows a run's end.
+The load decode proof was run again with it and passes (23 s).
+
+Sign-off's design, bench, coverage and mutants on 2.0's design copy at
+1.000 ns (``signoff run signoff/klt_tracker_1ghz.toml --only
+lock,design,bench,mutants,coverage -j 6``, run ``rtl1000``, commit
+``0dcf759``):
+
+- bench: 17 of 17, all twelve runs pass; ``bist_resets`` finds no copy
+  for a reset at offsets -10, -4, 2 and 8 cycles from the end and a copy
+  from 14 on; iteration 229 cycles, load stall 128, solve 224;
+- coverage: 98.4% of lines (1,194 of 1,214) and 95.1% of branches (561 of
+  590);
+- mutants: 28 of 30 caught over all modules and 17 of 20 in control logic
+  (bars 85% and 70%); the survivors are release 1.0's five
+  (``runs/mutants1.rst``), none in the BIST.
+
+The layout was then built anew from synthesis (``make rel2-handoff-views``,
+about 14 minutes from an empty build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ghz5
+     - ghz4
+   * - Synthesis: cells, registers
+     - 79,102, 12,744
+     - 78,877 (sign-off count)
+   * - Placement: cells, utilization of the fixed core
+     - 89,712, 51.56% (53.64% with the budgeted growth)
+     - 
+   * - Flow after the ECO stage, setup (SS) / hold (FF)
+     - +17.9 / +16.8 ps
+     - +20.9 / +16.0 ps
+   * - Hold buffers
+     - 5,209, 421.0 um2, 3.18% of the cell area
+     - 4,360, 348.5 um2, 2.65%
+   * - SLVT, LVT
+     - 5.1% (4,602), 18.9% (17,091) of 90,260 cells
+     - 5.9%, 18.2% of 88,995
+   * - ``core_clk`` at SS: sinks, insertion, skew, slew
+     - 12,424; 274.6 to 291.5 ps, mean 282.0; 16.9 ps; 43.5 ps
+     - 12,420; 273.0 to 290.9, mean 280.2; 17.9 ps; 52.9 ps
+   * - Timing models against the netlist (11 models)
+     - all pass: SS at most 18.6 ps pessimistic, FF 9.3 ps, at most
+       0.14 ps optimistic
+     - SS fail on ``desc_data[46]`` and ``[47]`` (35.2 and 33.8 ps)
+
+The layout is release 2.0's; its views are committed in ``views/1ghz``
+(commit ``c7c5085``) and the picture is ``doc/images/klt_tracker_1ghz.png``.
+The SLVT by unit: solver 7.8%, load controller 6.2%, lanes 5.7% and 5.4%,
+accumulator 3.5%; the hold buffers sit in the accumulator (2,648), the load
+controller (727), the lanes (388 and 299) and the solver (365).
+
+The model check now passes: the hold arcs of ``desc_data[46]`` and ``[47]``
+that the layout tool's model writer read 34 to 35 ps too pessimistic on
+ghz4 agree within the allowance on this layout. Nothing was changed in the
+writer or the model script, so the cause found on ghz4 (a port net that
+reaches two inputs of one cell) is not removed: the check would fail again
+on a layout that builds such a net, and stays a listed weakness.
+
+Own checks on ghz5
+------------------
+
+``make -k rel2-checks rel2-picture`` in a clean clone of ``c7c5085`` (tree
+``rel20c``, layout equal to ghz5: final DEF ``499fca6d...``, netlist
+``850662ec...``) passed every own check: the abstract (646 signal pins, 10
+bands open on M7, 20 bump sites), the five hand-off SDCs read alone, the
+timing models, register-port BIST with the planted fault read back at 0xA7
+(done 2,589 cycles after the write), equivalence of the final netlist proved
+in 44 s, both RTL proofs, 16 chains of 781 and 782 flops (``SCAN PASS``),
+four-state reset (``RESET PASS``), TAP and BIST (``TAP BIST PASS``), SLVT,
+the M7 reservation, the floorplan check, the abstract comparison with 1.0's
+(648 pins, 738 shapes equal) and the drop runs at 1.000 ns with the scaled
+macro figures::
+
+  tracking: power 112.9 mW: cells and macro views 71.7 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.60%, margin 0.80 points
+  over 32 offsets: worst 3.13% at 25.0 37.5; over the limit at 6 offsets
+  BIST: power 84.8 mW: cells and macro views 43.7 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.53%, margin 0.87 points
+  over 32 offsets: worst 2.98% at 25.0 37.5; over the limit at 6 offsets
+
+At the required offset both rails read 1.60% on tracking and 1.53% / 1.50%
+on BIST. The six offsets over 2.4% are ghz4's (12.5/37.5, 25/0, 25/37.5,
+62.5/37.5, 75/0, 75/37.5 um), so the required alignment stays a
+requirement on the chip.
+
+Hold buffers on port setup paths (``make rel2-port-hold-paths`` in
+the working tree, on the same layout; a timing session of the final
+layout at SS in func mode, the worst setup path to each endpoint)::
+
+  worst setup slack of the mode +15.2 ps
+  dma            297 paths,   262 with hold buffers (at most 4), worst with them +15.2 ps at u_load.beat_q[190]$_DFFE_PP_/D, worst without +45.6 ps
+  descriptors    575 paths,    38 with hold buffers (at most 1), worst with them +42.3 ps at u_control.oy_q[14]$_DFFE_PP_/D, worst without +72.2 ps
+  dma_tag         16 paths,     1 with hold buffers (at most 1), worst with them +34.4 ps at u_load.count_q[8]$_DFFE_PP_/D, worst without +53.4 ps
+
+The DMA data paths into the load controller's beat register carry the
+port's hold repair at FF, and setup at 1 GHz carries it: the worst of them
+is the mode's worst path in this session. This session reads 15.2 ps where
+sign-off reads 20.8 ps and the flow's ECO report 17.9 ps for func setup at
+SS; the difference was not traced. One ``dma_tag`` decode path into the load
+count now carries a hold buffer, with 34.4 ps left. The script failed as it
+should on a port pattern that matches nothing (``Error: dma: no port
+matches dma_nosuch[*]``).
+
+Whole sign-off, run rec20b
+--------------------------
+
+``make record-rel2`` (``signoff run signoff/klt_tracker_1ghz.toml -j 8
+--record``) on ghz5 at commit ``c7c5085``, 21:45 to 22:49, ended::
+
+  PASS  bench        17 of 17 items passed, 180 s
+  PASS  coverage     3 of 3 items passed, 447 s
+  PASS  gatesim      24 of 24 items passed, 1498 s
+  PASS  slack        120 of 120 items passed, 1702 s
+  PASS  mutants      2 of 2 items passed, 2173 s
+  PASS  faults       4 of 4 items passed, 294 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS klt_tracker_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its 19 figures replace rec20's in ``runs/signoff.csv`` (commit
+``dbe051b``): setup +20.8 ps, hold +16.2 ps, 112.3 mW at TT (1.35 mW
+leakage, macros 69.5 mW, clock 6.6 mW), drop 1.69% at the required offset,
+utilization 53.0% of the fixed core, 90,260 placed cells, 13,250 um2 of
+cells, die 38,947 um2, 79,092 synthesized cells, 585,757 um of wire,
+iteration 229 cycles, load stall 128, solve 224, clock skew 18.5 ps, port
+skew 10.8 ps, clock slew 22.2 ps, coverage 98.4% / 95.1%, mutants 28 of 30
+and 17 of 20. The four planted faults were caught.
+
+Release run, rel20b
+-------------------
+
+``make release-rel2`` in a clean clone of commit ``dbe051b`` (the record's
+rows committed) whose build folder began empty, at -j 8, 22:54 to 00:05:
+synthesis, layout and hand-off views (11 minutes), then the whole sign-off
+of ``signoff/klt_tracker_1ghz.toml`` with ``--release`` (23:06 to 00:05).
+The rebuilt final DEF and netlist equal ghz5's (SHA-256 ``499fca6d...`` and
+``850662ec...``). It ended::
+
+  PASS  rebuilt      19 of 19 items passed, 6 s
+  PASS  bench        17 of 17 items passed, 163 s
+  PASS  coverage     3 of 3 items passed, 348 s
+  PASS  gatesim      24 of 24 items passed, 1503 s
+  PASS  slack        120 of 120 items passed, 1566 s
+  PASS  mutants      2 of 2 items passed, 2182 s
+  PASS  faults       4 of 4 items passed, 263 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS klt_tracker_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+Nothing is pending (``tb/pending`` is empty and there is no
+``signoff/pending``), the four planted faults were caught, and every figure
+that ``rec20b`` recorded was met again. Release 2.0 is signed off with this
+run.
+
+Open after run rel20b
+---------------------
+
+- The drop over 2.4% at six of the 32 bump offsets (worst 3.13%); the
+  required alignment stays a requirement on the chip.
+- The model writer's pessimism seen on ghz4 was not removed; ghz5's models
+  pass the check, and a later layout must pass it again.
+- The TAP done proof's cover task is reached at step 0 only.
+- The port hold-buffer session reads func setup at SS 5.6 ps below
+  sign-off; not traced.
+- Five surviving mutants, release 1.0's.
+- Releases 1.0 and 1.1 in this state: rebuilt in a clean clone of
+  ``c7c5085`` (tree ``r20d``, build folder empty), their final DEF and
+  netlist equal to ``runs/layout_digests.sha256``, and 1.0's own checks
+  passed (``SCAN PASS``, ``RESET PASS``, TAP and BIST); their whole
+  sign-off runs at ``9bab8e3`` follow release 2.0's.
