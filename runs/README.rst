@@ -260,6 +260,19 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 13,250 um2
      - ``ghz.rst``
+   * - r20d
+     - ``c7c5085`` built, ``9bab8e3`` signed off; clean clone, empty build
+       folder
+     - releases 1.0 and 1.1 rebuilt equal to their digests, 1.0's own
+       checks, and both whole sign-off runs (SIGNOFF PASS, 31 and 32
+       passed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST

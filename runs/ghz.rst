@@ -608,8 +608,23 @@ Open after run rel20b
 - The port hold-buffer session reads func setup at SS 5.6 ps below
   sign-off; not traced.
 - Five surviving mutants, release 1.0's.
-- Releases 1.0 and 1.1 in this state: rebuilt in a clean clone of
-  ``c7c5085`` (tree ``r20d``, build folder empty), their final DEF and
-  netlist equal to ``runs/layout_digests.sha256``, and 1.0's own checks
-  passed (``SCAN PASS``, ``RESET PASS``, TAP and BIST); their whole
-  sign-off runs at ``9bab8e3`` follow release 2.0's.
+
+Releases 1.0 and 1.1, run r20d
+------------------------------
+
+A clean clone of ``c7c5085`` with an empty build folder (tree ``r20d``)
+rebuilt both releases (``make backend own-checks layout-digests``, 21:46 to
+22:40); their final DEF and netlist equal ``runs/layout_digests.sha256``
+and 1.0's own checks passed (``SCAN PASS`` with 16 chains of 775 and 776
+flops, ``RESET PASS``, TAP and BIST). The tree was then brought to
+``9bab8e3`` (no layout input changed) and ``make signoff-rel1`` and
+``make signoff-eco1`` ran after release 2.0's release run, one whole
+sign-off at a time::
+
+  layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds
+  SIGNOFF PASS klt_tracker: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS klt_tracker_eco1: 32 passed; not applicable: antenna, levels
+
+Every release therefore stands signed off, 2.0 at ``dbe051b`` and 1.0 and
+1.1 at ``9bab8e3``; the commits after those add a report, CI's package
+install and records, and change no layout's input.
