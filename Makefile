@@ -32,6 +32,11 @@ include tools/eco1.mk
 include mk/rel2.mk
 include tools/rel2.mk
 
+# release 2.1, the 1 GHz grade with its idle clocks gated, spare cells and
+# revision bits, built anew from release 2.0's function
+include mk/rel21.mk
+include tools/rel21.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8

@@ -1,8 +1,10 @@
 source flow/settings.tcl
 
-# a release's own settings, over the shared ones
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# a release's own settings, over the shared ones, in the order given
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }
 
 set_thread_count $threads

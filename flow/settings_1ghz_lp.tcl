@@ -1,0 +1,1 @@
+# release 2.1 over release 2.0's settings
