@@ -150,7 +150,8 @@ testbench.
        lies 40 um south of the SRAMs along the north edge.
      - serious
      - The block requires the offset that puts a VDD and a VSS row over
-       those SRAMs, stated in the integration notes and the abstract. M8 and
+       those SRAMs, stated in the specification (section "Power grid") and
+       the abstract, and cited by the integration notes. M8 and
        M9, which set most of the drop, are at the technology's widest strap.
      - sign-off ``ir`` at the required offset, ``make ir-bist`` and
        ``make ir-tracking`` over every offset (runs ``ir_offsets1`` and
@@ -170,8 +171,8 @@ testbench.
        macro figures (37.0 mW) to what the macros' views give at the
        workload's activity (25.7 mW).
      - minor
-     - The README gives sign-off's breakdown and how the macro figures
-       enter it. ``full1``'s record is corrected.
+     - The releases document gives sign-off's breakdown and how the macro
+       figures enter it, with release 1.0. ``full1``'s record is corrected.
      - sign-off ``power`` (run ``release1``)
    * - L4
      - No record showed which paths limit setup and hold in each mode.
@@ -190,8 +191,8 @@ testbench.
      - Crosstalk, electromigration and dynamic drop were not run, and the
        README did not say so.
      - moderate
-     - Listed as not checked, with the reason, in the README and the
-       integration notes.
+     - Listed as not run in the README, and with the reason in the releases
+       document and the integration notes.
      - README status, integration notes
    * - E1
      - Release 1.1 as a whole resynthesis of the patched RTL renumbers every

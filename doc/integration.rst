@@ -203,6 +203,12 @@ register length and capture are checked against the table, and BIST runs on
 all ten macros, first clean and then with a stuck-at bit planted in one
 macro, whose failure and first failing address the status register reports.
 
+No test pattern generator is among the installed tools, and none was run on
+any release, so the stuck-at and transition-fault coverage of the scan
+design are not known. The chip's test flow must generate the production
+patterns from the final netlist and the scan chain description
+(``scan_chains.txt`` of the release) and report their coverage.
+
 Ports
 -----
 
@@ -249,47 +255,25 @@ alone, since they are synchronized inside.
 Supply
 ------
 
-VDD and VSS are fed from the chip's bumps: one array at a 50 um pitch with
+VDD and VSS are fed from the chip's bumps, one array at a 50 um pitch with
 the two rails on alternate sites, landing on the block's M9 straps under
-16 um pads. The block requires one alignment of that array. Measured from the
-die's lower-left corner, a VDD bump centre lies at (171.014, 105.460) um,
-which is (50, 25) um from the core centre, and the other sites follow at
-50 um with the rails alternating. That puts 20 sites over the block, ten a
-rail, and a row of both rails at y = 155.46 um over the SRAMs along the north
-edge, which draw most of the current. The abstract gives the sites in its
-``bump_sites`` property, and sign-off's feed points are the strap crossings
-under them.
+16 um pads. The block requires one alignment of that array and meets its
+drop limit only at that alignment and near it. The specification (section
+"Power grid") gives the alignment, the sites that it puts over the block,
+why it was chosen, and each release's drop there and at every other offset.
+The abstract gives the sites in its ``bump_sites`` property, and sign-off's
+feed points are the strap crossings under them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Workload
-     - Power at TT
-     - Static drop, VDD and VSS
-     - At 1.25 times the power
-   * - Full-rate tracking
-     - 100.3 mW
-     - 1.49%, 1.54%
-     - 1.92%
-   * - All-macro BIST
-     - 76.3 mW
-     - 1.38%, 1.36%
-     - 1.73%
-
-Tracking is the heavier workload. The specification allows 3% a rail at 1.25
-times its power, and since the drop is linear in current, the block's limit
-of 2.4% at the measured power is that whole budget. The block itself takes
-1.92% of it, so 1.08% of VDD (7.5 mV) is left for the chip's grid, package
-and bumps at 1.25 times the block's power. The block's figures assume an
-ideal 0.70 V between the VDD and VSS pads of every site, equal at all sites.
-Tracking's drop is sign-off's, the BIST figure is the project's own run.
-
-At other offsets of the array the drop rises to 2.85% (tracking, VSS, with
-the array 37.5 um up in y), over the limit at five of 32 offsets. One step
-of 12.5 um along either axis from the required alignment keeps it under
-2.2%. The table of every offset is in the run record ``ir_offsets1``. The
-wider M8 and M9 straps that the technology allows would not recover that,
-since they are 1.6 um of at most 2 um already.
+The specification allows 3% a rail at 1.25 times the heavier workload's
+power, which is tracking in every release. Since the drop is linear in
+current, the block's limit of 2.4% at the measured power is that whole
+budget. On sign-off's tracking figures the block takes 1.92% of it in
+releases 1.0 and 1.1, so 1.08% of VDD (7.5 mV) is left for the chip's grid,
+package and bumps at 1.25 times the block's power, and 2.11% in release 2.0,
+which leaves 0.89% (6.2 mV). The project's own drop run on release 2.0's
+layout reads 2.00%, which would leave 1.00% (7.0 mV). The block's figures
+assume an ideal 0.70 V between the VDD and VSS pads of every site, equal at
+all sites.
 
 Routing above the block
 -----------------------
@@ -300,6 +284,13 @@ buses. Measured from the die's west edge, the first band spans 9.024 to
 17.024 um and the others follow every 24 um, the last at 225.024 to
 233.024 um. M8 and M9 carry the
 block's supply straps only, which the chip joins from above.
+
+Spare cells
+-----------
+
+Releases 1.0, 1.1 and 2.0 contain no spare gates or flops. A functional fix
+after tapeout therefore needs new base layers, not a change of the metal
+layers alone. Release 2.1, the next implementation, adds spare cells.
 
 Release 1.1
 -----------
@@ -339,14 +330,14 @@ TAP now also reports runs started from the register port.
        description in ``views/eco1/scan_chains.txt``
    * - Timing models
      - derated alike in every arc (below)
-   * - Power and drop
-     - tracking 100.5 mW at TT (was 100.3), static drop 1.49% VDD and
-       1.54% VSS at the required bump offset, as in 1.0 (sign-off, run
-       ``rel11``); all-macro BIST 76.5 mW, 1.38% and 1.36% (own run); over
-       the 32 offsets of the bump array the drop moves by at most 0.01
-       points from 1.0's, with the same five offsets over 2.4% on tracking
-       and two on BIST (``make eco1-ir``). The required alignment and the
-       budget left to the chip are unchanged.
+   * - Power, tracking at TT
+     - 100.5 mW (1.0: 100.3 mW), sign-off, run ``rel11``
+   * - Power, all-macro BIST
+     - 76.5 mW (1.0: 76.3 mW), own run (``make eco1-ir``)
+   * - Static drop
+     - as in 1.0 within 0.01 points at every offset of the bump array
+       (specification, section "Power grid"); the required alignment and
+       the budget left to the chip are unchanged
    * - Slack and hold
      - worst setup +33.5 ps and hold +11.2 ps over five modes at SS, TT and
        FF (1.0: +32.9 and +11.0 ps)
@@ -430,50 +421,32 @@ in ``build/rel2/handoff`` after ``make rel2-handoff``.
      - worst setup +20.8 ps and hold +16.2 ps over five modes at SS, TT
        and FF (sign-off, run ``rec20b``)
    * - Power, tracking at TT
-     - 112.9 mW (1.1: 100.5 mW): cells and macro views 71.7 mW and the macro
-       figures 41.2 mW, now 4.45 mW a 256x64 and 2.78 mW a 256x32 macro
-   * - Power, all-macro BIST
-     - 84.8 mW (1.1: 76.5 mW)
+     - 112.3 mW (1.1: 100.5 mW), sign-off, runs ``rec20b`` and ``rel11``;
+       the macro figures are now 4.45 mW a 256x64 and 2.78 mW a 256x32
+       macro
+   * - Power, tracking at TT, own drop run
+     - 112.9 mW on run ``ghz5``'s layout: cells and macro views 71.7 mW and
+       the macro figures 41.2 mW
+   * - Power, all-macro BIST, own drop run
+     - 84.8 mW on run ``ghz5``'s layout (1.1: 76.5 mW)
    * - Leakage of the cells
      - 59.0 uW at TT, 482 uW at SS (1.0: 51.2 uW at TT); SLVT is 5.1% of
        the cells
    * - Utilization
      - 53.0% of 1.0's fixed core, cells and macros (sign-off
        ``placement``; 1.0: 52.0%)
-   * - Sign-off power and drop
-     - 112.3 mW at TT, 1.69% drop at the required offset (sign-off
-       ``power`` and ``ir``, run ``rec20b``)
+   * - Static drop
+     - higher than in 1.1, and over the limit at six of the 32 offsets of
+       the bump array (specification, section "Power grid")
 
 Supply at 1 GHz
 ~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Workload
-     - Power at TT
-     - Static drop, VDD and VSS, required offset
-     - At 1.25 times the power
-     - Worst of 32 offsets
-   * - Full-rate tracking
-     - 112.9 mW
-     - 1.60%, 1.60%
-     - 2.00%
-     - 3.13% (VSS, offset 25.0, 37.5 um), six offsets over 2.4%
-   * - All-macro BIST
-     - 84.8 mW
-     - 1.53%, 1.50%
-     - 1.91%
-     - 2.98%, the same six offsets over 2.4%
-
-The figures are the project's own drop runs on run ``ghz5``'s layout, each
-at 1.000 ns with the scaled macro figures (``make rel2-ir``). Tracking stays
-the heavier workload. At the required alignment the block takes 2.00% of the
-3% budget at 1.25 times its power, so 1.00% of VDD (7.0 mV) is left for the
-chip's grid, package and bumps, against 1.08% for releases 1.0 and 1.1. The
-required alignment of the bump array is unchanged and matters more: six of
-the 32 offsets are over the limit (five at 900 MHz): four with the array
-37.5 um up in y, and two with no y shift at 25 and 75 um in x.
+Release 2.0 draws more current than 1.1, and its macro figures scale with
+the clock. Tracking stays the heavier workload, and the budget left to the
+chip is given in the section Supply above. The required alignment of the bump array is
+unchanged and matters more, since six of the 32 offsets are over the limit
+against five at 900 MHz (specification, section "Power grid").
 
 Timing models of 2.0
 ~~~~~~~~~~~~~~~~~~~~

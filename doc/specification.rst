@@ -1188,25 +1188,129 @@ reported by the project's clock script on every routed layout.
 Power grid
 ----------
 
-The chip's supply bumps form one 50 um array with VDD and VSS on alternate
-sites, so over this core there are 12 sites, six for each rail. Each bump
-lands on M9 over a 16 um square, and every analysis feeds the grid at the
-strap crossings under those squares only. The grid has M1 and M2 rails
-along the rows, M5 and M6 straps, M7 straps between the reserved bands, and
-1.6 um M8 and M9 straps on a 5.2 um pitch. The macros get M5 straps across
-their M4 supply pins.
+The chip's supply bumps form one array at a 50 um pitch with VDD and VSS
+on alternate sites. The block requires one alignment of that array: a VDD
+bump centre at (171.014, 105.460) um from the die's lower-left corner, which
+is (50, 25) um from the core centre, with the other sites following at
+50 um and the rails alternating. That puts 20 sites over the block, ten a
+rail, among them a row of both rails at y = 155.46 um over the SRAMs along
+the north edge, which draw most of the current. Each bump lands on M9 over a
+16 um square, and every analysis feeds the grid at the strap crossings
+under those squares only (75 feed points a rail). The abstract lists the
+sites in its ``bump_sites`` property.
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
+between the reserved bands, and 1.6 um M8 and M9 straps on a 5.2 um pitch.
+The macros get M5 straps across their M4 supply pins.
 
 The limit is 3% static drop per rail at 1.25 times the heavier of
 full-rate tracking and all-macro BIST, with 4 mW per 256x64 and 2.5 mW per
 256x32 macro. Drop is linear in current, so each rail is held to 2.4% at
-the measured power. At the floorplan, with the macro powers alone, the drop
-is 1.28% on VDD and 0.85% on VSS, highest over the north-west corner of
-lane 0. On the routed layout of run ``full5``, full-rate tracking (100 mW)
-drops 2.39% on VDD and 1.70% on VSS, and all-macro BIST (76.3 mW, the
-project's own run on a BIST dump of the final netlist) 2.34% and 1.46%, so
-tracking is the heavier load. Both peak in the north-west corner, which is
-the farthest from a VDD bump. M8 and M9 straps on a 16 um pitch gave 3.58% on VDD, and on an
-8 um pitch 1.77%, which set the 5.2 um pitch.
+the measured power. Release 2.0 scales the macro figures to its clock,
+4.45 mW and 2.78 mW, in sign-off and in its own drop runs alike.
+
+The strap pitch was set at the floorplan, with the macro powers alone and
+the array at an earlier alignment with six sites a rail (record
+``runs/floorplan_ir.rst``). M8 and M9 straps on a 16 um pitch gave 3.58% on
+VDD, on an 8 um pitch 1.77%, and on the 5.2 um pitch 1.22% on VDD and 0.86%
+on VSS, highest over the north-west corner of lane 0. At the floorplan of
+the final 52% core the drop is 1.28% on VDD and 0.85% on VSS.
+
+Bump alignment
+~~~~~~~~~~~~~~
+
+The first layouts assumed the array at (25, 0) um from the core centre,
+which puts 12 sites over the core, six a rail. There the routed layout of
+run ``full5`` dropped 2.39% on VDD on full-rate tracking, 0.01 points under
+the limit, at a leaf clock buffer in the north-west corner beside lane 0's
+patch macros, a corner 77 um from the nearest VDD site. Because the chip's
+array can land on the block at any offset, run ``ir_offsets1`` (record
+``runs/ir_offsets1.rst``) computed the drop on that layout at every offset.
+The array repeats at 100 um and swaps its rails at 50 um, so offsets of 0 to
+87.5 um in x and 0 to 37.5 um in y at 12.5 um steps cover every case.
+
+The drop is highest with the array 37.5 um up in y, where the nearest row of
+sites lies about 40 um south of the SRAM row, and at (25, 0). The offset
+(50, 25) um gives the lowest drop on the worse rail of all 32 offsets on
+both workloads, and one step of 12.5 um from it along either axis keeps the
+drop at or under 2.17%, so it was made the required alignment. Halving each
+layer's resistance in turn showed that M8 and M9 make most of the drop.
+Their straps are 1.6 um wide against the technology's maximum of 2 um, so a
+wider mesh would not bring the other offsets under the limit.
+
+Drop at the required alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``ir`` check judges full-rate tracking at the required alignment
+only. The project's own drop runs (``make ir-bist ir-tracking``, and
+``eco1-ir`` and ``rel2-ir`` for the later releases) take each workload's
+activity from a simulation of the final netlist and sweep all 32 offsets.
+They read 0.05 to 0.1 points under sign-off at the same offset, and their
+power is that of their own simulation, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, workload
+     - Source (run)
+     - Power at TT
+     - Drop, VDD and VSS
+     - Worst of 32 offsets
+   * - 1.0, tracking
+     - sign-off (``release1``)
+     - 100.3 mW
+     - 1.49%, 1.54%
+     - not run
+   * - 1.0, tracking
+     - own run (``ir_offsets1``)
+     - 100.8 mW
+     - 1.44%, 1.46%
+     - 2.85% (VSS at 25, 37.5 um), five offsets over 2.4%
+   * - 1.0, BIST
+     - own run (``ir_offsets1``)
+     - 76.3 mW
+     - 1.38%, 1.36%
+     - 2.71% (VSS at 25, 37.5 um), two offsets over 2.4%
+   * - 1.1, tracking
+     - sign-off (``rel11``)
+     - 100.5 mW
+     - 1.49%, 1.54%
+     - not run
+   * - 1.1, tracking
+     - own run (``make eco1-ir``, commit ``3cfb47c``)
+     - 101.0 mW
+     - 1.44%, 1.46%
+     - 2.85% (at 25, 37.5 um), five offsets over 2.4%
+   * - 1.1, BIST
+     - own run (``make eco1-ir``, commit ``3cfb47c``)
+     - 76.5 mW
+     - 1.38%, 1.36%
+     - 2.71% (at 25, 37.5 um), two offsets over 2.4%
+   * - 2.0, tracking
+     - sign-off (``rec20b``)
+     - 112.3 mW
+     - 1.69% on the worse rail
+     - not run
+   * - 2.0, tracking
+     - own run (``ghz5``)
+     - 112.9 mW
+     - 1.60%, 1.60%
+     - 3.13% (VSS at 25, 37.5 um), six offsets over 2.4%
+   * - 2.0, BIST
+     - own run (``ghz5``)
+     - 84.8 mW
+     - 1.53%, 1.50%
+     - 2.98% (at 25, 37.5 um), six offsets over 2.4%
+
+Tracking is the heavier workload in every release. Release 1.1 moves every
+offset's worst rail by at most 0.01 points from 1.0's. In release 2.0 the
+six offsets over the limit are (12.5, 37.5), (25, 0), (25, 37.5),
+(62.5, 37.5), (75, 0) and (75, 37.5) um. At 1.25 times the power the worse
+rail on sign-off's tracking figure is 1.92% in releases 1.0 and 1.1 and
+2.11% in release 2.0, against the 3% limit. The own runs give 2.00% on
+release 2.0's tracking, and 1.73% (1.0 and 1.1) and 1.91% (2.0) on BIST. Every figure rests on the
+macros' typical-only views and the macro figures above, so it is an
+estimate.
 
 Threshold voltages
 ------------------

@@ -1,0 +1,423 @@
+Releases
+========
+
+``klt_tracker`` has three releases, which stand side by side in this
+repository, each built and signed off by make targets of its own. Releases
+1.0 and 1.1 are the 900 MHz part. Release 2.0 is the 1 GHz part, with
+release 1.1's function, registers, pins and outline, so that the chip can
+place either part in the same slot. The README's table of targets gives the
+figures of each release against the targets, and the figures below add to
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Clock
+     - Made as
+     - Runs and commits
+     - State
+   * - 1.0
+     - 900 MHz
+     - RTL to GDS
+     - ``release1`` (``make release``, ``1018a94``); rebuilt equal and
+       SIGNOFF PASS again in ``r20a`` (``436d851``) and ``r20d``
+       (``9bab8e3``)
+     - released, SIGNOFF PASS with the release bars
+   * - 1.1
+     - 900 MHz
+     - functional ECO (memory test from the register port) on 1.0's routed
+       database
+     - ``rel11`` (``3cfb47c``), ``release11`` (``make release-eco1``,
+       ``d9776f8``); rebuilt equal and SIGNOFF PASS again in ``r20a`` and
+       ``r20d``
+     - released, SIGNOFF PASS with the release bars
+   * - 2.0
+     - 1 GHz
+     - RTL to GDS anew, 1.1's function, pins and outline
+     - layout ``ghz5``, whole run ``rec20b`` (``--record``, ``c7c5085``),
+       release run ``rel20b`` (``make release-rel2`` in a clean clone of
+       ``dbe051b``, layout rebuilt equal)
+     - released, SIGNOFF PASS with the release bars (``rel20b``: 31
+       passed, nothing pending)
+
+Building and sign-off
+---------------------
+
+``make signoff`` runs the three releases in turn: release 1.0's layout to
+GDS, its own checks (scan shift, reset, TAP and BIST on the final netlist,
+the drop runs on both workloads over every bump offset, the chain, clock,
+hold-buffer, SLVT and M7 reports), its hand-off views with the timing model
+check, and its whole sign-off; then the ECO of release 1.1 on 1.0's
+database with its own checks (``make eco1-checks``), hand-off and whole
+sign-off; then release 2.0's whole sign-off and its own checks.
+``SIGNOFF_FLAGS`` gives the sign-off runs their flags, and
+``ECO1_SIGNOFF_FLAGS`` and ``REL2_SIGNOFF_FLAGS``, where set, give the
+later releases' runs flags of their own (run ``rel11`` used
+``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
+``make signoff`` with ``--release`` and with ``--record``; a record run
+renews ``runs/signoff.csv`` and is made apart from a release run. Release
+1.0 was released by ``make release`` at a commit that held no other
+release. Alone, each release is signed off with the release bars by
+``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1`` and
+``make release-rel2``. ``make timing-paths`` writes the worst paths of each
+mode.
+
+``make test`` is the test command, and ``.ci/run`` calls it: the model's
+own checks, the unit testbenches, the top-level testbench in the event
+simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
+bench, mutants and coverage), the lock and design checks of releases 1.1
+and 2.0, and release 2.0's flow through placement: synthesis at 1 GHz and
+its equivalence proof, placement with the floorplan's drop run, the check
+that sign-off's feed points are the floorplan's bump sites, the floorplan
+check, the early sign-off run on the stitched, placed layout and the
+stitched netlist's equivalence. One flow through placement fits the CI
+run's time of about 20 minutes and two do not, so 1.0's and 1.1's flows run
+only in ``make signoff``.
+
+Releases 1.0 and 1.1 keep their layouts. ``make layout-digests`` holds
+their rebuilt final DEF and netlist to the digests of their release builds
+(``runs/layout_digests.sha256``) before their sign-off, and after every
+change of a shared script for release 2.0 it found both equal.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade, release 1.1's function implemented anew
+with ``core_clk`` at 1.000 ns. Its design copy in ``build/rel2`` is
+``rtl/`` with ``eco/rtl.patch``, ``release2/load_decode.patch`` (the DMA
+decode within the cycle) and ``release2/tap_done.patch`` (the BIST's
+``done`` towards the TAP four cycles behind the run's end, cleared by the
+core reset). ``make rel2-proofs`` proves each patch against release 1.1's
+module. The constraints are in ``constraints/1ghz`` and the settings in
+``flow/settings_1ghz.tcl``, which take release 1.0's die, core, rows and
+pins as fixed values. The views are in ``views/1ghz`` and, with the GDS,
+netlist and parasitics, in ``build/rel2/handoff``. The records are
+``runs/ghz.rst`` (path tables, the five layouts, the bench run and its RTL
+fix, the model check, the sign-off runs), and the integration notes have a
+section on 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make rel2-layout``
+     - synthesis to GDS
+   * - ``make rel2-checks``
+     - the hand-off views and the own checks on the final layout
+   * - ``make rel2-ir``
+     - the drop on both workloads at every bump offset
+   * - ``make rel2-port-hold-paths``
+     - the hold buffers on the worst setup path to each port endpoint
+   * - ``make rel2-picture``
+     - the layout picture, ``doc/images/klt_tracker_1ghz.png``
+   * - ``make rel2-signoff``
+     - the whole sign-off of ``signoff/klt_tracker_1ghz.toml``
+   * - ``make record-rel2``, ``make release-rel2``
+     - the same with ``--record`` and with ``--release``
+   * - ``make rel2-rtl-1111``
+     - sign-off's RTL checks on the design copy at 1.111 ns
+
+The layout is run ``ghz5``'s, drawn in the README. Die, core, rows, pins and
+macros are 1.0's. The placer put both lanes' products with the accumulator
+in the middle and the solver in the east column south of lane 1's banks,
+much as in 1.0 (specification, section "Floorplan").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 2.0, layout ``ghz5``)
+     - Required
+     - Measured
+     - Source
+   * - Setup and hold, five modes, SS, TT and FF
+     - no negative slack
+     - 120 of 120 items
+     - sign-off ``slack``, run ``rec20b``
+   * - Solve time
+     - at most 228 cycles
+     - 224
+     - sign-off bench ``workload``, run ``rec20b``
+   * - SLVT share by unit
+     - plan: under 12% in every unit of over 1,000 cells
+     - solver 7.8%, load controller 6.2%, lanes 5.7% and 5.4% (4,602 of
+       90,260 cells in all)
+     - own unit report
+   * - Hold buffers
+     - under 8% of cell area
+     - 5,209 buffers, 421.0 um2
+     - own script
+   * - Hold buffers on the worst setup path to each endpoint, SS, func
+     - reported
+     - 262 of 297 DMA paths carry 1 to 4 (worst +15.2 ps), 38 of 575
+       descriptor paths carry 1 (worst +42.3 ps), 1 of the 16 ``dma_tag``
+       decode paths into the load count carries 1 (+34.4 ps)
+     - ``make rel2-port-hold-paths``
+   * - Scan shift, reset, TAP and BIST, register-port BIST on the final
+       netlist
+     - pass
+     - pass, planted faults found at 0xA7
+     - own scripts
+   * - ``core_clk`` insertion at SS
+     - reported
+     - 282.0 ps mean over 12,424 sinks
+     - own clock report
+   * - Utilization of the placed layout
+     - 50 to 54% (floorplan check)
+     - 51.6% placed, 53.6% with the budgeted growth
+     - own floorplan check
+   * - Abstract against 1.0's
+     - outline and every pin shape equal
+     - 648 pins, 738 shapes equal
+     - ``scripts/compare_lef.py``
+   * - Timing models against the netlist
+     - within 2 ps optimistic, 30 ps pessimistic
+     - all eleven pass, SS at most 18.6 ps pessimistic, FF 9.3 ps
+     - own model check (``make rel2-checks``)
+
+Release 2.0 is signed off. Run ``rel20b`` (``make release-rel2`` in a
+clean clone of ``dbe051b`` whose build folder began empty) rebuilt the
+layout equal to ``ghz5`` and ended in SIGNOFF PASS with the release bars.
+There 31 checks passed and nothing was pending, the four planted faults were
+caught, and every figure that ``rec20b`` recorded was met again. The own
+checks passed on the same layout in a clean clone of ``c7c5085``
+(``make -k rel2-checks rel2-picture``). What stays open or weak in 2.0, each
+with its cause in ``runs/ghz.rst``:
+
+- The drop is over 2.4% at six of the 32 offsets of the bump array (worst
+  3.13%). The block meets it at the required alignment, which stays a
+  requirement on the chip, as for 1.0 and 1.1.
+- The timing-model check passes on ``ghz5``, but the cause of its miss on
+  the earlier layout ``ghz4`` was not removed (the layout tool's model
+  writer reads hold too pessimistic where a port net reaches two inputs of
+  one cell). A new layout of 2.0 must pass the check again.
+- The proof of the TAP done patch reaches its cover points only at step 0,
+  because it starts from any state equal in both copies. A run's end is
+  shown by the bench, not the proof.
+- The port hold-buffer report's timing session reads func setup at SS
+  5.6 ps lower than sign-off (15.2 against 20.8 ps); the difference was not
+  traced.
+- Five mutants survive, those of release 1.0 (``runs/mutants1.rst``).
+- The release has no spare gates or flops, so a functional fix after
+  tapeout needs new base layers. Release 2.1 adds spare cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with memory test from the register port
+(``BIST_CTRL``, ``BIST_RESULT``, ``BIST_FAIL0`` to ``BIST_FAIL2``), so that
+software can test the ten macros at start-up where the TAP is not
+reachable. It was made as a functional ECO on release 1.0's routed
+database, with 1.0's pins, outline, placement and clock tree kept. Its
+figures come from run ``rel11``, ``make signoff`` at commit ``3cfb47c`` in a
+clean checkout whose build folder began empty. That rebuilt release 1.0 and
+the ECO, ran the project's own checks on both layouts and both whole
+sign-off runs, the ECO's with ``--record``, and both ended in
+``SIGNOFF PASS``. The ECO's run with the release bars, ``release11``
+(``make release-eco1`` at commit ``d9776f8``), ended in ``SIGNOFF PASS``
+with nothing pending. The record is ``runs/eco1.rst``.
+
+``make eco1-layout`` applies the patches in ``eco/`` to a copy in
+``build/eco1``, synthesizes it and places the changed logic into release
+1.0's database. ``make eco1-checks`` runs the own checks on the ECO's
+layout, ``make eco1-signoff`` the whole sign-off of
+``signoff/klt_tracker_eco1.toml``, ``make release-eco1`` the same with the
+release bars, and ``make eco1-ir`` the drop at every bump offset. The views
+of 1.1 are in ``views/eco1`` and, with the GDS, netlist and parasitics, in
+``build/eco1/handoff``. The integration notes have a section on what 1.1
+changes for the chip.
+
+.. image:: images/klt_tracker_eco1.png
+   :width: 640
+
+The layout of release 1.1 (run ``rel11``), drawn by ``make eco1-picture``
+from the ECO's routed layout as release 1.0's picture below, with the 841
+cells that the ECO added (``eco1_*``, the new logic, its 94 registers, scan
+and repair buffers) drawn in black over release 1.0's units. They sit
+beside the register port at the south-west and beside the BIST and TAP
+logic between lane 0's banks, where the cells they connect to are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``rel11``)
+     - Release 1.0 (``release1``)
+     - Source
+   * - Placed cells
+     - 87,944
+     - 87,501
+     - sign-off ``placement``
+   * - Cells added, removed, moved (goals 898, 862, 0)
+     - 841, 398, 0
+     - 
+     - sign-off ``frozen``, ``goals``
+   * - Cells added by the ECO stage
+     - 809 by the patch, 48 by repair
+     - 
+     - the stage's own count
+   * - ``core_clk`` insertion at SS
+     - 270.7 ps over 12,420 sinks
+     - 270.0 ps over 12,326 sinks
+     - own clock report
+   * - Final netlist against the RTL
+     - ``equiv`` proves it equal to the patched synthesis, ``rtl`` matches
+       it to the patched RTL
+     - the same checks pass
+     - sign-off ``equiv``, ``rtl``
+
+Closed in 1.1: the register-port memory test with its twelve bench runs
+(three new), the E3 fault caught by the bench, the own checks on the ECO's
+netlist (scan shift through all 16 chains, four-state reset, the TAP and
+BIST simulation of 1.0, and register-started BIST with a planted fault read
+back at 0xA7), timing models derated alike in every arc, and an abstract
+whose outline and pins equal 1.0's. CI runs the ECO configuration's lock
+and design checks, and its bench, with every other check, runs in
+``make signoff``. Open or weak in 1.1:
+
+- The project's own equivalence run of the ECO's netlist against the
+  patched RTL (``make eco1-equivalence``) ends without a proof, so
+  sign-off's ``rtl`` and ``equiv`` stand alone there.
+- A core reset asserted at the pin in the last cycles of a TAP-started BIST
+  run can still let the TAP copy that run, depending on the phase of
+  ``tck``. A reset abandons a run only from 8 cycles before its end. At 4
+  cycles before the end, the BIST's ``done`` stays high for about four
+  cycles, and a ``tck`` rise inside that pulse copies the run
+  (``runs/ghz.rst``, section "Bench at 1.000 ns"). The interface
+  specification gives the outcomes (sections "TAP" and "Where requests
+  meet"). Release 2.0's ``release2/tap_done.patch`` is the fix.
+- The release has no spare gates or flops, so a functional fix after
+  tapeout needs new base layers. Release 2.1 adds spare cells.
+- Everything that the status of release 1.0 below lists as not checked
+  holds for 1.1 as well.
+
+Release 1.0
+-----------
+
+.. image:: images/klt_tracker_floorplan.png
+   :width: 640
+
+The floorplan of release 1.0, the layout of run ``full5`` (242 x 161 um die,
+238 x 157 um core), drawn by ``make layout-picture`` from the routed layout
+with the wiring hidden. Placed cells are coloured by unit as the legend in
+the picture shows. Cells that the flat netlist leaves unnamed take the unit
+of the registers their nets lead to. The ten SRAM macros stand along the
+north edge, the lane 0 patch banks at the west, the lane 1 banks at the east
+and the two template memories between them. The ten reserved M7 bands are
+hatched, and the pins are ticks on the west, south and east edges, labelled
+by port group. The same target draws the routed layout in
+``doc/images/klt_tracker_routed.png``.
+
+Release 1.0 was made by run ``release1`` at commit ``1018a94`` (RTL of
+commit ``e800cc5``) by ``make release``, in a build folder that began empty
+at commit ``697809a``. Make redid only what later commits changed, which was
+no layout stage. The hand-off views are in ``views/`` and, with the GDS,
+netlist and parasitics, in ``build/handoff/`` after ``make handoff``. The
+integration notes say how each view was made and what the chip must
+provide. Run ``rel11`` rebuilt release 1.0 from a clean checkout at commit
+``3cfb47c`` and its whole sign-off passed again, lock included, with every
+recorded figure unchanged. The record is ``runs/release1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.0, run ``release1``)
+     - Required
+     - Measured
+     - Source
+   * - Setup and hold, five modes, SS, TT and FF, extracted, 5% OCV
+     - no negative slack
+     - 120 of 120 items, worst setup at SS, worst hold at FF in shift
+     - sign-off ``slack``
+   * - Solve time
+     - at most 228 cycles (plan budget)
+     - 224
+     - sign-off bench ``workload``
+   * - Clock-pin slew at typical
+     - at most 60 ps
+     - 21.5 ps
+     - sign-off ``clocks``
+   * - Clock-pin slew at typical, clock gates included
+     - at most 60 ps
+     - 33.5 ps
+     - own clock report
+   * - ``core_clk`` insertion at SS
+     - reported
+     - 270 ps mean over 12,326 sinks
+     - own clock report
+   * - Hold buffers
+     - under 8% of cell area
+     - 4,709 buffers, 378 um2
+     - own script
+   * - Lockup latches
+     - where a chain crosses clock trees
+     - 2
+     - own chain report
+   * - Scan shift, reset, TAP and BIST on the final netlist
+     - pass
+     - 16 chains flushed and shifted, no control output unknown after
+       reset, IDCODE, BYPASS and all 16 instructions, BIST clean and with
+       a planted fault found at its address
+     - own scripts
+   * - Netlist simulations in sign-off
+     - pass
+     - pass
+     - sign-off ``gatesim``
+   * - Die outline
+     - 
+     - 242.028 x 160.920 um
+     - sign-off ``placement``
+   * - Timing models against the routed netlist
+     - within 2 ps optimistic, 30 ps pessimistic
+     - all 10 pass, at most 0.65 ps optimistic, 17.7 ps pessimistic
+     - ``make check-timing-models``
+
+Power breaks down as sign-off reports it: sequential cells 14.8 mW,
+combinational cells 16.8 mW, the clock tree 6.0 mW and the macros 62.7 mW,
+with 1.3 mW of leakage among them. The macros' share is the sum of two
+parts. Their own typical views give 25.7 mW at the workload's activity, and
+sign-off adds the specification's assumed 4 mW for each 256x64 and 2.5 mW
+for each 256x32 macro, 37.0 mW. The figure is an estimate, and a
+pessimistic one, since the assumed figures are meant to be the macros'
+whole power.
+
+Run ``release1`` ended in ``SIGNOFF PASS`` with the release bars. There 31
+checks of the sign-off command passed, three had nothing to judge (frozen,
+antenna, levels), and nothing was pending. The three planted faults of the
+known risks were each caught. The project's own checks on that layout pass
+too. What the run leaves out, the figures that are estimates, and the
+weaknesses of the release:
+
+- Crosstalk (delta delay and noise) is not analysed by the flow or by
+  sign-off, so timing rests on grounded capacitance, with about 33 ps of
+  setup slack at SS as the only allowance.
+- Electromigration is not checked on the grid or on signal nets, because
+  the kit's technology LEF has no current-density rules.
+- Dynamic drop is not run. Only static drop on each workload's average
+  power is computed.
+- Paths through the SRAM macros, and the power and drop, rest on the
+  macros' typical-only views, so those figures are estimates.
+- The block meets its drop limit only at the required offset of the chip's
+  bump array and near it. Of the 32 offsets swept on tracking, five are over
+  2.4%, four with the array 37.5 um up in y and the offset that run
+  ``full5`` assumed (run ``ir_offsets1``). The specification (section
+  "Power grid") and the abstract fix the offset.
+- No test pattern generator was run, so the stuck-at and transition-fault
+  coverage of the scan design are not known. The chip's test flow must
+  generate the patterns from the netlist and the scan chain description.
+- The timing models are nominal. The chip applies its own derates, and the
+  model check leaves out the bounds on the resets and on ``scan_in`` at
+  speed, which a model cannot express without the clock latency.
+- The size is 76,520 synthesized cells, against the requirements' estimate
+  of about 50,000 instances.
+- Five mutants survive, each with the reason that no test reaches it, in
+  ``runs/mutants1.rst``.
+- A core reset asserted at the pin in the last cycles of a TAP-started BIST
+  run can still let the TAP copy that run, depending on the phase of
+  ``tck``, as for release 1.1 above.
+- The release has no spare gates or flops, so a functional fix after
+  tapeout needs new base layers. Release 2.1 adds spare cells.
+- DRC runs the flow's KLayout deck on a sample of windows, and LVS traces
+  metal to the cells' pins, since the kit has no LVS deck and no antenna
+  rules.
