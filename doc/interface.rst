@@ -485,8 +485,10 @@ Where requests meet
    * - ``CTRL.restart`` outside quarantine
      - No effect.
    * - A core reset during a BIST run
-     - The run is abandoned and ``done`` stays 0. A reset of either side
-       alone never starts a run.
+     - The run is abandoned and ``done`` stays 0. In releases 1.0 and 1.1 a
+       reset asserted at the pin shortly before the run's end can reach the
+       BIST too late for this (see the row of a core reset shortly before a
+       run ends). A reset of either side alone never starts a run.
    * - A core reset during a BIST run (release 1.1)
      - As above, whichever source armed the run. ``BIST_CTRL`` and
        ``done`` are cleared, so the register view reads 0 until a later run
@@ -505,6 +507,21 @@ Where requests meet
        run never ends, so it sets no ``done`` and the TAP makes no copy.
        The core keeps the previous run's result, and the register view
        reads 0 until a later run ends.
+   * - A core reset asserted at the pin shortly before a run ends
+       (releases 1.0 and 1.1)
+     - A run ends two rising edges of ``core_clk`` before the first edge at
+       which ``dma_ready`` is high again. The reset reaches the BIST at the
+       fifth rising edge after ``core_rst_n`` falls, so a reset that falls
+       more than four cycles before the run's end abandons the run, and the
+       TAP makes no copy. One that falls within the last four cycles before
+       the end reaches the BIST only after the run has ended, and ``done``
+       is high for one to four cycles in between. The TAP then copies the
+       run's result if a rising edge of ``tck`` falls within them, and
+       otherwise makes no copy, so the outcome depends on the phase of
+       ``tck`` against ``core_clk``. A copy always holds the run's result.
+       In release 1.1 this holds whichever source armed the run. A reset
+       that falls after the run's end is the case of the next row, and
+       release 1.0's TAP behaves as that row gives for release 1.1.
    * - A core reset just after a run ends (release 1.1)
      - The TAP either copies the run's result or, if the reset made
        ``done`` fall before the TAP saw it rise, makes no copy. It never

@@ -222,3 +222,20 @@ record-eco1:
 	$(MAKE) eco1-signoff ECO1_SIGNOFF_FLAGS=--record
 
 endif
+
+# releases 1.0 and 1.1 against the phase of tck
+# Runs armed at the TAP and at the register port meet a core reset at offsets
+# around their end, and the locked bench's bist_resets runs in a copy whose tck
+# steps at each run's start. Release 1.1 with release 2.0's delayed done must
+# never copy a run that a reset before its end abandoned.
+TCK_PHASE_DIR ?= build/tck_phase
+TCK_PHASE_SIM = $(PYTHON) scripts/tck_phase_sim.py --simulator "$(SIM_CMD)" --period $(BENCH_PERIOD)
+
+.PHONY: eco1-tck-phase
+eco1-tck-phase:
+	$(TCK_PHASE_SIM) --release 1.0 --work $(TCK_PHASE_DIR)/release10 --expect window
+	$(TCK_PHASE_SIM) --release 1.1 --work $(TCK_PHASE_DIR)/release11 --expect window --bench-steps 20 \
+	  --verilator "$(VERILATOR)"
+	$(TCK_PHASE_SIM) --release 1.1 --source register --work $(TCK_PHASE_DIR)/release11_register --expect window
+	$(TCK_PHASE_SIM) --release 1.1 --patch release2/tap_done.patch --work $(TCK_PHASE_DIR)/tap_done \
+	  --expect never --bench-steps 20

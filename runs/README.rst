@@ -273,6 +273,21 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - 
      - ``ghz.rst``
+   * - tck_phase1
+     - ``5387eda`` (bench, script and target committed after it)
+     - RTL simulation at 1.111 ns of releases 1.0 and 1.1: a core reset at
+       offsets -12 to 12 from a BIST run's end at 40 ``tck`` phases;
+       abandoned up to -8, the copy depends on the phase from -7; the
+       locked bench's ``bist_resets`` fails at 5 of 20 ``tck`` steps; 1.1
+       with the TAP done patch never copies a run that a reset before its
+       end abandoned
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tck_phase1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
