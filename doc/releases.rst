@@ -279,13 +279,14 @@ and design checks, and its bench, with every other check, runs in
 - The project's own equivalence run of the ECO's netlist against the
   patched RTL (``make eco1-equivalence``) ends without a proof, so
   sign-off's ``rtl`` and ``equiv`` stand alone there.
-- A core reset asserted at the pin in the last cycles of a TAP-started BIST
-  run can still let the TAP copy that run, depending on the phase of
-  ``tck``. A reset abandons a run only from 8 cycles before its end. At 4
-  cycles before the end, the BIST's ``done`` stays high for about four
-  cycles, and a ``tck`` rise inside that pulse copies the run
-  (``runs/ghz.rst``, section "Bench at 1.000 ns"). The interface
-  specification gives the outcomes (sections "TAP" and "Where requests
+- A core reset that falls at the pin in the last four cycles before a BIST
+  run's end, whichever source armed the run, reaches the BIST only after
+  the run has ended, and the TAP copies the run whenever a ``tck`` rise
+  falls within the one to four cycles that ``done`` stays high. A reset
+  that falls earlier always abandons the run. Run ``tck_phase1``
+  (``runs/tck_phase1.rst``) shows it over 40 ``tck`` phases, and the
+  locked bench's ``bist_resets`` fails at 5 of 20 ``tck`` steps. The
+  interface specification gives the outcomes (section "Where requests
   meet"). Release 2.0's ``release2/tap_done.patch`` is the fix.
 - The release has no spare gates or flops, so a functional fix after
   tapeout needs new base layers. Release 2.1 adds spare cells.
@@ -413,9 +414,9 @@ weaknesses of the release:
   of about 50,000 instances.
 - Five mutants survive, each with the reason that no test reaches it, in
   ``runs/mutants1.rst``.
-- A core reset asserted at the pin in the last cycles of a TAP-started BIST
-  run can still let the TAP copy that run, depending on the phase of
-  ``tck``, as for release 1.1 above.
+- A core reset that falls at the pin in the last four cycles before a TAP
+  BIST run's end can still let the TAP copy that run, depending on the
+  phase of ``tck``, as for release 1.1 above (run ``tck_phase1``).
 - The release has no spare gates or flops, so a functional fix after
   tapeout needs new base layers. Release 2.1 adds spare cells.
 - DRC runs the flow's KLayout deck on a sample of windows, and LVS traces
