@@ -195,9 +195,14 @@ with its cause in ``runs/ghz.rst``:
 - The proof of the TAP done patch reaches its cover points only at step 0,
   because it starts from any state equal in both copies. A run's end is
   shown by the bench, not the proof.
-- The port hold-buffer report's timing session reads func setup at SS
-  5.6 ps lower than sign-off (15.2 against 20.8 ps); the difference was not
-  traced.
+- The port hold-buffer report's timing session read func setup at SS
+  5.6 ps lower than sign-off (15.2 against 20.8 ps), because it chose
+  another reference register for the port budgets. It now reads sign-off's
+  parasitics and reference registers and agrees within 0.2 ps (run
+  ``porthold1``, ``runs/ghz.rst``, section "Port hold report against
+  sign-off"). Output-port paths still read up to 33 ps low there, because
+  the layout tool times an output delay's reference register at its early
+  arrival.
 - Five mutants survive, those of release 1.0 (``runs/mutants1.rst``).
 - The release has no spare gates or flops, so a functional fix after
   tapeout needs new base layers. Release 2.1 adds spare cells.

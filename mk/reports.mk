@@ -49,17 +49,22 @@ $(REPORTS_BUILD)/timing_paths.rst: $(TIMING_PATHS_INPUTS)
 
 # hold buffers on the setup paths from the DMA and descriptor inputs, and on
 # the dma_tag decode into the load count
+# The session reads the parasitics and port budget registers of sign-off's
+# last run, which must have timed this layout, so that its slacks are
+# sign-off's.
 PORT_HOLD_GROUPS ?= dma=dma_valid dma_data[*] dma_tag[*] dma_last;descriptors=desc_valid desc_data[*]
 PORT_HOLD_WATCH ?= dma_tag=dma_tag[*]=u_load.count_q*/D
+PORT_HOLD_THREADS ?= 2
 PORT_HOLD_REPORT = $(REPORTS_BUILD)/port_hold_paths.txt
 
 .PHONY: port-hold-paths
 port-hold-paths: $(PORT_HOLD_REPORT)
 
-$(PORT_HOLD_REPORT): scripts/port_hold_paths.tcl flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) \
-  $(wildcard $(dir $(FLOW_SDC))*.sdc) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+$(PORT_HOLD_REPORT): scripts/port_hold_paths.tcl flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(PNR_TIMING_SETTINGS) \
+  $(wildcard $(dir $(FLOW_SDC))*.sdc) $(FLOW_BUILD)/final.odb $(wildcard $(SIGNOFF_RUN)/report.json)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) PORT_HOLD_MODE=func PORT_HOLD_REPORT=$@ PORT_HOLD_GROUPS="$(PORT_HOLD_GROUPS)" \
-	  PORT_HOLD_WATCH="$(PORT_HOLD_WATCH)" $(PNR) scripts/port_hold_paths.tcl > $@.log 2>&1 \
+	  PORT_HOLD_WATCH="$(PORT_HOLD_WATCH)" PORT_HOLD_SIGNOFF=$(SIGNOFF_RUN) PORT_HOLD_SETTINGS=$(PNR_TIMING_SETTINGS) \
+	  PORT_HOLD_THREADS=$(PORT_HOLD_THREADS) $(PNR) scripts/port_hold_paths.tcl > $@.log 2>&1 \
 	  || { tail -n 5 $@.log; rm -f $@; exit 1; }
 	@cat $@

@@ -288,6 +288,18 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - 
      - ``tck_phase1.rst``
+   * - porthold1
+     - ``8a06ce6`` (script and target committed after it)
+     - port hold-buffer report on ghz5 timed on rec20b's SS parasitics and
+       reference registers; func setup at SS +21.0 ps against sign-off's
+       +20.8 ps (was +15.2)
+     - +21.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST

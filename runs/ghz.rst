@@ -605,8 +605,8 @@ Open after run rel20b
 - The model writer's pessimism seen on ghz4 was not removed; ghz5's models
   pass the check, and a later layout must pass it again.
 - The TAP done proof's cover task is reached at step 0 only.
-- The port hold-buffer session reads func setup at SS 5.6 ps below
-  sign-off; not traced.
+- The port hold-buffer session read func setup at SS 5.6 ps below
+  sign-off; traced below (section "Port hold report against sign-off").
 - Five surviving mutants, release 1.0's.
 
 Releases 1.0 and 1.1, run r20d
@@ -628,3 +628,163 @@ sign-off at a time::
 Every release therefore stands signed off, 2.0 at ``dbe051b`` and 1.0 and
 1.1 at ``9bab8e3``; the commits after those add a report, CI's package
 install and records, and change no layout's input.
+
+Port hold report against sign-off
+---------------------------------
+
+``make rel2-port-hold-paths`` read func setup at SS 5.6 ps below sign-off
+on ghz5 (+15.2 ps against rec20b's +20.8 ps). Run ``porthold1`` traced the
+difference on the path from ``dma_valid`` into ``u_load.beat_q[190]``, the
+worst of both, reported with ``-format full_clock_expanded`` in scratch
+sessions: the layout tool with the report's reading, and OpenROAD with
+sign-off's libraries, database, SS parasitics and session
+commands, which read +20.8 ps as rec20b did. Derates, uncertainty (30 ps),
+pessimism removal (0 ps on this path), propagated clocks, path group
+(``core_clk``) and input delay (610 ps) were the same in both.
+
+Nearly all of the difference was the register that the port budgets count
+from. The constraints take, by sign-off's ``at_mean_arrival``, the
+``core_clk`` register whose arrival midway between early and late lies
+nearest the mean. On the router's own extraction the mean was 260.6 ps and
+the nearest register ``u_solver.u_registers.g_column[3].g_row[3].stored[22]``,
+behind a clock gate; sign-off's mean was 259.4 ps and its register
+``u_accum.entry[36].lane_sum[5]``. Both lie within 0.6 ps of either mean,
+but their early and late arrivals lie apart by different amounts: on the
+router's extraction 236.4 and 285.1 ps for the gated register, 239.7 and
+280.7 ps for ``lane_sum[5]``, whose late arrival sign-off reads at
+279.8 ps. Every ``core_clk`` input path therefore launched 5.4 ps later. The
+own extraction also read the data path 2.1 ps slower and put the required
+time 1.9 ps later. The launch lines of the two reports::
+
+  report's session, porthold1:
+                     22.1659    0.9216  285.1312 ^ u_solver.u_registers.g_column[3].g_row[3].stored[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                              610.0000  895.1312 v input external delay
+                                         15.2058   slack (MET)
+  sign-off, rec20b (timing/func/SS/setup.rpt):
+                      0.0236    0.0004    0.2798 ^ u_accum.entry[36].lane_sum[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                0.6100    0.8898 v input external delay
+                                          0.0208   slack (MET)
+
+On sign-off's parasitics the layout tool chose a third register,
+``u_lane0.r5[12]``. The branch of sign-off's ``sdc.tcl`` for the layout tool
+counts 12,434 registers where sign-off's counts 12,426, and the two timers
+read the same register's arrival about 0.1 ps apart (0.11 ps at
+``lane_sum[5]``), so parasitics alone do not settle the choice. Worst func
+setup at SS in the layout tool's scratch sessions of porthold1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Inputs of a gate
+     - Reference registers
+     - Worst setup (ps)
+   * - router's extraction
+     - together (the tool's default)
+     - its own choice
+     - +15.2
+   * - router's extraction
+     - one by one
+     - its own choice
+     - +15.5
+   * - router's extraction
+     - one by one
+     - sign-off's
+     - +18.6
+   * - sign-off's
+     - together
+     - its own choice
+     - +21.2
+   * - sign-off's
+     - one by one
+     - its own choice
+     - +21.5
+   * - sign-off's
+     - together
+     - sign-off's
+     - +20.6
+   * - sign-off's
+     - one by one
+     - sign-off's
+     - +21.0
+
+Sign-off's own copies of the sequential libraries (whose clock gates lack
+their ``when`` conditions) and reading the parasitics again after the
+constraints changed nothing.
+
+The report now reads the parasitics of sign-off's last run
+(``SIGNOFF_RUN``, its ``parasitics/SS.spef``), sources
+``PNR_TIMING_SETTINGS`` so that the layout tool takes the inputs of a gate
+one by one as sign-off's timer does, and takes each clock's reference
+register from the constraints that sign-off read (its
+``timing/func/SS/effective.sdc``) in place of its own choice. It fails when
+that run lacks one of these files or timed another layout than the flow's
+``final.def``, so it runs only after sign-off's timing of the same layout.
+It prints sign-off's figure beside its own. The remaining +0.2 ps is mostly
+the delay of the ports' driving cell, which the layout tool reads 0.2 to
+0.3 ps shorter. Run with the layout held old, after ``make -n`` showed that
+nothing else would run::
+
+  make REL2_NESTED=1 ECO1_NESTED=1 FLOW_BUILD=build/rel2/flow \
+    FLOW_NETLIST=build/rel2/synth/klt_tracker.v FLOW_SDC=constraints/1ghz/func.sdc \
+    FLOW_SETTINGS=flow/settings_1ghz.tcl REPORTS_BUILD=build/rel2/reports \
+    SIGNOFF_RUN=build/signoff/klt_tracker_1ghz \
+    -o build/rel2/synth/klt_tracker.v -o build/rel2/flow/final.odb port-hold-paths
+
+It wrote::
+
+  parasitics and reference registers of sign-off's run build/signoff/klt_tracker_1ghz
+  reference register of core_clk u_accum.entry[36].lane_sum[5]$_DFF_P_/CLK
+  worst setup slack of the mode +21.0 ps, sign-off's +20.8 ps
+  dma            297 paths,   262 with hold buffers (at most 4), worst with them +21.0 ps at u_load.beat_q[190]$_DFFE_PP_/D, worst without +48.3 ps
+  descriptors    575 paths,    38 with hold buffers (at most 1), worst with them +49.9 ps at u_control.oy_q[14]$_DFFE_PP_/D, worst without +78.6 ps
+  dma_tag         16 paths,     1 with hold buffers (at most 1), worst with them +38.4 ps at u_load.count_q[8]$_DFFE_PP_/D, worst without +58.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report line
+     - Committed script (ps)
+     - Porthold1 (ps)
+     - Sign-off, rec20b (ps)
+   * - Worst setup of the mode
+     - +15.2
+     - +21.0
+     - +20.8
+   * - DMA, worst with hold buffers (``u_load.beat_q[190]``)
+     - +15.2
+     - +21.0
+     - +20.8
+   * - Descriptors, worst with hold buffers (``u_control.oy_q[14]``)
+     - +42.3
+     - +49.9
+     - +49.8
+   * - ``dma_tag``, worst with hold buffers (``u_load.count_q[8]``)
+     - +34.4
+     - +38.4
+     - +38.3
+   * - DMA, descriptors, ``dma_tag``: worst without hold buffers
+     - +45.6, +72.2, +53.4
+     - +48.3, +78.6, +58.0
+     - (the report names no endpoint)
+
+The committed script, run again in porthold1, printed ghz5's lines above
+unchanged. The path and hold buffer counts did not change. Timed by endpoint
+in a scratch session with the report's new reading, 25,719 of the 26,362
+setup endpoints that sign-off lists read within 0.5 ps of it, and its 200
+worst within 0.25 ps (the old reading put 23,114 more than 1 ps off, 5.7 ps
+below on average). Of the 409 still more than 1 ps off, none starts at a DMA
+or descriptor input. The output ports read up to 33 ps below sign-off
+(``dma_ready`` +120 ps against +152 ps), because the layout tool times an
+output delay's reference register at its early arrival with pessimism
+removal, where sign-off's timer takes its late arrival. The other 253 are
+register endpoints above +243 ps that differ by up to 10 ps. In the one
+traced (``u_control.chk_valid_q``, 2.9 ps) sign-off's timer reads the slew
+at the NOR2 ``_088937_`` at 38.2 ps against 19.4 ps. A report of output
+paths would need the same care.
+
+Not checked: the flow's ECO report (+17.9 ps), a session of both corners
+and both repair modes on ``eco_after.spef``, was not traced. The report was
+run through the nested make's target only, not through
+``make rel2-port-hold-paths``, for which ``make -n`` listed synthesis and
+layout steps.

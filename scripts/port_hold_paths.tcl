@@ -1,30 +1,75 @@
-# Hold buffers on the setup paths from input ports
-# Times the final layout at the slow corner in one mode and lists, for each
-# port group, the worst setup path to every endpoint that the group reaches,
-# how many hold buffers (hold repair's hold<N> cells) each path carries, and
-# the worst slack of the paths with and without them. Paths into a named
-# register group are listed apart, since a decode there has no room for a
-# hold buffer at 1 GHz.
-# env: FLOW_BUILD, FLOW_SETTINGS, PORT_HOLD_MODE, PORT_HOLD_REPORT,
-#      PORT_HOLD_GROUPS (name=port pattern list, ';'-separated),
-#      PORT_HOLD_WATCH (name=from pattern=to pattern), PORT_HOLD_COUNT
 source flow/common.tcl
 
 set mode $::env(PORT_HOLD_MODE)
 set output $::env(PORT_HOLD_REPORT)
+set signoff_run $::env(PORT_HOLD_SIGNOFF)
 set count [expr {[info exists ::env(PORT_HOLD_COUNT)] ? $::env(PORT_HOLD_COUNT) : 2000}]
+if {[info exists ::env(PORT_HOLD_THREADS)]} {
+  set_thread_count $::env(PORT_HOLD_THREADS)
+}
 set sdc [file join [file dirname $func_sdc] $mode.sdc]
-set spef $build_dir/final.spef
-foreach file [list $build_dir/final.odb $spef $sdc] {
+
+# sign-off's parasitics, constraints as read and figures, for this mode at SS
+set spef $signoff_run/parasitics/SS.spef
+set signoff_sdc $signoff_run/timing/$mode/SS/effective.sdc
+set signoff_figures $signoff_run/report.json
+foreach file [list $build_dir/final.odb $sdc $spef $signoff_sdc $signoff_figures $signoff_run/layout/final.def] {
   if {![file exists $file]} {
     fail "no $file"
   }
 }
+if {[catch {exec cmp -s $signoff_run/layout/final.def $build_dir/final.def}]} {
+  fail "$signoff_run timed another layout than $build_dir/final.def"
+}
+
+# reference registers of the port budgets
+# The constraints count port delays from the register nearest the mean clock
+# arrival. Registers within a fraction of a picosecond of the mean differ by
+# up to 5 ps in late arrival, and this session picks another one than
+# sign-off does, which moves every port path. It takes sign-off's instead.
+set references {}
+set stream [open $signoff_sdc]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      fail "$signoff_sdc gives $clock two reference registers"
+    }
+    dict set references $clock $pin
+  }
+}
+close $stream
+
+set references_taken 0
+proc signoff_reference {clock} {
+  if {![dict exists $::references $clock]} {
+    error "sign-off's constraints give no reference register for $clock"
+  }
+  incr ::references_taken
+  return [list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]]
+}
+
+# The constraints source sign-off's sdc.tcl, which defines at_mean_arrival
+# anew each time, so the choice is replaced after every source.
+proc take_signoff_references {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival ""
+    interp alias {} ::at_mean_arrival {} signoff_reference
+  }
+}
+
 read_libraries
 read_db $build_dir/final.odb
+if {[info exists ::env(PORT_HOLD_SETTINGS)] && $::env(PORT_HOLD_SETTINGS) ne ""} {
+  source $::env(PORT_HOLD_SETTINGS)
+}
 read_spef $spef
 set ::clock_tree_built 1
+trace add execution source leave take_signoff_references
 read_checked_sdc $sdc
+trace remove execution source leave take_signoff_references
+if {[dict size $references] > 0 && $references_taken == 0} {
+  fail "$sdc took no reference register from sign-off's"
+}
 set_propagated_clock [all_clocks]
 
 proc hold_buffers {path_end} {
@@ -82,12 +127,23 @@ proc summary {label path_ends} {
   return $line
 }
 
+set stream [open $signoff_figures]
+set figures [read $stream]
+close $stream
+if {![regexp "\"setup_slack_${mode}_SS_ns\": *(-?\[0-9.eE+-\]+)" $figures -> signoff_worst]} {
+  fail "$signoff_figures has no setup slack of $mode at SS"
+}
+
 set lines [list "mode $mode, slow corner, setup, worst path to each endpoint"]
+lappend lines "parasitics and reference registers of sign-off's run $signoff_run"
+dict for {clock pin} $references {
+  lappend lines "reference register of $clock $pin"
+}
 with_output_to_variable worst { report_worst_slack -max -digits 1 }
 if {![regexp {worst slack(?: max)?\s+(-?[\d.]+)} $worst -> worst]} {
   fail "no worst slack reported: $worst"
 }
-lappend lines [format "worst setup slack of the mode %+.1f ps" $worst]
+lappend lines [format "worst setup slack of the mode %+.1f ps, sign-off's %+.1f ps" $worst [expr {1000 * $signoff_worst}]]
 foreach group [split $::env(PORT_HOLD_GROUPS) ";"] {
   lassign [split $group =] label patterns
   set ports [get_ports -quiet $patterns]
@@ -97,6 +153,9 @@ foreach group [split $::env(PORT_HOLD_GROUPS) ";"] {
   set ends [find_timing_paths -from $ports -path_delay max -group_path_count $count -endpoint_path_count 1]
   lappend lines [summary $label $ends]
 }
+
+# A decode into the named registers has no room for a hold buffer at 1 GHz,
+# so its paths are listed apart.
 if {[info exists ::env(PORT_HOLD_WATCH)] && $::env(PORT_HOLD_WATCH) ne ""} {
   lassign [split $::env(PORT_HOLD_WATCH) =] label from to
   set ports [get_ports -quiet $from]
