@@ -12,17 +12,35 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # macro clocks
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # before the registers. Their clock pins are taken off the net here and hung
-# on the register tree's leaves once it is built.
+# on the register tree's leaves once it is built. An SRAM behind a clock gate
+# of its own keeps its pin on the gate, and the gate's clock pin is taken off
+# instead.
+set core_clock_net [[$block findBTerm core_clk] getNet]
 set macro_clocks {}
+set macro_gates {}
 foreach inst [macros] {
   set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    if {[llength [[$pin getNet] getITerms]] != 2} {
+      fail "clock gate [$gate getName] drives more than the clock pin of [$inst getName]"
+    }
+    if {[[$gate findITerm CLK] getNet] ne $core_clock_net} {
+      fail "clock gate [$gate getName] of [$inst getName] is not on core_clk"
+    }
+    dict set macro_gates [$inst getName] $gate
+    [$gate findITerm CLK] disconnect
+  }
   dict set macro_clocks [$inst getName] [$pin getNet]
-  $pin disconnect
+  if {![dict exists $macro_gates [$inst getName]]} {
+    $pin disconnect
+  }
 }
 
 # registers on the ungated core clock, where the SRAMs will hang
 set ungated {}
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -68,9 +86,17 @@ foreach port_name $clock_ports {
 # clock-pin slew limit. Each SRAM gets a buffer of its own in the channel
 # beside its clock pin instead, fed from the net that feeds the nearest leaf
 # buffer of the ungated register tree, so that the SRAM is clocked at the
-# leaves' level.
+# leaves' level. An SRAM's own clock gate takes that buffer's place, at a
+# drive whose edge at the pin stays within the tree's slew aim (ICGx8DC:
+# 29 ps into 28 fF at TT, where ICGx4 gives 56 and ICGx5 47).
 set sram_clock_cell BUFx12f_ASAP7_75t_L
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_cell]
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+# Each SRAM gate takes a feeder net that no other gate takes: four of them
+# at the ends of one feeder's wires slowed its edges at their clock pins past
+# the limit (65 ps at TT).
+set fed_gates {}
 foreach {name net} $macro_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -82,6 +108,9 @@ foreach {name net} $macro_clocks {
     if {$driver eq "NULL"} {
       continue
     }
+    if {[dict exists $macro_gates $name] && [dict exists $fed_gates [[[$driver getInst] findITerm A] getNet]]} {
+      continue
+    }
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
@@ -90,15 +119,31 @@ foreach {name net} $macro_clocks {
     }
   }
 
+  set master [expr {[dict exists $macro_gates $name] ? $sram_gate_master : $sram_clock_master}]
   set box [$inst getBBox]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {$pin_x + [dbu $macro_halo]}]
   } else {
-    set x [expr {$pin_x - [dbu $macro_halo] - [$sram_clock_master getWidth]}]
+    set x [expr {$pin_x - [dbu $macro_halo] - [$master getWidth]}]
   }
-  set y [expr {$pin_y - [$sram_clock_master getHeight]}]
+  set y [expr {$pin_y - [$master getHeight]}]
+  if {[dict exists $macro_gates $name]} {
+    set gate [dict get $macro_gates $name]
+    set old_cell [[$gate getMaster] getName]
+    if {![$gate swapMaster $master]} {
+      fail "clock gate [$gate getName] of $name cannot take $sram_gate_cell"
+    }
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    dict set fed_gates [[$best findITerm A] getNet] 1
+    [$pin getNet] setSigType CLOCK
+    puts [format "%s on its gate %s, %s to %s, fed from the net of leaf %s, %.1f um away" $name [$gate getName] \
+      $old_cell $sram_gate_cell [$best getName] [microns $best_distance]]
+    continue
+  }
   set leaf_name clock_[string map {. _} [lindex [split $name .] 0]]
-  set leaf [odb::dbInst_create $block $sram_clock_master ${leaf_name}_buffer]
+  set leaf [odb::dbInst_create $block $master ${leaf_name}_buffer]
   $leaf setLocation [expr {round($x)}] [expr {round($y)}]
   $leaf setPlacementStatus PLACED
   [$leaf findITerm A] connect [[$best findITerm A] getNet]

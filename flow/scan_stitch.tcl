@@ -52,13 +52,19 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set sync_first_stage {*stage1_q*}
 
 # scan flops by clock
+# Spare flops hold their inputs tied and stay off the chains.
 set elements {}
 set clock_of {}
+set spares {}
 foreach clock $chain_clocks {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[info exists spare_pattern] && [string match $spare_pattern $name]} {
+      dict set spares $name $clock
       continue
     }
     if {[dict exists $clock_of $name]} {
@@ -74,6 +80,12 @@ foreach clock $chain_clocks {
 }
 set unclocked 0
 foreach inst [$block getInsts] {
+  if {[info exists spare_pattern] && [string match $spare_pattern [$inst getName]]} {
+    if {[[$inst getMaster] isSequential] && ![dict exists $spares [$inst getName]]} {
+      fail "spare flop [$inst getName] is on none of $chain_clocks"
+    }
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $clock_of [$inst getName]]} {
     puts "scan flop [$inst getName] is on none of $chain_clocks and stays off the chains"
     incr unclocked
@@ -329,6 +341,9 @@ foreach port $ports chain $chains {
   puts $report [format "chain %2d  %5d flops  %s" $index [llength $order] [join $crossings {, }]]
 }
 puts $report "lockup latches $lockups, scan flops on no chain clock $unclocked"
+if {[info exists spare_pattern]} {
+  puts $report "spare flops off the chains [dict size $spares]"
+}
 
 # scan enable tree
 # The enable is rebuilt as a tree of clusters by location: each leaf buffer

@@ -12,14 +12,14 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_SETTINGS ?=
 
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS="$(FLOW_SETTINGS)"
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
 SCAN_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/floorplan.odb
 PDN_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/reserved_bands.txt
 IR_INPUTS = flow/ir_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
-PLACE_INPUTS = flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn.odb
+PLACE_INPUTS = flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn.odb
 
 .PHONY: floorplan pdn place ir-floorplan check-feed-points check-floorplan picture flow-force
 

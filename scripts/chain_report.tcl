@@ -1,4 +1,9 @@
 source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
+}
 set_thread_count $threads
 
 set def [expr {[info exists ::env(CHAIN_DEF)] ? $::env(CHAIN_DEF) : "$build_dir/final.def"}]
@@ -251,6 +256,8 @@ foreach cell [all_registers -edge_triggered -cells] {
   set master [[$inst getMaster] getName]
   if {[llength [lsort -unique $clocks]] == 1 && [lindex $clocks 0] ni $chain_clocks} {
     set reason "clocked by [lindex $clocks 0], which the chains leave out: the TAP keeps the asynchronous TRST of IEEE 1149.1, which no scan flop has"
+  } elseif {[info exists spare_pattern] && [string match $spare_pattern $name]} {
+    set reason "spare flop with its inputs tied, kept off the chains for metal-only changes"
   } elseif {![string match SDF* $master]} {
     set reason "$master has no scan input"
     lappend errors "$name on $clocks is not on a chain: $reason"
