@@ -224,9 +224,19 @@ rel2-early: $(REL2_NETLIST)
 
 REL2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
+# Release 2.0 stays as released: its final DEF and netlist are held to the
+# digests of its release build.
+REL2_LAYOUT_DIGESTS := runs/layout_digests_1ghz.sha256
+.PHONY: rel2-layout-digests
+rel2-layout-digests: $(REL2_NETLIST)
+	$(REL2_SUBMAKE) finish
+	@grep -v '^#' $(REL2_LAYOUT_DIGESTS) | sha256sum -c - | tee build/layout_digests_1ghz.txt
+	@echo "layout digests: release 2.0 rebuilt equal to its release build" | tee -a build/layout_digests_1ghz.txt
+
 # The own checks run apart (make rel2-checks, after it in make signoff), so
 # that a miss there, which is listed, does not stop the sign-off run.
 rel2-signoff: rel2-handoff-views
+	$(MAKE) --no-print-directory rel2-layout-digests
 	$(SIGNOFF) run $(REL2_CONFIG) -j $(SIGNOFF_JOBS) $(REL2_SIGNOFF_FLAGS)
 
 release-rel2:
