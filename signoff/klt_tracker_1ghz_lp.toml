@@ -146,3 +146,28 @@ built = "build/rel21/handoff/scan_chains.txt"
 committed = "views/1ghz_lp/tap_instructions.rst"
 built = "build/rel21/handoff/tap_instructions.rst"
 
+# faults of the known risks, those of release 2.0 on this design copy and
+# layout, and a clock gate stuck open
+[[fault]]
+patch = "tests/faults/rel21_bist_compare_always_pass.patch"
+fails = "bench"
+
+[[fault]]
+name = "request_synchronizer_bypassed"
+build = "python3 tests/faults/bypass_request_sync.py build/rel21/flow/final.def"
+needs = ["build/rel21/flow/final.def"]
+fails = "crossings"
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan.py build/rel21/flow/final.v build/rel21/backend/scan_shift_sim.txt"
+needs = ["build/rel21/flow/final.v", "build/rel21/flow/scan_chains.txt"]
+command = "make SIM_THREADS=2 -o build/rel21/flow/final.v -o build/rel21/flow/scan_chains.txt rel21-scan-shift-sim"
+says = "the scan shift simulation failed"
+
+# The result register's gate opens only at a run's end. Stuck open, the
+# register follows the working state, which release 1.1's review found as a
+# hazard of the TAP copy.
+[[fault]]
+patch = "tests/faults/rel21_result_gate_open.patch"
+fails = "bench"
