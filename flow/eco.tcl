@@ -15,6 +15,80 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 
 extracted_timing eco_before
 report_scenes $build_dir/eco_before.rpt
+
+# leakage recovery
+# SLVT cells whose paths keep setup slack above the margin go to LVT, which
+# has the same footprint and pins, so no wire moves. Swaps are taken in
+# batches from the most slack down; a batch that brings the worst setup slack
+# under the margin is undone and tried again in halves.
+proc swap_batch {batch} {
+  foreach swap $batch {
+    lassign $swap slack name to
+    replace_cell $name $to
+  }
+}
+
+proc recover_leakage {margin} {
+  set candidates {}
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    set to [regsub {_SL$} $from {_L}]
+    if {[[ord::get_db] findMaster $to] eq "NULL"} {
+      continue
+    }
+    set clock_net 0
+    set slack 1e30
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {!$clock_net && $slack > $margin} {
+      lappend candidates [list $slack [get_full_name $cell] $to $from]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts "leakage recovery: [llength $candidates] SLVT cells with setup slack above $margin ps"
+
+  set swapped 0
+  set pending [list $candidates]
+  set size 512
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    for {set start 0} {$start < [llength $group]} {incr start $size} {
+      set batch [lrange $group $start [expr {$start + $size - 1}]]
+      swap_batch $batch
+      if {[worst_slack max] >= $margin} {
+        incr swapped [llength $batch]
+        continue
+      }
+      foreach swap $batch {
+        lassign $swap slack name to from
+        replace_cell $name $from
+      }
+      if {[llength $batch] > 8} {
+        set half [expr {[llength $batch] / 2}]
+        lappend pending [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]
+      }
+    }
+    set size [expr {max(8, $size / 2)}]
+  }
+  puts [format "leakage recovery: %d cells to LVT, worst setup %.1f ps, hold %.1f ps" $swapped [worst_slack max] \
+    [worst_slack min]]
+}
+
+if {[info exists eco_leakage_margin]} {
+  recover_leakage $eco_leakage_margin
+  report_scenes $build_dir/eco_recovered.rpt
+}
 set setup [worst_slack max]
 set hold [worst_slack min]
 if {$setup >= $setup_margin && $hold >= $hold_margin} {

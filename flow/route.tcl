@@ -43,15 +43,10 @@ close $stream
 set hold_margin $route_hold_margin
 hold_port_nets
 repair_design
-repair_timing -setup {*}$route_setup_options
-
-# leakage recovery
-# Setup slack beyond the margin goes back into slower flavours and smaller
-# cells, so that leakage stays at the Vt plan's where the repair above
-# reached for more slack than the paths need.
-if {[info exists route_recover_power]} {
-  repair_timing -recover_power $route_recover_power -setup_margin $route_recover_margin
+if {[info exists route_opt_config]} {
+  set_opt_config {*}$route_opt_config
 }
+repair_timing -setup {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin
 check_hold_area
 detailed_placement

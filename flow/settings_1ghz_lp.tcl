@@ -27,10 +27,13 @@ set spare_excluded_units {u_patch_* u_template_*}
 # scan: spare flops stay off the chains
 set spare_pattern spare_*
 
-# routing: leakage recovery on the global routes
-# Run ghz21a's repair on the global routes doubled the SLVT cells (5.1% to
-# 11.6%) and the cells' leakage (117 against 2.0's 59 uW at TT) for setup
-# slack that the paths did not need, so all slack beyond the margin is given
-# back before detailed routing.
-set route_recover_power 100
-set route_recover_margin 12
+# routing: repair on the global routes spends slack on leakage
+# In run ghz21a the repair on the global routes doubled the SLVT cells (5.1%
+# to 11.6%) and the cells' leakage (117 against 2.0's 59 uW at TT), sizing
+# every cell for slack alone while no path failed. Slack beyond the target
+# now goes to power.
+set route_opt_config {-spend_slack 1}
+
+# ECO: leakage recovery on the routed layout
+# SLVT cells beside paths with setup slack to spare go to LVT.
+set eco_leakage_margin 12
