@@ -67,11 +67,12 @@ early: stitch
 equivalence-stitched: stitch
 	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(FLOW_BUILD)/stitched.v
 
-# The flow part follows the release under development, release 2.0: synthesis
-# and its equivalence, placement with the floorplan's drop run and checks,
-# the early run and the stitched netlist's equivalence.
-ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel2-synth rel2-equivalence-synth rel2-ci-flow \
-  rel2-early rel2-equivalence-stitched
+# The flow part follows the release under development, release 2.1: the
+# proofs of its RTL patches, synthesis and its equivalence, placement with
+# the floorplan's drop run and checks, the early run and the stitched
+# netlist's equivalence. Every configuration's lock and design checks run.
+ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel21-proofs rel21-synth rel21-equivalence-synth \
+  rel21-ci-flow rel21-early rel21-equivalence-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks
