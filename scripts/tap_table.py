@@ -84,6 +84,15 @@ registers = {}
 for select in list(selects) + [default_select]:
     match = find(rf"if \(select_{select} && capture_dr\) begin\s*(\w+) <= ([^;]+);", tap, f"the capture of {select}")
     register, capture = match.group(1), match.group(2).strip()
+    # a version field from revision cells that carry the constant's own bits
+    revision = re.fullmatch(r"\{(\w+), (\w+)\[(\d+):0\]\}", capture)
+    if revision:
+        field, constant, top_bit = revision.group(1), revision.group(2), int(revision.group(3))
+        cells = re.search(rf"revision_bit #\(\s*\.VALUE \({constant}\[{top_bit + 1} \+ (\w+)\]\)\s*\)\s*\w+ \(\s*"
+                          rf"\.value \({field}\[\1\]\)", tap)
+        if not cells or widths.get(field) != widths.get(register, 0) - top_bit - 1:
+            fail(f"the capture of {register} takes {field} from no revision cells of {constant}")
+        capture = constant
     length = widths.get(register) or fail(f"no declaration of {register}")
     shift = find(rf"else if \(select_{select} && shift_dr\) begin\s*{register} <= ([^;]+);", tap,
                  f"the shift of {register}").group(1)
