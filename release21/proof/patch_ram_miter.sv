@@ -1,7 +1,8 @@
 // Release 2.1's patch_ram against release 2.0's, with the macro's clock gate
 // modelled as a cell and a small model of the macro: the read data, the BIST
 // fail and every register equal in every cycle, and the two macros taking the
-// same accesses with the same pins. The write data of the two copies differ
+// same accesses with the same pins, the gated one clocked only for its
+// accesses. The write data of the two copies differ
 // whenever no write takes them, which shows that the wrapper reads them only
 // for a write. Test mode is off (scan_en at 0).
 module patch_ram_miter (
@@ -83,6 +84,7 @@ module patch_ram_miter (
       assume (u_original.u_macro.word1 == u_gated.u_macro.word1);
       assume (u_original.u_macro.rd_out == u_gated.u_macro.rd_out);
       assume (u_original.u_macro.accesses == u_gated.u_macro.accesses);
+      assume (u_gated.u_macro.edges == u_gated.u_macro.accesses);
     end
   end
 
@@ -94,6 +96,7 @@ module patch_ram_miter (
     assert (u_original.u_macro.word0 == u_gated.u_macro.word0);
     assert (u_original.u_macro.word1 == u_gated.u_macro.word1);
     assert (u_original.u_macro.accesses == u_gated.u_macro.accesses);
+    assert (u_gated.u_macro.edges == u_gated.u_macro.accesses);
     assert (u_original.ce == u_gated.ce);
     assert (u_original.we == u_gated.we);
     assert (u_original.addr == u_gated.addr);

@@ -9,10 +9,12 @@ module fakeram7_256x32 (
 
   // Two words stand for the array, so that the read data follow every access,
   // its address and its write data. The count of accesses shows an edge that
-  // one copy takes and the other misses.
+  // one copy takes and the other misses, and the count of clock edges one
+  // that reaches a gated macro without an access.
   logic [31:0] word0;
   logic [31:0] word1;
   logic [3:0]  accesses;
+  logic [3:0]  edges;
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -25,6 +27,10 @@ module fakeram7_256x32 (
       rd_out <= (addr_in[0] ? word1 : word0) ^ {24'd0, addr_in};
       accesses <= accesses + 4'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    edges <= edges + 4'd1;
   end
 
 endmodule
