@@ -90,11 +90,13 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 	@echo "layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds" | tee -a build/layout_digests.txt
 
 # Every release, one sign-off run at a time: 1.0, the ECO of release 1.1 on
-# its database, then release 2.0. Each target can also run alone.
+# its database, release 2.0, then release 2.1. Each target can also run alone.
 signoff: signoff-rel1
 	$(MAKE) signoff-eco1
 	$(MAKE) rel2-signoff
 	$(MAKE) rel2-checks
+	$(MAKE) rel21-signoff
+	$(MAKE) rel21-checks
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests
