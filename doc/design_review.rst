@@ -6,9 +6,11 @@ requirements and the plan. Each finding below was shown with a concrete
 failing case. A second reading of the plan against the requirements added
 findings S1 to S5, and a reading of the first signed-off layout's records
 added L1 to L6. A reading of the plan of release 1.1, a functional ECO, added
-E1 to E5, and a reading of the plan of release 2.0, the 1 GHz grade, added G1
-to G5. The table keeps the result and names the test or run that
-covers each finding. Bench runs are the ``+test=`` entries of the top-level
+E1 to E5, a reading of the plan of release 2.0, the 1 GHz grade, added G1
+to G5, and a reading of the plan of release 2.1, the power recovery of the
+1 GHz part, added P1 to P4. The table keeps the result and names the test
+or run that covers each finding. Where that run is still to come, the table
+names it without a figure. Bench runs are the ``+test=`` entries of the top-level
 testbench.
 
 .. list-table::
@@ -318,3 +320,57 @@ testbench.
        prints both.
      - 2.0's own drop runs on both workloads at every bump offset
        (``make rel2-ir``, runs ``ghz4`` and ``ghz5``)
+   * - P1
+     - The plan's levers did not reach the 4.3 mW asked of release 2.1.
+       Both macro views charge 1.345 pJ on every clock edge whatever the
+       enable, so the 28.3 mW of macro views in run ``rec20b`` are
+       clock-pin power. Release 2.0 already enables each macro only for a
+       used access, so chip enables save nothing. The cells and tree draw
+       42.8 mW, so the target is 10% of them, and gating the 1,543 enable
+       flops of the units idle in the window is worth about 2.3 mW.
+     - serious
+     - A clock gate in front of each macro, opened by the wrapper's chip
+       enable (about 2.8 mW from the idle slot's template macro and 0.75 mW
+       from the patch banks between iterations, by the plan), and the target
+       stated against the cells and the tree.
+     - the breakdown of release 2.0's power by unit and kind
+       (``runs/power21.rst``); sign-off ``power`` on each candidate layout
+       (ghz21a: 102.79 mW, run ``rel21_power_try1``) and in the record run
+       of release 2.1
+   * - P2
+     - A spare scan flop with its clock tied low still has a register clock
+       pin with no clock, which the timing session's setup check reports in
+       all five modes, so sign-off's ``constrained`` check fails.
+     - serious
+     - The spare flops take their clock from the ``core_clk`` net before the
+       tree is built, with D, SE and SI tied, and stay off the chains. The
+       specification's scan rule names the exception (sections "Test" and
+       "Release 2.1").
+     - sign-off ``constrained`` and ``structure`` in the record run of
+       release 2.1; the own chain report, which lists the 144 spare flops
+       as off the chains with their reason
+   * - P3
+     - A gated register whose gate stays closed through a reset keeps its
+       value. An asynchronous reset cannot clear it instead, because no
+       ASAP7 scan flop has one and a raw reset into a register breaks the
+       crossing check's reset scheme.
+     - minor
+     - Each gate ORs the logic reset into its enable. The BIST result
+       register, which must survive a core reset, keeps an enable that is 0
+       through it, and its gate takes no reset.
+     - the module proofs against release 2.0's (``make rel21-proofs``, with
+       the reset left out of the solve and march gates as planted faults in
+       ``make rel21-proofs-faults``); the bench's reset runs in run
+       ``rel21_rtl1``; the four-state reset simulation of the final netlist
+       in the own checks of the record run of release 2.1
+   * - P4
+     - ``u_load.beat_q`` takes ``dma_valid && ready_q`` with 15 to 21 ps to
+       spare, and a gate sits 60 to 95 ps earlier on the tree, so no gate
+       can take an enable from a port at 1 GHz.
+     - minor
+     - Groups that capture a port input are gated by a coarse registered
+       enable that is low through the window, and keep their per-register
+       multiplexers (``u_load.u_load_gate``, ``u_control.u_slot_gate``
+       without ``desc_valid``, ``u_regs.u_request_gate``).
+     - sign-off ``slack`` in func at SS in the record run of release 2.1;
+       the port hold-buffer report on 2.1's final layout

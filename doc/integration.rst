@@ -290,7 +290,7 @@ Spare cells
 
 Releases 1.0, 1.1 and 2.0 contain no spare gates or flops. A functional fix
 after tapeout therefore needs new base layers, not a change of the metal
-layers alone. Release 2.1, the next implementation, adds spare cells.
+layers alone. Release 2.1 adds spare cells (see Release 2.1 below).
 
 Release 1.1
 -----------
@@ -470,6 +470,92 @@ The resets and their minimum lengths, the test modes, ``test_mode`` and
 ``scan_en`` per mode, the TAP instructions and IDCODE, the register map, the
 M7 bands, the required bump alignment, the BUFx4 driver and 10 fF load of
 the port budgets, and everything in "Not checked, and estimates" below.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1 GHz part at lower power, with release 2.0's function,
+registers, ports, pins and outline, built anew from synthesis with the
+clocks of its idle registers and macros gated, spare cells and revision
+bits. It is a drop-in replacement for 2.0 in the same slot. It is under
+development and not signed off. The figures below come from the runs named
+with them, mostly on its current layout, ghz21d (``runs/ghz21.rst``). Its
+timing models, slack, drop and power will come from the record run of
+release 2.1, and its views will stand in ``views/1ghz_lp`` and
+``build/rel21/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1 against 2.0
+   * - Ports, pins, pin order, outline, bump alignment, M7 bands
+     - 2.0's. The comparison of 2.1's abstract with 1.0's waits for the
+       record run of release 2.1
+   * - Function, registers, bench cycles
+     - 2.0's (run ``rel21_rtl1``, interface specification, section
+       "Release 2.1")
+   * - Clocks, modes, port budgets, constraints
+     - 2.0's, from the same mode constraints
+   * - Power, tracking at TT
+     - goal 108.0 mW (2.0: 112.3 mW). The candidate layout ghz21a read
+       102.79 mW (sign-off ``power`` alone, run ``rel21_power_try1``)
+   * - Power, all-macro BIST
+     - at most 2.0's 84.8 mW, not yet measured
+   * - Leakage of the cells
+     - 38.7 uW at TT and 372 uW at SS on ghz21d (2.0: 59.0 and 482 uW),
+       SLVT 1.47% of the cells
+   * - Slack
+     - the flow's own figures on ghz21d are +11.6 ps setup at SS and
+       +16.7 ps hold at FF, on its own extraction. Sign-off's figures wait
+       for the record run
+   * - Scan
+     - 16 chains of 781 or 782 flops in a new chain description, and 144
+       spare flops on no chain
+   * - Utilization
+     - 51.99% of the fixed core at placement (ghz21d)
+   * - Static drop
+     - waits for the record run of release 2.1 and the own drop runs
+
+Power of 2.1
+~~~~~~~~~~~~
+
+Each macro's clock is gated by its own chip enable, and 15 clock gates stop
+the clocks of register groups that are idle on full-rate tracking, mostly in
+the control, load, BIST and register-port units. On ghz21a the macro views
+fell from 27.05 to 18.18 mW and those four units from 1.96 to 0.14 mW,
+while the clock tree stayed at 6.36 mW (``runs/power21.rst``, section
+"Candidate layouts"). The specification's assumed macro figures, 41.2 mW,
+are added unchanged.
+
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block holds 72 islands of 14 spare RVT cells (two scan flops, two each
+of NAND2, NOR2 and INV, one each of BUF, AOI22, OAI22, AO22 and XOR2, and a
+tie-low cell), spread over the units in proportion to their cells. The
+specification (section "Release 2.1") gives their content and placement
+rule, and ``build/rel21/flow/spares.rpt`` each island's position. A change
+of the metal layers alone takes cells from the island nearest the logic it
+changes, cuts the inputs it needs from the island's tie net and connects
+them and the outputs to the logic. The spare flops are already clocked from
+a ``core_clk`` leaf and stay off the scan chains, so a register added this
+way is not scanned.
+
+Revision bits
+~~~~~~~~~~~~~
+
+IDCODE's version field, bits 31:28, comes from four pairs of kept tie cells
+(``u_tap.g_version[0..3].u_revision``). The value stays 0x1B7AC001. A
+metal-only revision sets its own version by moving each changed bit's output
+to the other tie cell of its pair.
+
+What stays
+~~~~~~~~~~
+
+Everything that the section on release 2.0 lists as staying, the TAP
+instructions and the register map included, and release 2.0's outline,
+pins, bump alignment and port budgets.
 
 Not checked, and estimates
 --------------------------

@@ -415,6 +415,10 @@ Test-Logic-Reset it holds IDCODE.
      - 1111 and every other code
      - 1 bit, captures 0
 
+From release 2.1 the version field of IDCODE, bits 31:28, comes from tie
+cells that a change of the metal layers alone can set (see Release 2.1
+below).
+
 Macros 0 to 3 are lane 0's patch banks 0 to 3, 4 to 7 lane 1's, 8 and 9 the
 templates of slots 0 and 1. A failing address is 0 for a macro that passed.
 ``tdo`` changes on the falling edge of ``tck`` and ``tdo_en`` is high in
@@ -551,3 +555,38 @@ Where requests meet
        access made while the core is in reset waits for the reset to end,
        as for every core register. After a core reset ``BIST_CTRL`` and the
        register view read 0.
+
+Release 2.1
+-----------
+
+Release 2.1 gates the clocks of idle registers and macros inside the block
+and adds spare cells and revision bits. None of this is seen at the ports,
+and every case in this document holds for 2.1 as for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Ports, their clocks and edges, the handshakes and their cycles
+     - as release 2.0
+   * - Descriptors, result records and load streams
+     - as release 2.0, in format, order and cycle
+   * - DMA beats with a stale tag, or while no load is open or outstanding
+     - consumed and dropped as in release 2.0
+   * - Registers: map, reset values, access and acknowledge cycles
+     - as release 2.0
+   * - Resets of each domain alone and together, quarantine
+     - as release 2.0
+   * - Memory test from the TAP and the register port, and its results
+       after a core reset
+     - as release 2.0
+   * - TAP instructions and data registers
+     - as release 2.0. IDCODE reads 0x1B7AC001, with bits 31:28 driven by
+       revision cells that a metal-only change can set to another version
+   * - Scan
+     - sixteen chains as in release 2.0, in the order of 2.1's chain
+       description. ``scan_en`` opens every clock gate, so every register
+       on the chains shifts. The spare flip-flops are on no chain
+   * - Where requests meet
+     - every outcome of that table as in release 2.0

@@ -1,11 +1,13 @@
 Releases
 ========
 
-``klt_tracker`` has three releases, which stand side by side in this
-repository, each built and signed off by make targets of its own. Releases
-1.0 and 1.1 are the 900 MHz part. Release 2.0 is the 1 GHz part, with
-release 1.1's function, registers, pins and outline, so that the chip can
-place either part in the same slot. The README's table of targets gives the
+``klt_tracker`` has three releases and a fourth under development, which
+stand side by side in this repository, each built and signed off by make
+targets of its own. Releases 1.0 and 1.1 are the 900 MHz part. Release 2.0
+is the 1 GHz part, with release 1.1's function, registers, pins and outline,
+so that the chip can place either part in the same slot. Release 2.1, under
+development, is the 1 GHz part at lower power, a drop-in replacement for
+2.0. The README's table of targets gives the
 figures of each release against the targets, and the figures below add to
 it.
 
@@ -40,6 +42,13 @@ it.
        ``dbe051b``, layout rebuilt equal)
      - released, SIGNOFF PASS with the release bars (``rel20b``: 31
        passed, nothing pending)
+   * - 2.1
+     - 1 GHz
+     - RTL to GDS anew, 2.0's function with clock gates on idle registers
+       and macros, spare cells and revision bits
+     - RTL run ``rel21_rtl1`` (``ed433d8`` with the RTL of ``f3f096e``),
+       layouts ``ghz21a`` to ``ghz21d``
+     - under development, not signed off
 
 Building and sign-off
 ---------------------
@@ -66,8 +75,9 @@ mode.
 ``make test`` is the test command, and ``.ci/run`` calls it: the model's
 own checks, the unit testbenches, the top-level testbench in the event
 simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
-bench, mutants and coverage), the lock and design checks of releases 1.1
-and 2.0, and release 2.0's flow through placement: synthesis at 1 GHz and
+bench, mutants and coverage), the lock and design checks of releases 1.1,
+2.0 and 2.1, the proofs of release 2.1's RTL patches, and the flow of the
+release under development, 2.1, through placement: synthesis at 1 GHz and
 its equivalence proof, placement with the floorplan's drop run, the check
 that sign-off's feed points are the floorplan's bump sites, the floorplan
 check, the early sign-off run on the stitched, placed layout and the
@@ -79,6 +89,78 @@ Releases 1.0 and 1.1 keep their layouts. ``make layout-digests`` holds
 their rebuilt final DEF and netlist to the digests of their release builds
 (``runs/layout_digests.sha256``) before their sign-off, and after every
 change of a shared script for release 2.0 it found both equal.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function at 1 GHz with the clocks of idle
+registers and macros gated, spare cells and revision bits, built anew from
+synthesis. It is a drop-in replacement for 2.0: function, registers, pins,
+outline and bench cycles are 2.0's. It is under development, and no whole
+sign-off has run on it.
+
+Its design copy in ``build/rel21`` is ``rtl/`` with release 2.0's patches
+and the three of ``release21/``: ``1_macro_clock_gates.patch`` (a clock gate
+in each SRAM wrapper, opened by the macro's chip enable),
+``2_register_gates.patch`` (15 clock gates on idle register groups of the
+control, load, BIST, register-port and warp units) and
+``3_revision_bits.patch`` (IDCODE's version field from kept tie cells). The
+mode constraints are release 2.0's in ``constraints/1ghz``. The layout reads
+``flow/settings_1ghz.tcl`` and, over it, ``flow/settings_1ghz_lp.tcl``, which
+switches on the spare islands, the kept revision cells and the leakage
+recovery. The clock-tree stage places each SRAM's own clock gate where the
+netlist has one, which only 2.1's has. The sign-off configuration is
+``signoff/klt_tracker_1ghz_lp.toml``, under release 2.0's locked limits and
+with the power goal of 108.0 mW, and its views will be committed in
+``views/1ghz_lp``. The records are ``runs/ghz21.rst`` (the proofs, run
+``rel21_rtl1`` and the layouts ghz21a to ghz21d) and ``runs/power21.rst``
+(the power breakdown and each candidate's power), and the specification and
+the integration notes each have a section on 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make rel21-layout``
+     - synthesis to the final layout
+   * - ``make rel21-handoff-views``
+     - the layout and the hand-off views, which sign-off compares with
+       ``views/1ghz_lp``
+   * - ``make rel21-checks``
+     - the hand-off and the own checks on the final layout
+   * - ``make rel21-proofs``
+     - the proofs of the RTL patches against release 2.0's modules and the
+       check of the top's wiring. ``make rel21-proofs-faults`` plants a
+       fault for each and expects it to fail
+   * - ``make rel21-power``
+     - sign-off's ``power`` check alone on the current layout, and the table
+       by unit and kind
+   * - ``make rel21-rtl``
+     - sign-off's lock, design, bench, mutants and coverage on the design
+       copy
+   * - ``make rel21-signoff``
+     - the whole sign-off of ``signoff/klt_tracker_1ghz_lp.toml``
+   * - ``make record-rel21``, ``make release-rel21``
+     - the same with ``--record`` and with ``--release``
+
+``make signoff`` does not yet run release 2.1. The current layout is run
+ghz21d's: flow setup +11.6 ps at SS and hold +16.7 ps at FF, 1.47% SLVT,
+and the cells' leakage 38.7 uW at TT, under release 2.0's 59.0 uW. Its
+sign-off power has not been measured, and the first candidate, ghz21a, read
+102.79 mW against the goal (run ``rel21_power_try1``). Open in 2.1:
+
+- The whole sign-off, its record and release runs, and the own checks on
+  the final layout (scan shift, four-state reset, TAP and BIST, the drop and
+  BIST power runs, the timing models) have not run.
+- The proofs compare ``load_controller``'s write data only in the cycles of
+  their write enables and ``memory_bist``'s address stages only where a
+  read uses them, and the top has no formal proof, only the check that its
+  one change is the 15 ``scan_en`` connections.
+- Six mutants survive, four of them release 1.0's (``runs/mutants1.rst``).
+  Of the two new ones, a macro gate's test enable stuck open changes no
+  function, and why no run catches the stall gate's count term has not been
+  traced.
 
 Release 2.0
 -----------

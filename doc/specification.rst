@@ -544,7 +544,9 @@ byte.
 
 Each RAM wrapper gives its macro to the BIST side while ``bist_running`` is
 high, else to a DMA write, else to a sampler read, and enables it only for an
-access. It needs neither ``scan_en`` nor ``test_mode``. Bit ``i`` of the
+access. Up to release 2.0 it needs neither ``scan_en`` nor ``test_mode``.
+From release 2.1 it takes ``scan_en`` for the clock gate of its macro
+(section "Release 2.1"). Bit ``i`` of the
 BIST word is the pattern bit, inverted in the even bits when the background is
 1, so background 1 writes ``0x5555...`` for pattern 0.
 
@@ -654,8 +656,11 @@ Scan
   within 1% and stitched in placement order. A ``DLLx1`` lockup latch sits
   wherever a chain passes from one clock tree to the other. ``tck``
   flip-flops stay off the chains, because they set up the test and TRST must
-  act asynchronously, which no ASAP7 scan flip-flop can. Clock gates take
-  ``scan_en`` on their test enable.
+  act asynchronously, which no ASAP7 scan flip-flop can. From release 2.1
+  the spare flip-flops of the spare islands are the other exception: they
+  are clocked by ``core_clk`` but have D, SE and SI tied low and stay off the
+  chains, so that a change of the metal layers alone can take them (section
+  "Release 2.1"). Clock gates take ``scan_en`` on their test enable.
 
 BIST
   March C- on every macro at once: write background, ascending read and
@@ -1331,6 +1336,8 @@ release 2.0 holds it at 1 GHz:
 - Leakage is reported by flavour on every final layout
   (``scripts/leakage_report.tcl``, at TT, sign-off's power corner, and at
   SS).
+- Release 2.1 adds leakage recovery on the global routes and in the ECO
+  stage (section "Release 2.1").
 
 .. list-table::
    :header-rows: 1
@@ -1528,3 +1535,347 @@ Results
   ``snap_take``. ``inc`` reads as 0 while ``fail`` is set. ``busy`` is high
   from ``snap_take`` to the cycle before ``done``. A core reset abandons a
   solve, and the solver then waits for ``snap_valid``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function at 1 GHz with the clocks of idle
+registers and idle macros gated, spare cells for changes of the metal layers
+alone, and revision bits in IDCODE. It is built anew from synthesis and
+replaces release 2.0 in the same slot: function, registers, ports, pins,
+outline and bench cycles are 2.0's. Its design copy is ``rtl/`` with the
+patches of release 2.0 and the three patches in ``release21/`` (the macro
+clock gates, the register clock gates and the revision bits), and every
+register keeps its name. The layout reads release 2.0's settings with
+``flow/settings_1ghz_lp.tcl`` over them. The sign-off level is
+``klt_tracker_1ghz_lp`` under release 2.0's locked limits. This section gives
+what differs from release 2.0, in the order of the sections above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.1
+     - Value
+   * - Power on full-rate tracking at TT, sign-off's ``power`` check
+     - at most 108.0 mW (2.0: 112.3 mW)
+   * - Power on all-macro BIST, own run
+     - not above 2.0's 84.8 mW
+   * - Leakage of the standard cells at TT and at SS
+     - not above 2.0's 59.0 uW and 482 uW
+   * - Spare cells
+     - about 1% of the cell area, in islands over the units
+   * - IDCODE
+     - 0x1B7AC001, with a version field that a metal-only change can set
+
+Every other target is release 2.0's.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` with ``scan_en`` on its test enable. A
+gate in front of registers that reset ORs the logic reset into its enable.
+The gate of the BIST result register takes no reset, so the result survives
+a core reset. Groups that capture a port input are gated on a registered
+enable and keep their own enables.
+
+Fifteen gates stand in front of 1,901 register bits that release 2.0
+clocked in every cycle. A gate is exact where its enable equals the group's
+old enable, and the hold multiplexer is then removed. A coarse gate opens in more cycles than its registers change, and each
+register behind it keeps its own enable. Every enable is formed from
+registered signals, at most about five levels of logic deep, because a gate
+is clocked earlier on the tree than its registers and must see its enable
+set up at 1 GHz. All gates but ``u_regs.u_request_gate`` (on ``reg_clk``)
+are on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 32 10 14
+
+   * - Gate
+     - Registers behind it (bits)
+     - Enable
+     - Reset in the enable
+     - Kind
+   * - ``u_control.u_slot_gate``
+     - both slots' registers and ``seq_q`` (576)
+     - logic reset, ``desc_ready_q``, a solve of either slot, a slot in
+       STEP, a slot in LOAD with its ``load_error``, the end of a patch
+       check (``chk_valid_q`` with the checked slot in CHECKING)
+     - yes
+     - coarse, multiplexers kept, ``desc_valid`` left out
+   * - ``u_control.u_check_gate``
+     - patch check stage one: ``chk_slot_q`` and the four corner sums and
+       differences (133)
+     - ``chk_go``
+     - no reset
+     - exact
+   * - ``u_control.u_result_gate``
+     - ``res_data_q``, ``res_slot_q`` (129)
+     - ``res_load``
+     - no reset
+     - exact
+   * - ``u_control.u_solve_gate``
+     - ``solve_cycles_q``, ``iter_count_q`` (48)
+     - ``done`` or logic reset
+     - yes
+     - exact for ``solve_cycles_q``
+   * - ``u_control.u_stall_gate``
+     - stall window, count and maximum (33)
+     - logic reset, ``patch_write``, window open, or count not 0
+     - yes
+     - coarse
+   * - ``u_load.u_load_gate``
+     - every register but ``ready_q`` (296 of 297)
+     - logic reset, a request open or outstanding, ``done_q``, ``error_q``,
+       ``pw_en_q``, ``tw_active_q``
+     - yes
+     - coarse, every register's multiplexer kept, no DMA input
+   * - ``u_bist.u_run_gate``
+     - request, run and done registers, ``bist_done`` and the done delay
+       (11)
+     - logic reset, either source's ``start``, armed, running, done, the
+       last comparison, the done delay
+     - yes
+     - coarse
+   * - ``u_bist.u_march_gate``
+     - sequencer, operation registers, read pipeline and address stages
+       (46)
+     - logic reset, armed, stepping, any operation in the pipeline
+     - yes
+     - coarse
+   * - ``u_bist.u_capture_gate``
+     - ``pass``, ``fail_addr`` (90)
+     - ``run_first`` or ``read_stage2``
+     - no reset
+     - coarse, each macro's condition kept
+   * - ``u_bist.u_result_gate``
+     - ``result_pass``, ``result_fail_addr`` (90)
+     - ``last_stage2``
+     - none, by design
+     - exact
+   * - ``u_regs.u_request_gate``
+     - the held access and ``rdata_q`` (61), on ``reg_clk``
+     - register reset, the port idle (no acknowledge and no access held),
+       or a core access ending
+     - yes
+     - coarse, multiplexers kept, no port input
+   * - ``u_regs.u_read_gate``
+     - ``core_rdata_q`` (32)
+     - ``access``
+     - no reset
+     - exact
+   * - ``u_regs.u_config_gate``
+     - ``THRESH``, ``ITER_LIMIT``, ``BIST_CTRL``, ``restart_q`` (35)
+     - core reset, ``access``, or ``restart_q``
+     - yes
+     - coarse
+   * - ``u_warp.u_parameter_gate``
+     - step, row and column terms and the slot (193)
+     - ``start``
+     - no reset
+     - exact
+   * - ``u_warp.u_row_gate``
+     - the row starts (128)
+     - ``setup``, or a step in which lane 0 wraps
+     - no reset
+     - exact
+
+A register that resets is written in the reset cycle through its open gate,
+on the same edge as without a gate. ``u_control.u_stall_gate`` also opens
+while the count is not 0, because the count is cleared in cycles with no
+patch write and no window open. ``u_regs.u_config_gate`` opens on
+``restart_q`` so that the restart pulse can end.
+
+In the power window of the workload the gates are open in these shares of
+the cycles (RTL simulation): the slot gate 0.9%, the check and solve gates
+0.4%, the result, stall and load gates and every BIST gate 0%, the register
+read gate 3%, the warp parameter gate 0.4% and the warp row gate 9.6%.
+
+One internal register changes behaviour. A DMA beat that is consumed and
+dropped while no load is open or outstanding no longer reaches ``u_load``'s
+beat buffer ``beat_q``. The buffer is read only while a patch or template
+write is under way, so no port shows the difference.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each ``patch_ram`` and ``template_ram`` wrapper gates its macro's clock
+with a ``clock_gate``, ``u_macro_gate``, whose enable is the wrapper's final
+chip enable ``ce`` and whose test enable is ``scan_en``. ``ce`` is high for
+a BIST access, a DMA write and a sampler read, so the gate opens for every
+access the macro makes. The macro's clock pin takes the gated clock, and its
+``ce_in`` still takes ``ce``. The macro views charge clock power on every
+edge whether or not the macro is enabled, so only the gate saves it. Each
+wrapper takes ``scan_en`` for its gate, and ``klt_tracker`` wires it to all
+ten, so every macro gate is open in shift.
+
+Scan
+~~~~
+
+Sixteen chains of 781 or 782 flip-flops hold every ``core_clk`` and
+``reg_clk`` register, as in release 2.0. ``scan_en`` opens every clock
+gate, so every register shifts. The 144 spare flip-flops stay off the chains
+under the exception of the scan rule (section "Test"), and the chain report
+lists each of them as off the chains with that reason.
+
+IDCODE version
+~~~~~~~~~~~~~~
+
+Bits 31:28 of IDCODE, the version field, come from four instances of a new
+wrapper, ``revision_bit``, in ``u_tap``. Each holds one
+``TIEHIx1_ASAP7_75t_R`` (``u_high``, pin H) and one ``TIELOx1_ASAP7_75t_R``
+(``u_low``, pin L), and its output is taken from the one that its parameter
+``VALUE`` selects. Synthesis keeps both cells by the ``keep`` attribute, and
+the layout marks them dont-touch (setting ``keep_cells``) and fails if
+either is gone after repair. The value stays 0x1B7AC001, which the bench
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - IDCODE bit
+     - Value
+     - Driven by
+   * - ``u_tap.g_version[0].u_revision``
+     - 28
+     - 1
+     - ``u_high``
+   * - ``u_tap.g_version[1].u_revision``
+     - 29
+     - 0
+     - ``u_low``
+   * - ``u_tap.g_version[2].u_revision``
+     - 30
+     - 0
+     - ``u_low``
+   * - ``u_tap.g_version[3].u_revision``
+     - 31
+     - 0
+     - ``u_low``
+
+A later revision that changes only metal layers sets a new version by moving
+the output of each bit that changes from one tie cell of its instance to the
+other.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Spare cells stand in 72 islands of 14 RVT cells each, 1,008 cells and
+138.6 um2 in all, 1.06% of the cell area (placement report of the current
+layout, run ``ghz21d``). An island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``,
+       ``INVx2_ASAP7_75t_R``
+     - 2 each
+   * - ``BUFx4_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``,
+       ``OAI22x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``,
+       ``XOR2x2_ASAP7_75t_R``
+     - 1 each
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The island's cells cover 1.925 um2. Every input of an island is tied to its
+own ``TIELOx1`` (net ``spare_UNIT_N_low``), and the cells are named after
+the island and their function, for example ``spare_accum_0_SDFHx1_1``. The
+spare flip-flops are connected to the ``core_clk`` net before the tree is
+built, and the tree builder gives them leaves. A register clock pin without
+a clock would be unconstrained in every mode and fail sign-off's
+``constrained`` check. Their D, SE and SI are tied. The gates and tie cells
+are dont-touch, and the flip-flops are not, because the tree builder stops
+on a kept register.
+
+The islands are placed after global placement, before repair, and are then
+legalized with the other cells. They are shared out over the units in
+proportion to each unit's placed cells, the remaining islands going to the
+largest remainders, with the SRAM wrappers left out. Each unit's cloud of
+cells is cut in two across its longer side, in the ratio of the islands
+on either side, until each part holds one island, and the island is placed
+at the part's cell nearest the part's median.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Islands
+   * - ``u_lane0``, ``u_lane1``, ``u_solver``
+     - 15 each
+   * - ``u_accum``
+     - 14
+   * - ``u_control``
+     - 7
+   * - ``u_warp``
+     - 2
+   * - ``u_load``, ``u_bist``, ``u_tap``, ``u_regs``
+     - 1 each
+
+The placement stage writes each island's centre in die coordinates, its unit
+and its cells to ``spares.rpt`` in the layout's build folder
+(``build/rel21/flow/spares.rpt``).
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked at the leaves' level beside its clock pin as in
+section "Clock trees", with its own clock gate in the place of its clock
+buffer. The gate drives the clock pin, so the gate's clock input is taken
+off the net before the tree is built. After the tree the gate is placed
+beside the clock pin and fed from the net that feeds the nearest leaf
+buffer of the ungated register tree, and its cell is changed from
+``ICGx1_ASAP7_75t_R`` to ``ICGx8DC_ASAP7_75t_L``. That cell drives the pin's
+28 fF with a 29 ps edge at TT, within the tree's slew aim of 30 ps, where
+ICGx4 gives 56 ps and ICGx5 47 ps. Each SRAM gate takes a feeder net that no
+other SRAM gate takes. With four gates on one feeder, the edges at their
+clock pins reached 65 ps at TT, over sign-off's 60 ps limit.
+
+Threshold voltages and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of section "Threshold voltages" holds, with two steps of leakage
+recovery that only release 2.1's settings switch on:
+
+- The repair on the global routes spends setup slack beyond its target on
+  power, so that it no longer sizes cells for slack that no path needs.
+- The ECO stage swaps SLVT cells to LVT on the routed layout where every
+  output of the cell keeps setup slack above 12 ps. The cells have the same
+  footprint and pins, so no wire moves. Registers, kept cells and cells that
+  drive a clock net are left alone. The swaps are taken in batches from the
+  most slack down, and a batch that brings the worst setup slack under
+  12 ps is undone and tried again in halves.
+
+The SRAM clock gates are ``ICGx8DC_ASAP7_75t_L``, LVT cells, where the plan
+gives the other clock gates RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour, run ``ghz21d``
+     - Cells
+     - Leakage at TT (uW)
+     - Leakage at SS (uW)
+   * - RVT
+     - 70,590
+     - 8.34
+     - 113.72
+   * - LVT
+     - 20,944
+     - 19.72
+     - 193.85
+   * - SLVT
+     - 1,368 (1.47%)
+     - 10.66
+     - 64.87
+   * - all cells
+     - 92,902
+     - 38.72
+     - 372.44
+
+Release 2.0 has 59.0 uW at TT and 482 uW at SS. Why the recovery is needed,
+and what each step gave, is recorded in ``runs/ghz21.rst``.

@@ -300,12 +300,68 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - 
      - ``ghz.rst``
+   * - rel21_rtl1
+     - ``ed433d8`` with the RTL of ``f3f096e``
+     - sign-off's lock, design, bench, mutants and coverage on 2.1's design
+       copy at 1.000 ns: all pass, bench 17 of 17 with 2.0's cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 98.4% / 95.0%, mutants 28/30, 16/20
+     - ``ghz21.rst``
+   * - ghz21a
+     - ``f3f096e`` (2.1 RTL) / ``01569b8`` without its recovery on the
+       global routes
+     - final layout; sign-off ``power`` alone (run ``rel21_power_try1``):
+       102.79 mW
+     - +38.9
+     - 0
+     - +16.9
+     - 
+     - 
+     - 11.55% SLVT, 5,352 hold buffers; leakage 117.4 uW at TT
+     - ``ghz21.rst``
+   * - ghz21b
+     - ``f3f096e`` / ``01569b8`` (power recovery after the route-stage
+       repair)
+     - routed; no flavour changed, 1,208 cones rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11.22% SLVT
+     - ``ghz21.rst``
+   * - ghz21c
+     - ``f3f096e`` / ``52b677b`` without its ECO-stage recovery
+     - final layout, route-stage repair spending slack on power
+     - +14.6
+     - 0
+     - +16.7
+     - 
+     - 
+     - 5.71% SLVT, 6,128 hold buffers; leakage 65.7 uW at TT
+     - ``ghz21.rst``
+   * - ghz21d
+     - ``f3f096e`` / ``52b677b``, release 2.1's current layout
+     - final layout, leakage recovery in the ECO stage (3,936 cells to LVT)
+     - +11.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 13,542 um2; 1.47% SLVT, 6,120 hold buffers; leakage 38.7 uW at TT
+     - ``ghz21.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
 their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
-``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. ``signoff.csv``
+``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. The power of
+release 2.0 by unit and kind, and of each candidate layout of release 2.1,
+is in ``power21.rst``. ``signoff.csv``
 holds the figures that run ``full5`` recorded for release 1.0, which
 ``release1``'s and ``rel11``'s record checks found unchanged, and those that
 run ``rel11`` recorded for the ECO of release 1.1.

@@ -91,3 +91,74 @@ The rows that the changes of release 2.1 act on:
 
 The 41.2 mW of assumed macro figures that sign-off adds are not in the
 table, and no change of the design moves them.
+
+Candidate layouts
+-----------------
+
+Each candidate layout of release 2.1 is judged by sign-off's ``power``
+check alone (``--only power``) and the table above from its per-instance
+figures (``make rel21-power``, which runs both). Layout ghz21a, the first of
+release 2.1 (``runs/ghz21.rst``), read 102.79 mW in run
+``rel21_power_try1``, against the goal of 108.0 mW. By the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - 2.0, ``rec20b`` (mW)
+     - ghz21a, ``rel21_power_try1`` (mW)
+     - Change (mW)
+   * - Macro views
+     - 27.05
+     - 18.18
+     - -8.87
+   * - ``u_control``
+     - 1.17
+     - 0.09
+     - -1.08
+   * - ``u_load``
+     - 0.37
+     - 0.007
+     - -0.36
+   * - ``u_bist``
+     - 0.29
+     - 0.007
+     - -0.28
+   * - ``u_regs``
+     - 0.13
+     - 0.04
+     - -0.09
+   * - ``u_warp``
+     - 0.69
+     - 0.47
+     - -0.22
+   * - Clock tree
+     - 6.36
+     - 6.36
+     - 0
+   * - Logic, all units
+     - 19.18
+     - 20.18
+     - +1.00
+   * - Total, with the assumed macro figures
+     - 112.33
+     - 102.83
+     - -9.50
+
+A unit's row is its total over every kind, and the logic row is that column
+over all units, so the rows overlap and do not add up to the total. The
+table's total reads 0.04 mW above sign-off's figure of the same run.
+
+The macro clock gates saved 8.87 mW of the macro views, against the 8.6 mW
+expected from the chip enables' shares. The four control units that were
+idle in the window fell from 1.96 to 0.14 mW, more than the 1.65 mW that
+their idle clock pins drew in release 2.0. The warp generator saved
+0.22 mW on its parameter and row registers. The clock tree's row did not
+move, and the logic rose by 1.00 mW, for a cause that was not traced.
+
+Sign-off's ``power`` has not run on layouts ghz21b to ghz21d.
+
+Sign-off
+--------
+
+The power of the record run and the release run of release 2.1 follows here.
