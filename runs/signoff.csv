@@ -37,6 +37,25 @@ klt_tracker_1ghz,setup_slack_ns,0.02078
 klt_tracker_1ghz,synth_cells,79092
 klt_tracker_1ghz,timed_endpoints,144372
 klt_tracker_1ghz,wire_length_um,585757
+klt_tracker_1ghz_lp,bench_cycles,52315
+klt_tracker_1ghz_lp,bench_iteration_cycles,229
+klt_tracker_1ghz_lp,bench_load_stall_cycles,128
+klt_tracker_1ghz_lp,bench_power_window_end_ns,48714
+klt_tracker_1ghz_lp,bench_power_window_start_ns,45714
+klt_tracker_1ghz_lp,bench_solve_cycles,224
+klt_tracker_1ghz_lp,cell_area_um2,13548.9
+klt_tracker_1ghz_lp,core_area_um2,37225.1
+klt_tracker_1ghz_lp,die_area_um2,38947.1
+klt_tracker_1ghz_lp,excepted_endpoints,12008
+klt_tracker_1ghz_lp,exceptions,29
+klt_tracker_1ghz_lp,hold_slack_ns,0.016305
+klt_tracker_1ghz_lp,max_delays_ns,35
+klt_tracker_1ghz_lp,period_ns,1
+klt_tracker_1ghz_lp,power_mw,101.369
+klt_tracker_1ghz_lp,setup_slack_ns,0.010083
+klt_tracker_1ghz_lp,synth_cells,79276
+klt_tracker_1ghz_lp,timed_endpoints,144466
+klt_tracker_1ghz_lp,wire_length_um,609122
 klt_tracker_eco1,bench_cycles,52286
 klt_tracker_eco1,bench_iteration_cycles,228
 klt_tracker_eco1,bench_load_stall_cycles,128
