@@ -183,9 +183,19 @@ rel21-early: $(REL21_NETLIST)
 	$(REL21_SUBMAKE) stitch
 	$(SIGNOFF) run $(REL21_CONFIG) --early $(REL21_FLOW)/stitched.def -j 8 --out build/signoff/rel21_early
 
+# Release 2.1 stays as released: its final DEF and netlist are held to the
+# digests of its release build.
+REL21_LAYOUT_DIGESTS := runs/layout_digests_1ghz_lp.sha256
+.PHONY: rel21-layout-digests
+rel21-layout-digests: $(REL21_NETLIST)
+	$(REL21_SUBMAKE) finish
+	@grep -v '^#' $(REL21_LAYOUT_DIGESTS) | sha256sum -c - | tee build/layout_digests_1ghz_lp.txt
+	@echo "layout digests: release 2.1 rebuilt equal to its release build" | tee -a build/layout_digests_1ghz_lp.txt
+
 REL21_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 rel21-signoff: rel21-handoff-views
+	$(MAKE) --no-print-directory rel21-layout-digests
 	$(SIGNOFF) run $(REL21_CONFIG) -j $(SIGNOFF_JOBS) $(REL21_SIGNOFF_FLAGS)
 
 release-rel21:
