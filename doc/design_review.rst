@@ -334,9 +334,10 @@ testbench.
        from the patch banks between iterations, by the plan), and the target
        stated against the cells and the tree.
      - the breakdown of release 2.0's power by unit and kind
-       (``runs/power21.rst``); sign-off ``power`` on each candidate layout
-       (ghz21a: 102.79 mW, run ``rel21_power_try1``) and in the record run
-       of release 2.1
+       (``runs/power21.rst``); sign-off ``power`` alone on ghz21a
+       (102.79 mW, run ``rel21_power_try1``) and on ghz21d (101.37 mW, run
+       ``rel21_power_d``); the record run ``rec21`` (101.4 mW against the
+       goal of 108.0 mW)
    * - P2
      - A spare scan flop with its clock tied low still has a register clock
        pin with no clock, which the timing session's setup check reports in
@@ -346,9 +347,9 @@ testbench.
        tree is built, with D, SE and SI tied, and stay off the chains. The
        specification's scan rule names the exception (sections "Test" and
        "Release 2.1").
-     - sign-off ``constrained`` and ``structure`` in the record run of
-       release 2.1; the own chain report, which lists the 144 spare flops
-       as off the chains with their reason
+     - sign-off ``constrained`` (40 of 40) and ``structure`` (7 of 7) in
+       the record run ``rec21``; the own chain report of run ``r21c``, which
+       lists the 144 spare flops as off the chains with their reason
    * - P3
      - A gated register whose gate stays closed through a reset keeps its
        value. An asynchronous reset cannot clear it instead, because no
@@ -362,7 +363,7 @@ testbench.
        the reset left out of the solve and march gates as planted faults in
        ``make rel21-proofs-faults``); the bench's reset runs in run
        ``rel21_rtl1``; the four-state reset simulation of the final netlist
-       in the own checks of the record run of release 2.1
+       in run ``r21c`` (RESET PASS)
    * - P4
      - ``u_load.beat_q`` takes ``dma_valid && ready_q`` with 15 to 21 ps to
        spare, and a gate sits 60 to 95 ps earlier on the tree, so no gate
@@ -372,5 +373,6 @@ testbench.
        enable that is low through the window, and keep their per-register
        multiplexers (``u_load.u_load_gate``, ``u_control.u_slot_gate``
        without ``desc_valid``, ``u_regs.u_request_gate``).
-     - sign-off ``slack`` in func at SS in the record run of release 2.1;
-       the port hold-buffer report on 2.1's final layout
+     - sign-off ``slack`` in the record run ``rec21`` (120 of 120, func
+       setup at SS +10.1 ps). The port hold-buffer report
+       (``make rel21-port-hold-paths``) was not run on 2.1's final layout

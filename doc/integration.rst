@@ -477,12 +477,18 @@ Release 2.1
 Release 2.1 is the 1 GHz part at lower power, with release 2.0's function,
 registers, ports, pins and outline, built anew from synthesis with the
 clocks of its idle registers and macros gated, spare cells and revision
-bits. It is a drop-in replacement for 2.0 in the same slot. It is under
-development and not signed off. The figures below come from the runs named
-with them, mostly on its current layout, ghz21d (``runs/ghz21.rst``). Its
-timing models, slack, drop and power will come from the record run of
-release 2.1, and its views will stand in ``views/1ghz_lp`` and
-``build/rel21/handoff``.
+bits. It is a drop-in replacement for 2.0 in the same slot. Its record run
+``rec21`` (``make record-rel21`` on layout ghz21d at commit ``7038bfa``)
+ended in SIGNOFF PASS with 30 checks passed. The own checks ran on the same
+layout in the clean clone ``r21c``, and two of them missed, the timing
+models (below) and the floorplan check, which reads 54.09% with the
+budgeted growth against its 54%. The views are in ``views/1ghz_lp`` and,
+with the GDS, netlist and parasitics, in ``build/rel21/handoff``.
+The release run ``rel21e`` (``make release-rel21`` in a clean clone of
+``9d53bc5`` with an empty build folder) rebuilt the layout equal to ghz21d
+and ended in SIGNOFF PASS with the release bars: 31 passed, nothing
+pending, the four planted faults caught and every figure of ``rec21`` met
+again (``runs/ghz21.rst``, section "Release run, rel21e").
 
 .. list-table::
    :header-rows: 1
@@ -490,43 +496,73 @@ release 2.1, and its views will stand in ``views/1ghz_lp`` and
    * - Item
      - Release 2.1 against 2.0
    * - Ports, pins, pin order, outline, bump alignment, M7 bands
-     - 2.0's. The comparison of 2.1's abstract with 1.0's waits for the
-       record run of release 2.1
+     - 2.0's. The abstract's outline, 648 pins and 738 pin shapes equal
+       1.0's, and no wire or via of the block lies in the reserved M7 bands
+       (run ``r21c``)
    * - Function, registers, bench cycles
      - 2.0's (run ``rel21_rtl1``, interface specification, section
-       "Release 2.1")
+       "Release 2.1"), with iteration 229 cycles and load stall 128 (run
+       ``rec21``)
    * - Clocks, modes, port budgets, constraints
      - 2.0's, from the same mode constraints
-   * - Power, tracking at TT
-     - goal 108.0 mW (2.0: 112.3 mW). The candidate layout ghz21a read
-       102.79 mW (sign-off ``power`` alone, run ``rel21_power_try1``)
-   * - Power, all-macro BIST
-     - at most 2.0's 84.8 mW, not yet measured
-   * - Leakage of the cells
-     - 38.7 uW at TT and 372 uW at SS on ghz21d (2.0: 59.0 and 482 uW),
-       SLVT 1.47% of the cells
+   * - Clock tree
+     - at SS 12,568 sinks, insertion 304.5 ps mean (290.4 to 323.6), skew
+       33.2 ps, and the ten SRAM clock pins at 318.3 to 329.8 ps (own clock
+       report, run ``r21c``). The chip balances its tree to the block's pin
+       as for 2.0, with about 22 ps more insertion at SS
    * - Slack
-     - the flow's own figures on ghz21d are +11.6 ps setup at SS and
-       +16.7 ps hold at FF, on its own extraction. Sign-off's figures wait
-       for the record run
+     - worst setup +10.1 ps at SS and hold +16.3 ps at FF over five modes
+       (sign-off, run ``rec21``; 2.0: +20.8 and +16.2 ps)
+   * - Timing models
+     - derated in every arc as in 2.0. The FF and TT models pass the model
+       check, and the five SS models miss it at one port (below)
    * - Scan
      - 16 chains of 781 or 782 flops in a new chain description, and 144
        spare flops on no chain
+   * - Power, tracking at TT
+     - 101.4 mW against the goal of 108.0 mW (2.0: 112.3 mW), of which the
+       clock draws 6.1 mW, the macros 60.6 mW and leakage 1.33 mW
+       (sign-off, run ``rec21``). The own drop run reads 102.0 mW
+   * - Power, all-macro BIST, own drop run
+     - 82.5 mW (2.0: 84.8 mW), run ``r21c``
+   * - Leakage of the cells
+     - 38.72 uW at TT and 372.44 uW at SS (2.0: 59.0 and 482 uW), SLVT
+       1.47% of the cells (run ``r21c``)
    * - Utilization
-     - 51.99% of the fixed core at placement (ghz21d)
+     - 53.8% of the fixed core, cells and macros (sign-off, run ``rec21``;
+       2.0: 53.0%)
    * - Static drop
-     - waits for the record run of release 2.1 and the own drop runs
+     - 1.53% on the worse rail at the required offset on tracking
+       (sign-off, run ``rec21``; 2.0: 1.69%). The own runs read 1.45% on
+       tracking and 1.51% on BIST there, and over the 32 offsets at worst
+       2.78% with three offsets over the limit and 2.91% with five (run
+       ``r21c``). At 1.25 times the power the block takes 1.91% of the 3%
+       budget and leaves 1.09% of VDD (7.6 mV) to the chip (section Supply
+       above)
+
+Timing models of 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The model check of run ``r21c`` failed the five SS models at
+``desc_data[47]``. Their hold check there gives a slack of -12.84 ps where
+the netlist gives +20.94 ps, 33.78 ps more pessimistic than the netlist
+against the check's allowance of 30 ps. It is the model writer's error that
+layout ghz4 of release 2.0 showed on the same port (section "Timing models
+of 2.0"), and its cause was not removed. The error is pessimistic, so it
+hides no miss, but a chip that times these models adds hold delay at
+``desc_data[47]`` that the block does not need. The FF models are at most
+17.1 ps pessimistic, and every model is at most 0.29 ps optimistic.
 
 Power of 2.1
 ~~~~~~~~~~~~
 
 Each macro's clock is gated by its own chip enable, and 15 clock gates stop
 the clocks of register groups that are idle on full-rate tracking, mostly in
-the control, load, BIST and register-port units. On ghz21a the macro views
-fell from 27.05 to 18.18 mW and those four units from 1.96 to 0.14 mW,
-while the clock tree stayed at 6.36 mW (``runs/power21.rst``, section
-"Candidate layouts"). The specification's assumed macro figures, 41.2 mW,
-are added unchanged.
+the control, load, BIST and register-port units. On ghz21d the macro views
+fell from 27.05 to 18.18 mW, the idle registers from 2.34 to 0.83 mW and
+the clock tree from 6.36 to 5.94 mW (run ``rel21_power_d``,
+``runs/power21.rst``, section "Sign-off"). The specification's assumed
+macro figures, 41.2 mW, are added unchanged.
 
 Spare cells and metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

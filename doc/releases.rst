@@ -1,15 +1,14 @@
 Releases
 ========
 
-``klt_tracker`` has three releases and a fourth under development, which
-stand side by side in this repository, each built and signed off by make
-targets of its own. Releases 1.0 and 1.1 are the 900 MHz part. Release 2.0
-is the 1 GHz part, with release 1.1's function, registers, pins and outline,
-so that the chip can place either part in the same slot. Release 2.1, under
-development, is the 1 GHz part at lower power, a drop-in replacement for
-2.0. The README's table of targets gives the
-figures of each release against the targets, and the figures below add to
-it.
+``klt_tracker`` has three releases and a fourth, 2.1, whose record run has
+passed sign-off. They stand side by side in this repository, each built and
+signed off by make targets of its own. Releases 1.0 and 1.1 are the 900 MHz
+part. Release 2.0 is the 1 GHz part, with release 1.1's function,
+registers, pins and outline, so that the chip can place either part in the
+same slot. Release 2.1 is the 1 GHz part at lower power, a drop-in
+replacement for 2.0. The README's table of targets gives the figures of
+each release against the targets, and the figures below add to it.
 
 .. list-table::
    :header-rows: 1
@@ -47,38 +46,40 @@ it.
      - RTL to GDS anew, 2.0's function with clock gates on idle registers
        and macros, spare cells and revision bits
      - RTL run ``rel21_rtl1`` (``ed433d8`` with the RTL of ``f3f096e``),
-       layouts ``ghz21a`` to ``ghz21d``
-     - under development, not signed off
+       layout ``ghz21d``, whole run ``rec21`` (``--record``, ``7038bfa``),
+       own checks ``r21c`` (clean clone, ``a71238f``)
+     - record run SIGNOFF PASS (30 passed), two own checks missed
 
 Building and sign-off
 ---------------------
 
-``make signoff`` runs the three releases in turn: release 1.0's layout to
+``make signoff`` runs the four releases in turn: release 1.0's layout to
 GDS, its own checks (scan shift, reset, TAP and BIST on the final netlist,
 the drop runs on both workloads over every bump offset, the chain, clock,
 hold-buffer, SLVT and M7 reports), its hand-off views with the timing model
 check, and its whole sign-off; then the ECO of release 1.1 on 1.0's
 database with its own checks (``make eco1-checks``), hand-off and whole
-sign-off; then release 2.0's whole sign-off and its own checks.
-``SIGNOFF_FLAGS`` gives the sign-off runs their flags, and
-``ECO1_SIGNOFF_FLAGS`` and ``REL2_SIGNOFF_FLAGS``, where set, give the
-later releases' runs flags of their own (run ``rel11`` used
-``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
+sign-off; then release 2.0's whole sign-off and its own checks, and last
+release 2.1's whole sign-off and own checks (``make rel21-signoff`` and
+``make rel21-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
+flags, and ``ECO1_SIGNOFF_FLAGS``, ``REL2_SIGNOFF_FLAGS`` and
+``REL21_SIGNOFF_FLAGS``, where set, give the later releases' runs flags of
+their own (run ``rel11`` used ``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
 ``make signoff`` with ``--release`` and with ``--record``; a record run
 renews ``runs/signoff.csv`` and is made apart from a release run. Release
 1.0 was released by ``make release`` at a commit that held no other
 release. Alone, each release is signed off with the release bars by
-``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1`` and
-``make release-rel2``. ``make timing-paths`` writes the worst paths of each
-mode.
+``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1``,
+``make release-rel2`` and ``make release-rel21``. ``make timing-paths``
+writes the worst paths of each mode.
 
 ``make test`` is the test command, and ``.ci/run`` calls it: the model's
 own checks, the unit testbenches, the top-level testbench in the event
 simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
 bench, mutants and coverage), the lock and design checks of releases 1.1,
 2.0 and 2.1, the proofs of release 2.1's RTL patches, and the flow of the
-release under development, 2.1, through placement: synthesis at 1 GHz and
-its equivalence proof, placement with the floorplan's drop run, the check
+latest release, 2.1, through placement: synthesis at 1 GHz and its
+equivalence proof, placement with the floorplan's drop run, the check
 that sign-off's feed points are the floorplan's bump sites, the floorplan
 check, the early sign-off run on the stitched, placed layout and the
 stitched netlist's equivalence. One flow through placement fits the CI
@@ -88,7 +89,12 @@ only in ``make signoff``.
 Releases 1.0 and 1.1 keep their layouts. ``make layout-digests`` holds
 their rebuilt final DEF and netlist to the digests of their release builds
 (``runs/layout_digests.sha256``) before their sign-off, and after every
-change of a shared script for release 2.0 it found both equal.
+change of a shared script for release 2.0 it found both equal. Release 2.0's
+layout is held the same way by ``make rel2-layout-digests``
+(``runs/layout_digests_1ghz.sha256``). After the shared scripts changed for
+release 2.1, a clean clone (tree ``r21d``) rebuilt 1.0, 1.1 and 2.0 equal to
+their digests at ``ed433d8`` and again at ``a4b1611``, and their sign-off
+was not run again.
 
 Release 2.1
 -----------
@@ -96,8 +102,17 @@ Release 2.1
 Release 2.1 is release 2.0's function at 1 GHz with the clocks of idle
 registers and macros gated, spare cells and revision bits, built anew from
 synthesis. It is a drop-in replacement for 2.0: function, registers, pins,
-outline and bench cycles are 2.0's. It is under development, and no whole
-sign-off has run on it.
+outline and bench cycles are 2.0's. Its record run ``rec21`` (``make
+record-rel21`` on layout ghz21d at ``7038bfa``) ended in SIGNOFF PASS with
+30 checks passed, and its figures were committed in ``9d53bc5``. The own
+checks ran in a clean clone of ``7038bfa`` (tree ``r21c``), which rebuilt
+the layout and the views equal to ghz21d's and ``views/1ghz_lp``, and two
+of them missed.
+The release run ``rel21e`` (``make release-rel21`` in a clean clone of
+``9d53bc5`` with an empty build folder) rebuilt the layout equal to ghz21d
+and ended in SIGNOFF PASS with the release bars: 31 passed, nothing
+pending, the four planted faults caught and every figure of ``rec21`` met
+again (``runs/ghz21.rst``, section "Release run, rel21e").
 
 Its design copy in ``build/rel21`` is ``rtl/`` with release 2.0's patches
 and the three of ``release21/``: ``1_macro_clock_gates.patch`` (a clock gate
@@ -111,11 +126,12 @@ switches on the spare islands, the kept revision cells and the leakage
 recovery. The clock-tree stage places each SRAM's own clock gate where the
 netlist has one, which only 2.1's has. The sign-off configuration is
 ``signoff/klt_tracker_1ghz_lp.toml``, under release 2.0's locked limits and
-with the power goal of 108.0 mW, and its views will be committed in
+with the power goal of 108.0 mW, and its views are committed in
 ``views/1ghz_lp``. The records are ``runs/ghz21.rst`` (the proofs, run
-``rel21_rtl1`` and the layouts ghz21a to ghz21d) and ``runs/power21.rst``
-(the power breakdown and each candidate's power), and the specification and
-the integration notes each have a section on 2.1.
+``rel21_rtl1``, the layouts ghz21a to ghz21d, the record run ``rec21`` and
+the own checks of run ``r21c``) and ``runs/power21.rst`` (the power
+breakdown, each candidate's power and the sign-off power), and the
+specification and the integration notes each have a section on 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +149,8 @@ the integration notes each have a section on 2.1.
      - the proofs of the RTL patches against release 2.0's modules and the
        check of the top's wiring. ``make rel21-proofs-faults`` plants a
        fault for each and expects it to fail
+   * - ``make rel21-port-hold-paths``
+     - the hold buffers on the worst setup path to each port endpoint
    * - ``make rel21-power``
      - sign-off's ``power`` check alone on the current layout, and the table
        by unit and kind
@@ -144,23 +162,89 @@ the integration notes each have a section on 2.1.
    * - ``make record-rel21``, ``make release-rel21``
      - the same with ``--record`` and with ``--release``
 
-``make signoff`` does not yet run release 2.1. The current layout is run
-ghz21d's: flow setup +11.6 ps at SS and hold +16.7 ps at FF, 1.47% SLVT,
-and the cells' leakage 38.7 uW at TT, under release 2.0's 59.0 uW. Its
-sign-off power has not been measured, and the first candidate, ghz21a, read
-102.79 mW against the goal (run ``rel21_power_try1``). Open in 2.1:
+``make signoff`` runs release 2.1 after 2.0. The layout is run ghz21d's,
+and its figures below add to the README's table.
 
-- The whole sign-off, its record and release runs, and the own checks on
-  the final layout (scan shift, four-state reset, TAP and BIST, the drop and
-  BIST power runs, the timing models) have not run.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 2.1, layout ``ghz21d``)
+     - Required
+     - Measured
+     - Source
+   * - Setup and hold, five modes, SS, TT and FF
+     - no negative slack
+     - 120 of 120 items, setup +10.1 ps at SS, hold +16.3 ps at FF
+     - sign-off ``slack``, run ``rec21``
+   * - Power on full-rate tracking at TT
+     - at most 108.0 mW
+     - 101.4 mW
+     - sign-off ``power``, run ``rec21``
+   * - Power on all-macro BIST
+     - at most 84.8 mW
+     - 82.5 mW
+     - own drop run, run ``r21c``
+   * - Leakage of the cells at TT and SS
+     - at most 59.0 and 482 uW
+     - 38.72 and 372.44 uW, SLVT 1.47% of the cells
+     - own leakage report, run ``r21c``
+   * - Hold buffers
+     - under 8% of cell area
+     - 6,120 buffers, 490.0 um2, 3.62%
+     - own script, run ``r21c``
+   * - Scan shift, reset, TAP and BIST, register-port BIST on the final
+       netlist
+     - pass
+     - pass, planted faults found at 0xA7
+     - own scripts, run ``r21c``
+   * - Final netlist against the design copy, RTL patches against 2.0
+     - equivalent, proved
+     - equivalent, all nine proofs pass
+     - equivalence checker and ``make rel21-proofs``, run ``r21c``
+   * - ``core_clk`` insertion and skew at SS
+     - reported
+     - 304.5 ps mean over 12,568 sinks, skew 33.2 ps
+     - own clock report, run ``r21c``
+   * - Utilization of the placed layout
+     - 50 to 54% (floorplan check)
+     - 51.99% placed, 54.09% with the budgeted growth (miss)
+     - own floorplan check, run ``r21c``
+   * - Abstract against 1.0's
+     - outline and every pin shape equal
+     - 648 pins, 738 shapes equal
+     - ``scripts/compare_lef.py``, run ``r21c``
+   * - Timing models against the netlist
+     - within 2 ps optimistic, 30 ps pessimistic
+     - FF and TT pass, the five SS models 33.78 ps pessimistic at
+       ``desc_data[47]`` (miss)
+     - own model check, run ``r21c``
+   * - Hold buffers on the worst setup path to each port endpoint
+     - reported
+     - not run
+     - ``make rel21-port-hold-paths``
+
+Open in 2.1:
+
+- The model check misses on the five SS models at ``desc_data[47]``
+  (33.78 ps pessimistic against 30 ps). The floorplan check reads 54.09%
+  with the budgeted growth against 54%, and the final layout stands at
+  53.8% (run ``rec21``).
+- The skew of ``core_clk`` rose from 16.9 ps in release 2.0 to 33.2 ps in
+  the own clock report and 30.2 ps in sign-off. Where it arises was not
+  traced.
 - The proofs compare ``load_controller``'s write data only in the cycles of
   their write enables and ``memory_bist``'s address stages only where a
-  read uses them, and the top has no formal proof, only the check that its
-  one change is the 15 ``scan_en`` connections.
-- Six mutants survive, four of them release 1.0's (``runs/mutants1.rst``).
-  Of the two new ones, a macro gate's test enable stuck open changes no
-  function, and why no run catches the stall gate's count term has not been
-  traced.
+  read uses them. The top has no formal proof, only the check that its one
+  change is the 15 ``scan_en`` connections.
+- Six mutants survive the bench, four of them release 1.0's
+  (``runs/mutants1.rst``). The two new ones, a macro gate's test enable
+  stuck open (mutant 20) and the stall gate without its count term (mutant
+  101), each fail a proof of ``make rel21-proofs`` (commit ``de15182``).
+  Why the bench does not catch mutant 101 was not traced.
+- The port hold-buffer report was not run on ghz21d.
+- The sign-off of releases 1.0, 1.1 and 2.0 did not run again with the
+  changed shared scripts. Their layouts were rebuilt equal to their
+  digests (tree ``r21d``).
 
 Release 2.0
 -----------

@@ -1306,13 +1306,28 @@ power is that of their own simulation, not sign-off's.
      - 84.8 mW
      - 1.53%, 1.50%
      - 2.98% (at 25, 37.5 um), six offsets over 2.4%
+   * - 2.1, tracking
+     - sign-off (``rec21``)
+     - 101.4 mW
+     - 1.53% on the worse rail
+     - not run
+   * - 2.1, tracking
+     - own run (``r21c``, layout ``ghz21d``)
+     - 102.0 mW
+     - 1.41%, 1.45%
+     - 2.78% (at 25, 37.5 um), three offsets over 2.4%
+   * - 2.1, BIST
+     - own run (``r21c``, layout ``ghz21d``)
+     - 82.5 mW
+     - 1.51%, 1.48%
+     - 2.91% (at 25, 37.5 um), five offsets over 2.4%
 
 Tracking is the heavier workload in every release. Release 1.1 moves every
 offset's worst rail by at most 0.01 points from 1.0's. In release 2.0 the
 six offsets over the limit are (12.5, 37.5), (25, 0), (25, 37.5),
 (62.5, 37.5), (75, 0) and (75, 37.5) um. At 1.25 times the power the worse
 rail on sign-off's tracking figure is 1.92% in releases 1.0 and 1.1 and
-2.11% in release 2.0, against the 3% limit. The own runs give 2.00% on
+2.11% in release 2.0 and 1.91% in release 2.1, against the 3% limit. The own runs give 2.00% on
 release 2.0's tracking, and 1.73% (1.0 and 1.1) and 1.91% (2.0) on BIST. Every figure rests on the
 macros' typical-only views and the macro figures above, so it is an
 estimate.

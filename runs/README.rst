@@ -346,7 +346,8 @@ are the sign-off command's. Area is standard-cell area without fill.
      - ``ghz21.rst``
    * - ghz21d
      - ``f3f096e`` / ``52b677b``, release 2.1's current layout
-     - final layout, leakage recovery in the ECO stage (3,936 cells to LVT)
+     - final layout, leakage recovery in the ECO stage (3,936 cells to LVT);
+       sign-off ``power`` alone (run ``rel21_power_d``): 101.37 mW
      - +11.6
      - 0
      - +16.7
@@ -354,14 +355,61 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 13,542 um2; 1.47% SLVT, 6,120 hold buffers; leakage 38.7 uW at TT
      - ``ghz21.rst``
+   * - rec21
+     - ``7038bfa``
+     - release 2.1's whole sign-off with ``--record`` on ghz21d
+       (SIGNOFF PASS, 30 passed)
+     - +10.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``ghz21.rst``
+   * - r21c
+     - ``7038bfa`` built, ``a71238f`` checked; clean clone, empty build
+       folder
+     - layout and views rebuilt equal to ghz21d's and ``views/1ghz_lp``,
+       and release 2.1's own checks: two misses (timing models, floorplan
+       check), the rest pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,120 hold buffers, 3.62%; 1.47% SLVT
+     - ``ghz21.rst``
+   * - r21d
+     - ``ed433d8`` and ``a4b1611``; clean clone, empty build folder
+     - releases 1.0, 1.1 and 2.0 rebuilt equal to their digests at both
+       commits, their sign-off not run again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz21.rst``
+   * - rel21e
+     - ``9d53bc5``, clean clone, empty build folder
+     - release 2.1 rebuilt equal to ghz21d and its whole sign-off with
+       ``--release`` (SIGNOFF PASS, 31 passed, nothing pending)
+     - +10.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``ghz21.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
 their own: ``floorplan_ir.rst``, ``reset_all.rst``, ``stitch1.rst``,
 ``mutants1.rst``, ``ir_bist1.rst`` and ``ir_offsets1.rst``. The power of
-release 2.0 by unit and kind, and of each candidate layout of release 2.1,
-is in ``power21.rst``. ``signoff.csv``
-holds the figures that run ``full5`` recorded for release 1.0, which
-``release1``'s and ``rel11``'s record checks found unchanged, and those that
-run ``rel11`` recorded for the ECO of release 1.1.
+release 2.0 by unit and kind, of each candidate layout of release 2.1 and
+of its sign-off is in ``power21.rst``. ``signoff.csv`` holds the figures
+that run ``full5`` recorded for release 1.0, which ``release1``'s and
+``rel11``'s record checks found unchanged, those that run ``rel11``
+recorded for the ECO of release 1.1, those of run ``rec20b`` for release
+2.0 and those of run ``rec21`` for release 2.1.

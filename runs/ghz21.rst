@@ -213,13 +213,13 @@ ghz21d is the current layout of release 2.1.
    * - Flow after the ECO stage, setup (SS) / hold (FF)
      - +17.9 / +16.8 ps
      - +38.9 / +16.9 ps
-     - not recorded
+     - +38.5 / +16.9 ps
      - +14.6 / +16.7 ps
      - +11.6 / +16.7 ps
    * - Hold buffers, share of cell area
      - 5,209, 3.18%
      - 5,352, 3.18%
-     - not recorded
+     - 5,358, 3.17%
      - 6,128, 3.62%
      - 6,120, 3.62%
    * - SLVT share of cells
@@ -236,7 +236,7 @@ ghz21d is the current layout of release 2.1.
      - 38.7 / 372 uW
    * - Utilization at placement
      - 51.56%
-     - not recorded
+     - 51.73%
      - not recorded
      - 51.99%
      - 51.99%
@@ -245,24 +245,161 @@ ghz21d is the current layout of release 2.1.
      - 102.79 mW (``rel21_power_try1``)
      - not run
      - not run
-     - not run
+     - 101.37 mW (``rel21_power_d``)
+
+Sign-off of ghz21d, run rec21
+-----------------------------
+
+``make record-rel21`` (``signoff run signoff/klt_tracker_1ghz_lp.toml -j 8
+--record``) on ghz21d at commit ``7038bfa``, 05:29 to 06:25, ended::
+
+  PASS  rebuilt      19 of 19 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 64 s
+  PASS  bench        17 of 17 items passed, 115 s
+  PASS  equiv        6 of 6 items passed, 538 s
+  PASS  slack        120 of 120 items passed, 1318 s
+  PASS  power        5 of 5 items passed, 1350 s
+  PASS  gatesim      24 of 24 items passed, 1469 s
+  PASS  constrained  40 of 40 items passed, 2689 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 455 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS klt_tracker_1ghz_lp: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures (commit ``9d53bc5``): setup +10.1 ps at SS, hold +16.3 ps at
+FF, 101.4 mW on tracking at TT (clock 6.1 mW, macros 60.6 mW, leakage
+1.33 mW), drop 1.53% at the required offset, utilization 53.8% of the fixed
+core, 92,902 placed cells, 13,549 um2 of cells, 79,276 synthesized cells,
+609,122 um of wire, clock skew 30.2 ps, port skew 17.2 ps, clock slew
+22.0 ps, iteration 229 cycles, load stall 128, solve 224. The power goal of
+108.0 mW is met by 6.6 mW, and 10.9 mW of release 2.0's 112.3 mW are
+recovered. The four planted faults were caught, among them the BIST result
+register's clock gate stuck open, which the bench fails. Setup has 10.7 ps
+less margin than 2.0's: the leakage recovery gave slack to LVT down to its
+12 ps floor on the flow's extraction, which sign-off reads 1.5 ps lower.
+
+Release run, rel21e
+-------------------
+
+``make release-rel21`` in a clean clone of commit ``9d53bc5`` (the record's
+rows committed) whose build folder began empty, at -j 8, 06:25 to 07:21:
+synthesis, layout and hand-off views, then the whole sign-off of
+``signoff/klt_tracker_1ghz_lp.toml`` with ``--release``. The rebuilt final
+DEF and netlist equal ghz21d's (SHA-256 ``878f84c9...`` and
+``df09b026...``, now held by ``runs/layout_digests_1ghz_lp.sha256``). It
+ended::
+
+  PASS  rebuilt      19 of 19 items passed, 4 s
+  PASS  bench        17 of 17 items passed, 138 s
+  PASS  power        5 of 5 items passed, 1142 s
+  PASS  slack        120 of 120 items passed, 1206 s
+  PASS  ir           2 of 2 items passed, 1436 s
+  PASS  gatesim      24 of 24 items passed, 1442 s
+  PASS  mutants      2 of 2 items passed, 1834 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 211 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS klt_tracker_1ghz_lp: 31 passed; not applicable: frozen, antenna, levels
+
+Nothing is pending (``tb/pending`` is empty and there is no
+``signoff/pending``), the four planted faults were caught, and every figure
+that ``rec21`` recorded was met again. Release 2.1 is signed off with this
+run. Two of its own checks miss (below), and they are listed.
+
+Own checks on ghz21d, run r21c
+------------------------------
+
+A clean clone of ``7038bfa`` with an empty build folder (tree ``r21c``)
+rebuilt the layout with ``make rel21-handoff-views``: its final DEF and
+netlist equal ghz21d's (SHA-256 ``878f84c9...`` and ``df09b026...``) and
+every view equals ``views/1ghz_lp``. ``make -k rel21-checks`` then ran at
+``a71238f`` (no layout input changed)::
+
+  REG BIST PASS (done 2,589 cycles after the write, planted fault read back at 0xA7)
+  eqcheck: Verdict: EQUIVALENT (final netlist against the design copy)
+  rel21-proofs: all nine pass
+  SCAN PASS: 16 chains, 781 to 782 flops, flushed with 0 and 1 and a pattern of 1572 bits
+  RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset
+  TAP BIST PASS (IDCODE 0x1b7ac001, a stuck bit of macro 6 found at 0xa7)
+  hold buffers 6120, 490.0 um2, share 3.62% (limit 8%)
+  PASS: SLVT under 32% of the cells (1.47%)
+  PASS: no wire or via inside the reserved M7 bands
+  macro klt_tracker: 648 pins and 738 pin shapes compared, outline and pins equal: pass
+  leakage of the cells 38.72 uW at TT, 372.44 uW at SS
+
+Two own checks missed:
+
+- The timing models. The five SS models read hold at ``desc_data[47]``
+  33.78 ps more pessimistic than the netlist (model slack -12.84 ps,
+  netlist +20.94 ps), beyond the 30 ps allowance. The five FF models and
+  the TT model pass (FF at most 17.1 ps pessimistic, every model at most
+  0.29 ps optimistic). This is the writer's pessimism that ghz4 showed on
+  ``desc_data[46]`` and ``[47]`` and that ghz5 happened not to show. A model
+  that is pessimistic in hold costs the chip hold buffers that it does not
+  need but hides no miss. The cause was not removed.
+- The floorplan check. Placement reached 51.99% of the fixed core, and
+  with the budgeted growth 54.09%, 0.09 points over the check's band of
+  2 points around 52%. The spare islands add 0.37 points. The final layout
+  stands at 53.8% (sign-off), inside the band.
+
+The clock report at SS gives ``core_clk`` insertion 290.4 to 323.6 ps (mean
+304.5) over 12,568 sinks, skew 33.2 ps and a clock-pin slew of 56.1 ps; the
+ten SRAM clock pins are reached at 318.3 to 329.8 ps. Release 2.0 had
+16.9 ps of skew. Where the added skew arises was not traced; the branches
+behind the 25 new gates are the likely place, since the tree builder
+balances gated branches against free ones only coarsely.
+
+Drop runs at 1.000 ns with the scaled macro figures::
+
+  tracking: power 102.0 mW: cells and macro views 60.8 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.45%, margin 0.95 points
+  over 32 offsets: worst 2.78% at 25.0 37.5; over the limit at 3 offsets
+  BIST: power 82.5 mW: cells and macro views 41.4 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.51%, margin 0.89 points
+  over 32 offsets: worst 2.91% at 25.0 37.5; over the limit at 5 offsets
+
+The all-macro BIST draws 82.5 mW, under release 2.0's 84.8 mW.
+
+The older releases
+------------------
+
+A clean clone (tree ``r21d``) rebuilt releases 1.0 and 1.1 (``make
+layout-digests``) and 2.0 (``make rel2-layout-digests``) from an empty build
+folder at ``ed433d8``, and again at ``a4b1611`` after the route and ECO
+stages had changed::
+
+  layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds
+  layout digests: release 2.0 rebuilt equal to its release build
+
+Their sign-off was not run again in this session. Their configurations and
+their layouts are those that runs ``r20d`` and ``rel20b`` signed off.
+
+Mutants that survive the bench
+------------------------------
+
+The two survivors that 2.1 brings each fail a proof that
+``make rel21-proofs`` runs. Mutant 20 leaves a macro gate open in every
+cycle: the SRAM wrapper proofs now also hold the gated macro to a clock
+edge only for an access (commit ``de15182``), and the mutant fails that
+assertion at step 1. Mutant 101 takes the count term out of the stall
+gate's enable: the count then keeps its value where 2.0 clears it, and the
+``convergence_controller`` proof fails at step 1. Why the bench does not
+see the second was not traced. The other four survivors are release 1.0's.
 
 Open and unchecked
 ------------------
 
-- No whole sign-off has run on a layout of 2.1, so slack, the
-  ``constrained`` and ``structure`` checks, the drop and the record figures
-  wait for the record run of release 2.1. The slack figures above are the
-  flow's own, on its own extraction.
-- Sign-off's ``power`` ran on ghz21a only. The power of ghz21d, whose
-  cells differ from ghz21a's in sizing and flavour, has not been measured.
-- The own checks of ``make rel21-checks`` (scan shift, four-state reset, TAP
-  and BIST, register-port BIST, the drop and BIST power runs, the timing
-  models, the abstract against 1.0's, the equivalence of the final netlist)
-  have not run on ghz21d.
-- The commit of the flow change (``01569b8``) notes a scratch rebuild of
-  1.0's and 2.0's layouts equal to their digests, which has no record of its
-  own, and no rebuild against the digests is recorded after ``52b677b``.
-- Why no bench run catches mutant 101 was not traced.
-- The port hold-buffer report has no target for release 2.1 and has not run
-  on its layouts.
+- The timing-model check misses on the five SS models at ``desc_data[47]``
+  (33.78 ps pessimistic against 30 ps), and the floorplan check reads
+  54.09% with the budgeted growth against 54%.
+- ``core_clk`` skew rose from 16.9 to 33.2 ps (own report) and 30.2 ps
+  (sign-off), not traced.
+- The proofs compare ``load_controller``'s write data only in the cycles of
+  their write enables and ``memory_bist``'s address stages only where a
+  read uses them, and the top has no formal proof, only the check of its
+  15 new connections.
+- Why the bench does not catch mutant 101 was not traced.
+- The port hold-buffer report (``make rel21-port-hold-paths``) was not run
+  on ghz21d.
+- Sign-off of releases 1.0, 1.1 and 2.0 did not run again with the changed
+  shared scripts; their layouts were rebuilt equal to their digests.

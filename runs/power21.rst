@@ -3,9 +3,10 @@ Release 2.1: power of the 1 GHz part
 
 Release 2.0 draws 112.3 mW on full-rate tracking at TT (sign-off's
 ``power`` check, run ``rec20b``). Release 2.1 is the same part with that
-power recovered where no cycle of behaviour changes. This record holds the
-breakdown that the changes are chosen from, and each candidate layout's
-power against it.
+power recovered where no cycle of behaviour changes, and its final layout,
+ghz21d, draws 101.4 mW in the record run ``rec21``. This record holds the
+breakdown that the changes are chosen from, each candidate layout's
+power against it, and the sign-off power of the final layout.
 
 Breakdown of release 2.0
 ------------------------
@@ -156,9 +157,100 @@ their idle clock pins drew in release 2.0. The warp generator saved
 0.22 mW on its parameter and row registers. The clock tree's row did not
 move, and the logic rose by 1.00 mW, for a cause that was not traced.
 
-Sign-off's ``power`` has not run on layouts ghz21b to ghz21d.
+Sign-off's ``power`` did not run on layouts ghz21b and ghz21c. It ran on
+ghz21d alone (run ``rel21_power_d``) and in the record run ``rec21``, as
+the next section gives.
 
 Sign-off
 --------
 
-The power of the record run and the release run of release 2.1 follows here.
+Layout ghz21d is release 2.1's final layout. Sign-off's ``power`` check
+alone read 101.37 mW on full-rate tracking at TT (run ``rel21_power_d``).
+The record run ``rec21`` (``make record-rel21`` at commit ``7038bfa``,
+SIGNOFF PASS, figures committed in ``9d53bc5``) read the same 101.4 mW on
+that layout, of which the clock draws 6.1 mW, the macros 60.6 mW and
+leakage 1.33 mW. The goal of 108.0 mW is met by 6.6 mW, and 10.9 mW of
+release 2.0's 112.3 mW are recovered.
+The release run ``rel21e`` (``make release-rel21`` in a clean clone of
+``9d53bc5`` with an empty build folder) rebuilt the layout equal to ghz21d
+and ended in SIGNOFF PASS with the release bars: 31 passed, nothing
+pending, the four planted faults caught and every figure of ``rec21`` met
+again (``runs/ghz21.rst``, section "Release run, rel21e").
+
+The table by unit and kind of run ``rel21_power_d``, with ghz21d's final
+netlist, ends::
+
+  make rel21-power-table POWER_RUN=build/signoff/rel21_power_d
+
+  total                     5.942          0.153          0.833         13.893         19.363          0.513         18.180          1.331    60.209      12891   2731
+  cells, tree and macro views 60.21 mW; assumed macro figures 41.20 mW; sum 101.41 mW
+
+By kind, against release 2.0 (run ``rec20b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - 2.0, ``rec20b`` (mW)
+     - ghz21d, ``rel21_power_d`` (mW)
+     - Change (mW)
+   * - Clock tree
+     - 6.36
+     - 5.94
+     - -0.42
+   * - Clock gates
+     - 0.026
+     - 0.153
+     - +0.13
+   * - Idle registers
+     - 2.34
+     - 0.83
+     - -1.51
+   * - Registers
+     - 14.35
+     - 13.89
+     - -0.45
+   * - Logic
+     - 19.18
+     - 19.36
+     - +0.19
+   * - Hold buffers
+     - 0.49
+     - 0.51
+     - +0.02
+   * - Macro views
+     - 27.05
+     - 18.18
+     - -8.87
+   * - Leakage
+     - 1.35
+     - 1.33
+     - -0.02
+   * - Cells, tree and macro views
+     - 71.13
+     - 60.21
+     - -10.92
+   * - Total, with the assumed macro figures
+     - 112.33
+     - 101.41
+     - -10.92
+
+The eight kinds add up to the row of cells, tree and macro views. The total
+reads 0.04 mW above sign-off's figure of the same run.
+
+The macro clock gates saved 8.87 mW of the macro views, as on ghz21a. Each
+patch bank now draws 1.90 to 1.99 mW in its view and the two template
+macros 1.38 and 1.22 mW, where each drew about 2.70 mW in release 2.0. The
+register gates took 1.51 mW off the idle registers. Of the 0.83 mW left,
+0.55 mW are in the lanes, the accumulator and the solver, which have no new
+gates, and 0.175 mW in the 144 spare flops (row ``(top)``), whose clock
+pins are on ``core_clk``. The toggling registers fell by 0.45 mW, mostly
+in the control unit (0.23 mW) and the warp generator (0.17 mW). The new
+gates draw 0.13 mW, of which the ten macro gates take 0.12 mW. The clock
+tree fell by 0.42 mW, where ghz21a's did not move, and the logic rose by
+0.19 mW, against 1.00 mW on ghz21a. Neither change was traced. The leakage
+row is mostly the macros' 0.129 mW each, and the cells' part fell from
+59.0 to 38.7 uW (leakage report of run ``r21c``).
+
+The own drop runs of run ``r21c`` read 102.0 mW on full-rate tracking and
+82.5 mW on all-macro BIST, under release 2.0's 84.8 mW.
