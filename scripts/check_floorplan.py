@@ -110,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, nargs="+", help="shared settings, then a release's own")
+    parser.add_argument("--listed", help="misses that a release lists, one a line: the fault, a tab, the reason")
     args = parser.parse_args()
 
     try:
@@ -287,9 +288,27 @@ def main():
                 check.fail(f"net {statement.split()[1]} is routed on {layer}")
                 break
 
-    if check.faults:
-        print(f"check_floorplan: {len(check.faults)} faults")
+    # A miss that the release lists, with the very figure, is reported and
+    # does not stop the flow; any other fault does.
+    listed = {}
+    if args.listed:
+        for line in open(args.listed):
+            if line.strip() and not line.startswith("#"):
+                fault, _, reason = line.rstrip("\n").partition("\t")
+                if not reason.strip():
+                    print(f"FAIL cannot run: listed miss without a reason in {args.listed}: {fault}")
+                    return 2
+                listed[fault] = reason.strip()
+    unlisted = [fault for fault in check.faults if fault not in listed]
+    for fault in check.faults:
+        if fault in listed:
+            print(f"MISS {fault}: listed in {args.listed}: {listed[fault]}")
+    if unlisted:
+        print(f"check_floorplan: {len(check.faults)} faults, {len(unlisted)} not listed")
         return 1
+    if check.faults:
+        print(f"check_floorplan: {len(check.faults)} faults, each a listed miss")
+        return 0
     print("check_floorplan: passed")
     return 0
 
