@@ -375,8 +375,14 @@ stages had changed::
   layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds
   layout digests: release 2.0 rebuilt equal to its release build
 
-Their sign-off was not run again in this session. Their configurations and
-their layouts are those that runs ``r20d`` and ``rel20b`` signed off.
+Release 2.0's whole sign-off then ran again in that tree at ``9374d9f``
+(``make rel2-signoff``, which checks the digests first, 07:22 to 08:32)::
+
+  layout digests: release 2.0 rebuilt equal to its release build
+  SIGNOFF PASS klt_tracker_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+The sign-off of releases 1.0 and 1.1 was not run again in this session.
+Their configurations and layouts are those that run ``r20d`` signed off.
 
 Mutants that survive the bench
 ------------------------------
@@ -405,5 +411,6 @@ Open and unchecked
 - Why the bench does not catch mutant 101 was not traced.
 - The port hold-buffer report (``make rel21-port-hold-paths``) was not run
   on ghz21d.
-- Sign-off of releases 1.0, 1.1 and 2.0 did not run again with the changed
-  shared scripts; their layouts were rebuilt equal to their digests.
+- Sign-off of releases 1.0 and 1.1 did not run again with the changed
+  shared scripts; their layouts were rebuilt equal to their digests, and
+  2.0's sign-off passed again (tree ``r21d``).
