@@ -93,8 +93,9 @@ change of a shared script for release 2.0 it found both equal. Release 2.0's
 layout is held the same way by ``make rel2-layout-digests``
 (``runs/layout_digests_1ghz.sha256``). After the shared scripts changed for
 release 2.1, a clean clone (tree ``r21d``) rebuilt 1.0, 1.1 and 2.0 equal to
-their digests at ``ed433d8`` and again at ``a4b1611``, and their sign-off
-was not run again.
+their digests at ``ed433d8`` and again at ``a4b1611``. Release 2.0's whole
+sign-off passed again there at ``9374d9f``; that of 1.0 and 1.1 was not run
+again.
 
 Release 2.1
 -----------
@@ -242,9 +243,9 @@ Open in 2.1:
   101), each fail a proof of ``make rel21-proofs`` (commit ``de15182``).
   Why the bench does not catch mutant 101 was not traced.
 - The port hold-buffer report was not run on ghz21d.
-- The sign-off of releases 1.0, 1.1 and 2.0 did not run again with the
-  changed shared scripts. Their layouts were rebuilt equal to their
-  digests (tree ``r21d``).
+- The sign-off of releases 1.0 and 1.1 did not run again with the changed
+  shared scripts. Their layouts were rebuilt equal to their digests, and
+  2.0's sign-off passed again (tree ``r21d``).
 
 Release 2.0
 -----------

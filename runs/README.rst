@@ -382,7 +382,8 @@ are the sign-off command's. Area is standard-cell area without fill.
    * - r21d
      - ``ed433d8`` and ``a4b1611``; clean clone, empty build folder
      - releases 1.0, 1.1 and 2.0 rebuilt equal to their digests at both
-       commits, their sign-off not run again
+       commits; 2.0's whole sign-off at ``9374d9f`` (SIGNOFF PASS, 31
+       passed); 1.0's and 1.1's sign-off not run again
      - 
      - 
      - 
