@@ -26,7 +26,7 @@ REL2_VIEWS := views/1ghz
 REL2_LAYOUT := $(addprefix $(REL2_FLOW)/,final.odb final.def final.v final.spef final.gds)
 
 .PHONY: rel2-sources rel2-synth rel2-ci-flow rel2-place rel2-stitch rel2-layout rel2-views rel2-checks rel2-checks-rest rel2-handoff rel2-ir \
-  rel2-timing-paths rel2-port-hold-paths rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-proofs rel2-rtl-1111 rel2-lock rel2-early rel2-design-bench rel2-signoff \
+  rel2-timing-paths rel2-port-hold-paths rel2-clock-branches rel2-picture rel2-views-commit rel2-handoff-views rel2-leakage rel2-model-probe rel2-proofs rel2-rtl-1111 rel2-lock rel2-early rel2-design-bench rel2-signoff \
   release-rel2 record-rel2 rel2-scan-shift-sim
 
 rel2-sources: $(REL2_DESIGN)
@@ -88,6 +88,10 @@ rel2-timing-paths: $(REL2_NETLIST)
 
 rel2-port-hold-paths: $(REL2_NETLIST)
 	$(REL2_SUBMAKE) port-hold-paths
+
+# clock arrival by gated branch, and hold from the descriptor ports, at SS
+rel2-clock-branches: $(REL2_NETLIST)
+	$(REL2_SUBMAKE) clock-branches
 
 # static drop on both workloads at every offset of the bump array
 rel2-ir: $(REL2_NETLIST) $(REL2_DESIGN)

@@ -29,7 +29,7 @@ REL21_FLOORPLAN_LISTED := runs/listed_misses_1ghz_lp.txt
 
 .PHONY: rel21-sources rel21-synth rel21-ci-flow rel21-place rel21-stitch rel21-cts rel21-route rel21-layout rel21-handoff \
   rel21-handoff-views rel21-views-commit rel21-checks rel21-checks-rest rel21-ir rel21-timing-paths rel21-picture \
-  rel21-leakage rel21-port-hold-paths rel21-lock rel21-early rel21-design-bench rel21-rtl rel21-power rel21-signoff release-rel21 record-rel21 \
+  rel21-leakage rel21-port-hold-paths rel21-clock-branches rel21-lock rel21-early rel21-design-bench rel21-rtl rel21-power rel21-signoff release-rel21 record-rel21 \
   rel21-scan-shift-sim rel21-power-table
 
 rel21-sources: $(REL21_DESIGN)
@@ -95,6 +95,10 @@ rel21-timing-paths: $(REL21_NETLIST)
 # hold buffers on the setup paths from the ports, on sign-off's parasitics
 rel21-port-hold-paths: $(REL21_NETLIST)
 	$(REL21_SUBMAKE) port-hold-paths
+
+# clock arrival by gated branch, and hold from the descriptor ports, at SS
+rel21-clock-branches: $(REL21_NETLIST)
+	$(REL21_SUBMAKE) clock-branches
 
 # static drop on both workloads at every offset of the bump array
 rel21-ir: $(REL21_NETLIST) $(REL21_DESIGN)

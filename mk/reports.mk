@@ -68,3 +68,22 @@ $(PORT_HOLD_REPORT): scripts/port_hold_paths.tcl flow/common.tcl flow/settings.t
 	  PORT_HOLD_THREADS=$(PORT_HOLD_THREADS) $(PNR) scripts/port_hold_paths.tcl > $@.log 2>&1 \
 	  || { tail -n 5 $@.log; rm -f $@; exit 1; }
 	@cat $@
+
+# late core_clk arrival at every clock pin of the final layout at SS, by the
+# clock gate nearest above it, with the earliest and latest registers, and
+# the hold paths from CLOCK_BRANCH_PORTS to each register they reach. The
+# session reads sign-off's SS parasitics, which must be of this layout.
+CLOCK_BRANCH_PORTS ?= desc_data[46] desc_data[47]
+CLOCK_BRANCH_THREADS ?= 2
+CLOCK_BRANCH_REPORT = $(REPORTS_BUILD)/clock_branches.txt
+
+.PHONY: clock-branches
+clock-branches: $(CLOCK_BRANCH_REPORT)
+
+$(CLOCK_BRANCH_REPORT): scripts/clock_branches.tcl flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+  $(wildcard $(dir $(FLOW_SDC))*.sdc) $(FLOW_BUILD)/final.odb $(wildcard $(SIGNOFF_RUN)/report.json)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) CLOCK_BRANCH_REPORT=$@ CLOCK_BRANCH_SIGNOFF=$(SIGNOFF_RUN) CLOCK_BRANCH_PORTS="$(CLOCK_BRANCH_PORTS)" \
+	  CLOCK_BRANCH_THREADS=$(CLOCK_BRANCH_THREADS) $(PNR) scripts/clock_branches.tcl > $@.log 2>&1 \
+	  || { tail -n 5 $@.log; rm -f $@; exit 1; }
+	@sed -n '3p;/^registers alone/p' $@
