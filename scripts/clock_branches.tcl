@@ -142,6 +142,13 @@ set registers [lsort -real -index 0 [lsearch -all -inline -not -glob -index 2 $s
 puts $stream ""
 puts $stream [format "registers alone: %d, first %.1f, last %.1f, spread %.1f ps" [llength $registers] \
   [lindex $registers 0 0] [lindex $registers end 0] [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]]
+set count [llength $registers]
+set marks {}
+foreach fraction {0.001 0.01 0.05 0.5 0.95 0.99 0.999} {
+  set index [expr {min($count - 1, int($fraction * $count))}]
+  lappend marks [format "%s%% %.1f" [expr {$fraction * 100}] [lindex $registers $index 0]]
+}
+puts $stream "registers by share of the count: [join $marks {, }]"
 puts $stream "earliest registers"
 foreach sink [lrange $registers 0 9] {
   puts $stream [format "  %8.1f  %-50s %s" {*}$sink]
