@@ -221,8 +221,9 @@ and its figures below add to the README's table.
      - own model check, run ``r21c``
    * - Hold buffers on the worst setup path to each port endpoint
      - reported
-     - not run
-     - ``make rel21-port-hold-paths``
+     - 288 of 297 DMA paths, 37 of 575 descriptor paths, 8 of 16
+       ``dma_tag`` paths; worst with them +10.1 ps
+     - ``make rel21-port-hold-paths``, run ``porthold21``
 
 Open in 2.1:
 
@@ -231,8 +232,11 @@ Open in 2.1:
   with the budgeted growth against 54%, and the final layout stands at
   53.8% (run ``rec21``).
 - The skew of ``core_clk`` rose from 16.9 ps in release 2.0 to 33.2 ps in
-  the own clock report and 30.2 ps in sign-off. Where it arises was not
-  traced.
+  the own clock report and 30.2 ps in sign-off. Run ``clkbr21`` (``make
+  rel21-clock-branches``) finds the whole tree 21.5 ps later at the median,
+  the bulk of the registers spread as in 2.0, an early branch behind the
+  result gate and a late corner of the ungated tree (``u_lane0`` stage 3, a
+  spare island). Why that corner is late was not traced.
 - The proofs compare ``load_controller``'s write data only in the cycles of
   their write enables and ``memory_bist``'s address stages only where a
   read uses them. The top has no formal proof, only the check that its one
@@ -242,7 +246,10 @@ Open in 2.1:
   stuck open (mutant 20) and the stall gate without its count term (mutant
   101), each fail a proof of ``make rel21-proofs`` (commit ``de15182``).
   Why the bench does not catch mutant 101 was not traced.
-- The port hold-buffer report was not run on ghz21d.
+- The port hold-buffer report on ghz21d (run ``porthold21``) agrees with
+  sign-off's setup (+10.1 ps) and finds 288 DMA paths with hold buffers
+  (2.0: 262); the mode's worst setup path is one of them. Which change of
+  the tree called for the added ones was not traced.
 - The sign-off of releases 1.0 and 1.1 did not run again with the changed
   shared scripts. Their layouts were rebuilt equal to their digests, and
   2.0's sign-off passed again (tree ``r21d``).

@@ -402,6 +402,31 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 13,549 um2
      - ``ghz21.rst``
+   * - clkbr21
+     - ``444a952`` on ghz21d and ghz5
+     - clock arrival by gated branch at SS on sign-off's parasitics: 2.1's
+       registers 289.4 to 319.9 ps (median 302.0), 2.0's 266.6 to 289.2 ps
+       (median 280.5); early tail the result gate's branch, late tail
+       ``u_lane0`` stage 3 and a spare island
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz21.rst``
+   * - porthold21
+     - ``444a952`` on ghz21d
+     - port hold-buffer report on rec21's SS parasitics and reference
+       registers: func setup +10.1 ps (sign-off's +10.1 ps), 288 DMA paths
+       with hold buffers (2.0: 262)
+     - +10.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz21.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST

@@ -349,9 +349,7 @@ Two own checks missed:
 The clock report at SS gives ``core_clk`` insertion 290.4 to 323.6 ps (mean
 304.5) over 12,568 sinks, skew 33.2 ps and a clock-pin slew of 56.1 ps; the
 ten SRAM clock pins are reached at 318.3 to 329.8 ps. Release 2.0 had
-16.9 ps of skew. Where the added skew arises was not traced; the branches
-behind the 25 new gates are the likely place, since the tree builder
-balances gated branches against free ones only coarsely.
+16.9 ps of skew. Run ``clkbr21`` below shows where the added skew arises.
 
 Drop runs at 1.000 ns with the scaled macro figures::
 
@@ -363,6 +361,64 @@ Drop runs at 1.000 ns with the scaled macro figures::
   over 32 offsets: worst 2.91% at 25.0 37.5; over the limit at 5 offsets
 
 The all-macro BIST draws 82.5 mW, under release 2.0's 84.8 mW.
+
+Clock branches and port hold paths of ghz21d, runs clkbr21 and porthold21
+-------------------------------------------------------------------------
+
+Both ran in the working tree on ghz21d's final database with sign-off's SS
+parasitics of run ``rec21`` (2.0's with those of ``rec20b`` on ghz5), at
+``444a952``: ``make rel21-clock-branches`` and ``make rel2-clock-branches``
+(``scripts/clock_branches.tcl``), and ``make rel21-port-hold-paths``.
+
+Late ``core_clk`` arrival at the register clock pins at SS, ps::
+
+  release  registers  first  0.1%   1%    5%    50%   95%   99%   99.9%  last
+  2.0      12426      266.6  274.5  275.5 276.2 280.5 286.0 287.9 288.9  289.2
+  2.1      12571      289.4  292.9  294.2 296.9 302.0 308.6 313.7 317.0  319.9
+
+The tree of 2.1 reaches its registers 21.5 ps later (median), and the bulk
+of them (5% to 95%) spreads 11.7 ps against 9.8 ps in 2.0. The skew grew in
+the tails:
+
+- Early: the 129 result registers ``u_control.res_data_q`` behind the new
+  result gate (``u_control.u_result_gate``) are reached at 289.4 to
+  300.3 ps, up to 13 ps before the median; the gate sits high in the tree
+  and its branch is short. In 2.0 the earliest registers (besides two lockup
+  latches at 266.6 ps) were ungated ones at 274.3 ps.
+- Late: ungated stage-3 registers of ``u_lane0`` (``s3_c00`` to ``s3_c11``)
+  at 318 to 319 ps and the two spare flops of island ``spare_load_0`` at
+  319.9 ps. The other 80 gated branches have means between 294.8 and
+  309 ps, inside the bulk.
+- The ten SRAM clock pins, each now behind its own macro gate
+  (``ICGx8DC``), are reached at 314.8 to 327.0 ps (2.0: 285.8 to 297.1 ps,
+  on the ungated tree), 13 to 25 ps after the registers' median, where
+  2.0's were 5 to 17 ps after.
+
+So the new gates did not spread the gated branches against each other;
+they delayed the whole tree and left one early branch (the result gate)
+and a late corner of the ungated tree. Sign-off's skew at port registers,
+30.2 ps, passed. Why the lane-0 stage-3 registers are late was not traced.
+
+The hold paths from ``desc_data[46]`` and ``[47]`` reach two registers each
+(``u_control.ty_q``), whose required times differ by 0.3 and 0.1 ps. The
+pairing of a port's fastest path with its latest register, which the model
+check's allowance is for, accounts for 0.32 ps and 0 ps of the model's
+33.78 ps hold pessimism at ``desc_data[47]``; the rest is the writer's, as
+on ghz4.
+
+The port hold-buffer report, on sign-off's reference registers (worst
+setup slack of the mode +10.1 ps, sign-off's +10.1 ps)::
+
+  dma            297 paths,   288 with hold buffers (at most 4), worst with them +10.1 ps at u_load.beat_q[45]$_DFFE_PP_/D, worst without +33.6 ps
+  descriptors    575 paths,    37 with hold buffers (at most 2), worst with them +74.4 ps at u_control.ox_q[26]$_DFFE_PP_/D, worst without +16.3 ps
+  dma_tag         16 paths,     8 with hold buffers (at most 1), worst with them +13.7 ps at u_load.count_q[8]$_DFFE_PP_/D, worst without +33.6 ps
+
+On 2.0 (run ``porthold1``) 262 DMA paths had hold buffers, worst +21.0 ps,
+and one ``dma_tag`` path. In 2.1 the mode's worst setup path is a DMA input
+path with hold buffers (``u_load.beat_q[45]``), and 26 more DMA paths and
+seven more ``dma_tag`` paths carry them. The paths with hold buffers have
+the least setup slack (+10.1 ps against +33.6 ps for the worst without).
+Which change of the tree called for the added hold buffers was not traced.
 
 The older releases
 ------------------
@@ -403,14 +459,14 @@ Open and unchecked
   (33.78 ps pessimistic against 30 ps), and the floorplan check reads
   54.09% with the budgeted growth against 54%.
 - ``core_clk`` skew rose from 16.9 to 33.2 ps (own report) and 30.2 ps
-  (sign-off), not traced.
+  (sign-off); run ``clkbr21`` places it in the result gate's early branch
+  and a late corner of the ungated tree, but why the lane-0 stage-3
+  registers are late was not traced.
 - The proofs compare ``load_controller``'s write data only in the cycles of
   their write enables and ``memory_bist``'s address stages only where a
   read uses them, and the top has no formal proof, only the check of its
   15 new connections.
 - Why the bench does not catch mutant 101 was not traced.
-- The port hold-buffer report (``make rel21-port-hold-paths``) was not run
-  on ghz21d.
 - Sign-off of releases 1.0 and 1.1 did not run again with the changed
   shared scripts; their layouts were rebuilt equal to their digests, and
   2.0's sign-off passed again (tree ``r21d``).
