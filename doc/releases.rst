@@ -245,7 +245,9 @@ Open in 2.1:
   (``runs/mutants1.rst``). The two new ones, a macro gate's test enable
   stuck open (mutant 20) and the stall gate without its count term (mutant
   101), each fail a proof of ``make rel21-proofs`` (commit ``de15182``).
-  Why the bench does not catch mutant 101 was not traced.
+  The bench checks ``STALL_MAX`` only from below (at least 128 cycles),
+  and mutant 101, which carries a window's count into the next, can only
+  raise it (read against the bench, not simulated).
 - The port hold-buffer report on ghz21d (run ``porthold21``) agrees with
   sign-off's setup (+10.1 ps) and finds 288 DMA paths with hold buffers
   (2.0: 262); the mode's worst setup path is one of them. Which change of

@@ -449,8 +449,13 @@ cycle: the SRAM wrapper proofs now also hold the gated macro to a clock
 edge only for an access (commit ``de15182``), and the mutant fails that
 assertion at step 1. Mutant 101 takes the count term out of the stall
 gate's enable: the count then keeps its value where 2.0 clears it, and the
-``convergence_controller`` proof fails at step 1. Why the bench does not
-see the second was not traced. The other four survivors are release 1.0's.
+``convergence_controller`` proof fails at step 1. Read against the bench
+(not simulated): once a stall window closes, the mutant keeps the window's
+count, and the next window counts on from it, so ``STALL_MAX`` can only read
+higher than the design's. The bench checks ``STALL_MAX`` after a load during
+sampling only from below (at least 128 cycles) and expects 0 only where no
+stall cycle occurs, where the mutant's count stays 0 too; no bench check
+bounds it from above. The other four survivors are release 1.0's.
 
 Open and unchecked
 ------------------
@@ -466,7 +471,9 @@ Open and unchecked
   their write enables and ``memory_bist``'s address stages only where a
   read uses them, and the top has no formal proof, only the check of its
   15 new connections.
-- Why the bench does not catch mutant 101 was not traced.
+- The bench bounds ``STALL_MAX`` only from below, so mutant 101, which can
+  only raise it, survives the bench (read, not simulated); the proof
+  catches it.
 - Sign-off of releases 1.0 and 1.1 did not run again with the changed
   shared scripts; their layouts were rebuilt equal to their digests, and
   2.0's sign-off passed again (tree ``r21d``).
