@@ -236,7 +236,8 @@ Open in 2.1:
   rel21-clock-branches``) finds the whole tree 21.5 ps later at the median,
   the bulk of the registers spread as in 2.0, an early branch behind the
   result gate and a late corner of the ungated tree (``u_lane0`` stage 3, a
-  spare island). Why that corner is late was not traced.
+  spare island), whose leaf branch runs through two ``BUFx4`` in a row.
+  Why the tree builder sized it so was not traced.
 - The proofs compare ``load_controller``'s write data only in the cycles of
   their write enables and ``memory_bist``'s address stages only where a
   read uses them. The top has no formal proof, only the check that its one

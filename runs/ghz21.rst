@@ -397,7 +397,14 @@ the tails:
 So the new gates did not spread the gated branches against each other;
 they delayed the whole tree and left one early branch (the result gate)
 and a late corner of the ungated tree. Sign-off's skew at port registers,
-30.2 ps, passed. Why the lane-0 stage-3 registers are late was not traced.
+30.2 ps, passed. The buffer chains above three registers, read from the
+final database (a one-off query, not a committed script), show where the
+late corner comes from. Each has ten stages from the ``core_clk`` port at
+(121, 3) um. ``u_lane0.s3_c00[11]`` at (41, 119) and the spare flop at
+(18, 121) hang on one leaf branch in the north-west that runs through two
+``BUFx4`` in a row, where the same stages above ``u_lane1.s3_c00[11]`` at
+(180, 108) and ``u_accum.entry[24].lane_sum[10]`` at (135, 153) are
+``BUFx8``. Why the tree builder sized that branch weaker was not traced.
 
 The hold paths from ``desc_data[46]`` and ``[47]`` reach two registers each
 (``u_control.ty_q``), whose required times differ by 0.3 and 0.1 ps. The
@@ -465,8 +472,8 @@ Open and unchecked
   54.09% with the budgeted growth against 54%.
 - ``core_clk`` skew rose from 16.9 to 33.2 ps (own report) and 30.2 ps
   (sign-off); run ``clkbr21`` places it in the result gate's early branch
-  and a late corner of the ungated tree, but why the lane-0 stage-3
-  registers are late was not traced.
+  and a late north-west leaf branch of the ungated tree, built with two
+  ``BUFx4`` in a row; why the tree builder sized it so was not traced.
 - The proofs compare ``load_controller``'s write data only in the cycles of
   their write enables and ``memory_bist``'s address stages only where a
   read uses them, and the top has no formal proof, only the check of its
