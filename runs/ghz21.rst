@@ -399,7 +399,7 @@ they delayed the whole tree and left one early branch (the result gate)
 and a late corner of the ungated tree. Sign-off's skew at port registers,
 30.2 ps, passed. The buffer chains above three registers, read from the
 final database (a one-off query, not a committed script), show where the
-late corner comes from. Each has ten stages from the ``core_clk`` port at
+late corner comes from. Each has nine buffers below the ``core_clk`` port at
 (121, 3) um. ``u_lane0.s3_c00[11]`` at (41, 119) and the spare flop at
 (18, 121) hang on one leaf branch in the north-west that runs through two
 ``BUFx4`` in a row, where the same stages above ``u_lane1.s3_c00[11]`` at
