@@ -22,16 +22,16 @@ each release against the targets, and the figures below add to it.
      - 900 MHz
      - RTL to GDS
      - ``release1`` (``make release``, ``1018a94``); rebuilt equal and
-       SIGNOFF PASS again in ``r20a`` (``436d851``) and ``r20d``
-       (``9bab8e3``)
+       SIGNOFF PASS again in ``r20a`` (``436d851``), ``r20d``
+       (``9bab8e3``) and ``r21d`` (``5db189e``)
      - released, SIGNOFF PASS with the release bars
    * - 1.1
      - 900 MHz
      - functional ECO (memory test from the register port) on 1.0's routed
        database
      - ``rel11`` (``3cfb47c``), ``release11`` (``make release-eco1``,
-       ``d9776f8``); rebuilt equal and SIGNOFF PASS again in ``r20a`` and
-       ``r20d``
+       ``d9776f8``); rebuilt equal and SIGNOFF PASS again in ``r20a``,
+       ``r20d`` and ``r21d`` (``5db189e``)
      - released, SIGNOFF PASS with the release bars
    * - 2.0
      - 1 GHz
@@ -94,8 +94,9 @@ layout is held the same way by ``make rel2-layout-digests``
 (``runs/layout_digests_1ghz.sha256``). After the shared scripts changed for
 release 2.1, a clean clone (tree ``r21d``) rebuilt 1.0, 1.1 and 2.0 equal to
 their digests at ``ed433d8`` and again at ``a4b1611``. Release 2.0's whole
-sign-off passed again there at ``9374d9f``; that of 1.0 and 1.1 was not run
-again.
+sign-off passed again there at ``9374d9f``, and at ``5db189e`` so did the
+whole sign-off of 1.0 (``make signoff-rel1``, own checks first) and of 1.1
+(``make signoff-eco1``), the layouts equal to their digests.
 
 Release 2.1
 -----------
@@ -253,9 +254,6 @@ Open in 2.1:
   sign-off's setup (+10.1 ps) and finds 288 DMA paths with hold buffers
   (2.0: 262); the mode's worst setup path is one of them. Which change of
   the tree called for the added ones was not traced.
-- The sign-off of releases 1.0 and 1.1 did not run again with the changed
-  shared scripts. Their layouts were rebuilt equal to their digests, and
-  2.0's sign-off passed again (tree ``r21d``).
 
 Release 2.0
 -----------

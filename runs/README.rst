@@ -380,10 +380,14 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 6,120 hold buffers, 3.62%; 1.47% SLVT
      - ``ghz21.rst``
    * - r21d
-     - ``ed433d8`` and ``a4b1611``; clean clone, empty build folder
-     - releases 1.0, 1.1 and 2.0 rebuilt equal to their digests at both
-       commits; 2.0's whole sign-off at ``9374d9f`` (SIGNOFF PASS, 31
-       passed); 1.0's and 1.1's sign-off not run again
+     - ``ed433d8``, ``a4b1611``, ``9374d9f`` and ``5db189e``; clean clone,
+       empty build folder at the first
+     - releases 1.0, 1.1 and 2.0 rebuilt equal to their digests at the
+       first two commits; 2.0's whole sign-off at ``9374d9f`` (SIGNOFF
+       PASS, 31 passed); at ``5db189e`` ``make signoff-rel1`` (own checks,
+       SIGNOFF PASS, 31 passed, +32.9 / +11.0 ps, 100.3 mW) and ``make
+       signoff-eco1`` (own checks, SIGNOFF PASS, 32 passed, +33.5 / +11.2
+       ps, 100.5 mW), no stage rebuilt
      - 
      - 
      - 

@@ -444,8 +444,34 @@ Release 2.0's whole sign-off then ran again in that tree at ``9374d9f``
   layout digests: release 2.0 rebuilt equal to its release build
   SIGNOFF PASS klt_tracker_1ghz: 31 passed; not applicable: frozen, antenna, levels
 
-The sign-off of releases 1.0 and 1.1 was not run again in this session.
-Their configurations and layouts are those that run ``r20d`` signed off.
+The same tree, brought to ``5db189e`` by a pull (no local change), then
+ran the whole sign-off of 1.0 and of 1.1, one after the other: ``make
+signoff-rel1 SIGNOFF_JOBS=8`` (08:52 to 10:34: 1.0's own checks, the layout
+digests, sign-off) and ``make signoff-eco1 SIGNOFF_JOBS=8`` (10:34 to
+12:05: the digests, the ECO's own checks and hand-off, sign-off). No layout
+stage ran again; the GDS of both was streamed anew, as this tree had not
+made them. Excerpts::
+
+  SCAN PASS: 16 chains, 775 to 776 flops, flushed with 0 and 1 and a pattern of 1560 bits    (1.0)
+  RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset          (1.0)
+  TAP BIST PASS                                                                             (1.0)
+  PASS: SLVT under 32% of the cells                                                         (1.0)
+  PASS: no wire or via inside the reserved M7 bands                                         (1.0)
+  klt_tracker_func_ss.lib at SS: 1106 figures, most optimistic +0.65 ps, most pessimistic -17.73 ps, ...  (1.0)
+  layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds
+  SIGNOFF PASS klt_tracker: 31 passed; not applicable: frozen, antenna, levels
+  figures: power_mw=100.31 setup_slack_ns=0.032861 hold_slack_ns=0.010956 (among others)
+
+  REG BIST PASS                                                                             (1.1)
+  SCAN PASS: 16 chains, 781 to 782 flops, flushed with 0 and 1 and a pattern of 1572 bits    (1.1)
+  RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset          (1.1)
+  TAP BIST PASS                                                                             (1.1)
+  macro klt_tracker: 648 pins and 738 pin shapes compared, outline and pins equal: pass      (1.1)
+  klt_tracker_func_ss.lib at SS: 1106 figures, most optimistic +0.68 ps, most pessimistic -16.83 ps, ...  (1.1)
+  SIGNOFF PASS klt_tracker_eco1: 32 passed; not applicable: antenna, levels
+  figures: power_mw=100.52 setup_slack_ns=0.033462 hold_slack_ns=0.011241 (among others)
+
+Both record checks found all 21 recorded figures again.
 
 Mutants that survive the bench
 ------------------------------
@@ -481,6 +507,7 @@ Open and unchecked
 - The bench bounds ``STALL_MAX`` only from below, so mutant 101, which can
   only raise it, survives the bench (read, not simulated); the proof
   catches it.
-- Sign-off of releases 1.0 and 1.1 did not run again with the changed
-  shared scripts; their layouts were rebuilt equal to their digests, and
-  2.0's sign-off passed again (tree ``r21d``).
+- The four releases were signed off in three clean clones, not in one
+  ``make signoff``: 2.1 in ``rel21e`` (``9d53bc5``), 2.0, 1.0 and 1.1 in
+  ``r21d`` (``9374d9f`` and ``5db189e``). A whole ``make signoff`` from
+  one checkout takes over six hours and was not run.
