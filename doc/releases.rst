@@ -96,7 +96,8 @@ release 2.1, a clean clone (tree ``r21d``) rebuilt 1.0, 1.1 and 2.0 equal to
 their digests at ``ed433d8`` and again at ``a4b1611``. Release 2.0's whole
 sign-off passed again there at ``9374d9f``, and at ``5db189e`` so did the
 whole sign-off of 1.0 (``make signoff-rel1``, own checks first) and of 1.1
-(``make signoff-eco1``), the layouts equal to their digests.
+(``make signoff-eco1``), the layouts equal to their digests, and every own
+check of 2.0 (``make rel2-checks``).
 
 Release 2.1
 -----------

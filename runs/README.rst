@@ -387,7 +387,8 @@ are the sign-off command's. Area is standard-cell area without fill.
        PASS, 31 passed); at ``5db189e`` ``make signoff-rel1`` (own checks,
        SIGNOFF PASS, 31 passed, +32.9 / +11.0 ps, 100.3 mW) and ``make
        signoff-eco1`` (own checks, SIGNOFF PASS, 32 passed, +33.5 / +11.2
-       ps, 100.5 mW), no stage rebuilt
+       ps, 100.5 mW), no stage rebuilt; then ``make rel2-checks``, all
+       of 2.0's own checks passing
      - 
      - 
      - 

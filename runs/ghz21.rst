@@ -473,6 +473,24 @@ made them. Excerpts::
 
 Both record checks found all 21 recorded figures again.
 
+Release 2.0's own checks then ran in the same tree (``make -k rel2-checks``,
+12:05 to 12:57), all passing::
+
+  klt_tracker_func_ss.lib at SS: 1106 figures, most optimistic +0.12 ps, most pessimistic -18.62 ps (every model of the ten passes)
+  REG BIST PASS
+  eqcheck: Verdict: EQUIVALENT (final netlist against the design copy)
+  load_decode and tap_done proofs: PASS
+  core_clk slow 12424 sinks, 274.6 to 291.5 ps, skew 16.9 ps
+  SCAN PASS: 16 chains, 781 to 782 flops, flushed with 0 and 1 and a pattern of 1572 bits
+  RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset
+  TAP BIST PASS
+  BIST PASS: all 10 macros passed background 0, power 84.8 mW
+  hold buffers 5209, share 3.18% (limit 8%); SLVT 5.10%; no wire or via inside the reserved M7 bands
+  utilization 51.56% placed, 53.64% with the budgeted growth, target 52%
+  macro klt_tracker: 648 pins and 738 pin shapes compared, outline and pins equal: pass
+  leakage of the cells 59.0 uW at TT, 482.3 uW at SS
+  drop at the required offset: tracking 1.60%, BIST 1.53%
+
 Mutants that survive the bench
 ------------------------------
 
