@@ -316,7 +316,7 @@ every view equals ``views/1ghz_lp``. ``make -k rel21-checks`` then ran at
 ``a71238f`` (no layout input changed)::
 
   REG BIST PASS (done 2,589 cycles after the write, planted fault read back at 0xA7)
-  eqcheck: Verdict: EQUIVALENT (final netlist against the design copy)
+  equivalence: Verdict: EQUIVALENT (final netlist against the design copy)
   rel21-proofs: all nine pass
   SCAN PASS: 16 chains, 781 to 782 flops, flushed with 0 and 1 and a pattern of 1572 bits
   RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset
@@ -478,7 +478,7 @@ Release 2.0's own checks then ran in the same tree (``make -k rel2-checks``,
 
   klt_tracker_func_ss.lib at SS: 1106 figures, most optimistic +0.12 ps, most pessimistic -18.62 ps (every model of the ten passes)
   REG BIST PASS
-  eqcheck: Verdict: EQUIVALENT (final netlist against the design copy)
+  equivalence: Verdict: EQUIVALENT (final netlist against the design copy)
   load_decode and tap_done proofs: PASS
   core_clk slow 12424 sinks, 274.6 to 291.5 ps, skew 16.9 ps
   SCAN PASS: 16 chains, 781 to 782 flops, flushed with 0 and 1 and a pattern of 1572 bits
