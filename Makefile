@@ -37,6 +37,10 @@ include tools/rel2.mk
 include mk/rel21.mk
 include tools/rel21.mk
 
+# release 2.2, a metal-only change on release 2.1's layout
+include mk/rel22.mk
+include tools/rel22.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
