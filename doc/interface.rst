@@ -290,7 +290,11 @@ acknowledge starts the next access.
      - ``CTRL``
      - write
      - 0
-     - 0 ``restart``: leaves quarantine. Reads as 0.
+     - 0 ``restart``: leaves quarantine. 1 ``clear_stall`` (release 2.2):
+       returns ``STALL_MAX`` to 0. Both act in the core cycle after the one
+       in which the core carries out the write, and a write with both bits
+       set does both. Reads as 0 up to release 2.1 and as 0x00000002 from
+       release 2.2, whatever was written.
    * - 0x014
      - ``THRESH``
      - read, write
@@ -317,7 +321,9 @@ acknowledge starts the next access.
      - 0
      - 15:0 longest sampler stall caused by one load: the cycles, from the
        first patch beat written to the next sample issued, in which the
-       sampler had a sample to issue and issued none
+       sampler had a sample to issue and issued none. Taken when that sample
+       is issued (the window's close). Returns to 0 on a core reset and,
+       from release 2.2, on ``CTRL.clear_stall``
    * - 0x028
      - ``BIST_CTRL`` (release 1.1)
      - read, write
@@ -403,7 +409,7 @@ Test-Logic-Reset it holds IDCODE.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1B7AC001
+     - 32 bits, 0x1B7AC001 (0x2B7AC001 from release 2.2)
    * - BIST_CTRL
      - 0100
      - 2 bits: 0 ``start``, 1 ``background``
@@ -417,7 +423,7 @@ Test-Logic-Reset it holds IDCODE.
 
 From release 2.1 the version field of IDCODE, bits 31:28, comes from tie
 cells that a change of the metal layers alone can set (see Release 2.1
-below).
+below). Release 2.2 sets it to 2.
 
 Macros 0 to 3 are lane 0's patch banks 0 to 3, 4 to 7 lane 1's, 8 and 9 the
 templates of slots 0 and 1. A failing address is 0 for a macro that passed.
@@ -555,6 +561,38 @@ Where requests meet
        access made while the core is in reset waits for the reset to end,
        as for every core register. After a core reset ``BIST_CTRL`` and the
        register view read 0.
+   * - ``CTRL.clear_stall`` while a stall window is open (release 2.2)
+     - The window goes on counting. At its close ``STALL_MAX`` takes the
+       window's whole count if that is larger than the value it then holds.
+   * - A window that closes near ``CTRL.clear_stall`` (release 2.2)
+     - The clear acts in cycle ``A+1``, where ``A`` is the core cycle in
+       which the write is carried out. A window that closes in ``A+1`` is
+       lost, because the clear wins. One that closes earlier is cleared,
+       and one that closes later counts.
+   * - A window that closes between a read of ``STALL_MAX`` and the clear
+       that follows it (release 2.2)
+     - Lost: the read does not show it and the clear removes it. A read
+       carried out in core cycle ``R`` shows the windows that closed before
+       ``R``. With the two accesses back to back (the request held high over
+       the read's acknowledge), the clear is carried out about 7
+       ``reg_clk`` cycles after the read. A close in any of 30 core cycles
+       is then lost, as measured by the testbench with ``core_clk`` at
+       1.0 ns and ``reg_clk`` at 4.0 ns. Accesses that are not back to back
+       lose more. No access reads and clears in one.
+   * - ``CTRL`` written with ``restart`` and ``clear_stall`` set (release 2.2)
+     - Both act in the same cycle. In quarantine the core leaves quarantine
+       with ``STALL_MAX`` at 0. Outside quarantine ``restart`` has no effect
+       and ``STALL_MAX`` is cleared.
+   * - ``CTRL.clear_stall`` in quarantine, while the core is in reset, or in
+       the first cycle after a core reset or a register reset ends
+       (release 2.2)
+     - As for every core register access. In quarantine the write is
+       carried out at once, and ``STALL_MAX`` is already 0 after the core
+       reset that began quarantine. A write made while the core is in reset
+       waits, and the clear (and a ``restart`` in the same write) acts once
+       the write is carried out after the reset. A register reset alone
+       leaves ``STALL_MAX`` unchanged, and a clear written just after it
+       acts as at any other time.
 
 Release 2.1
 -----------
@@ -590,3 +628,32 @@ and every case in this document holds for 2.1 as for release 2.0.
        on the chains shifts. The spare flip-flops are on no chain
    * - Where requests meet
      - every outcome of that table as in release 2.0
+
+Release 2.2
+-----------
+
+Release 2.2 adds a clear of ``STALL_MAX`` to release 2.1, so that software
+can take the longest load stall of each frame without a core reset, and sets
+the version field of IDCODE to 2. ``CTRL`` reads 0x00000002, which tells
+software in the vehicle, where the TAP cannot be reached, that the clear
+exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+   * - ``CTRL`` (0x010)
+     - bit 1 ``clear_stall`` added. Reads 0x00000002
+   * - ``STALL_MAX`` (0x024)
+     - cleared by ``CTRL.clear_stall`` as well as by a core reset. The
+       outcomes of a clear that meets a window are in the table of
+       section "Where requests meet"
+   * - IDCODE
+     - 0x2B7AC001, version field 2
+   * - ``ID`` (0x000)
+     - 0x4B4C5401, as release 2.1
+   * - Everything else: ports, pins, clocks, registers and reset values,
+       access and acknowledge cycles, resets, quarantine, memory test,
+       scan, and every other outcome where requests meet
+     - as release 2.1

@@ -1894,3 +1894,179 @@ gives the other clock gates RVT.
 
 Release 2.0 has 59.0 uW at TT and 482 uW at SS. Why the recovery is needed,
 and what each step gave, is recorded in ``runs/ghz21.rst``.
+
+Release 2.2
+-----------
+
+Release 2.2 adds a clear of ``STALL_MAX`` from the register port to release
+2.1, makes ``CTRL`` read 0x00000002 and sets IDCODE to 0x2B7AC001 (version
+2). It is a change of the metal and via layers alone on release 2.1's
+released layout, built from 2.1's spare cells and revision cells, so that a
+fabricated 2.1 can take it. Every base layer, every cell and its place, the
+clock tree and the power grid stay as in 2.1. What is seen at the ports is
+given in the interface document (*klt_tracker interface*, section "Release
+2.2").
+
+Function
+~~~~~~~~
+
+The RTL change is a patch applied after release 2.1's patches. In
+``u_regs`` a flop on the free ``core_clk``, ``clear_stall_q``, takes
+``access && hold_we_q && hold_word_q == WORD_CTRL && hold_wdata_q[1]``, the
+same terms that set ``restart_q`` with bit 1 in the place of bit 0. The flop
+gives the long wire to ``u_control`` a whole cycle, and the clear acts in the
+cycle after the access, as ``restart`` does. The flop has no reset, since no
+reset term reaches the spare island below M5: during a core reset the
+controller's own reset overrides the clear, and an access that a core reset
+holds back is carried out again once the reset ends. In ``u_control`` the clear
+enters the enable of ``u_stall_gate`` and forces the 16 next-state values of
+``stall_max_q`` to 0, ahead of the update at a window's close, so a close in
+the cycle of the clear is lost. The window's own registers, ``stall_open_q``
+and ``stall_count_q``, do not see the clear, and a window open at the clear
+goes on counting. The ``WORD_CTRL`` term of the core read multiplexer sets
+bit 1 of the core read data. IDCODE's version field is 2.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+The decode and the clear register use the ``u_regs`` island
+``spare_regs_0``, the gating in the controller the ``u_control`` island
+``spare_control_5``, the nearest to the 16 next-state gates of
+``stall_max_q``. No cell is added, removed, moved or resized. The ECO stage
+(``flow/eco22.tcl``) finds every net by query and writes the connections
+that it changes to ``eco22_edits.rpt``. Cell names below drop the island's
+prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 38 28
+
+   * - Island
+     - Cells
+     - Inputs
+     - Output
+   * - ``spare_regs_0``
+     - ``NAND2x1_1``
+     - the two halves of ``restart_q``'s ``WORD_CTRL`` decode, word bits 1:0
+       through their existing hold buffers
+     - ``WORD_CTRL``, inverted
+   * - ``spare_regs_0``
+     - ``NOR2x1_0``
+     - ``NAND2x1_1``, and ``hold_wdata_q[1]``'s inverted output through its
+       existing hold buffers
+     - a word to ``CTRL`` with bit 1 set
+   * - ``spare_regs_0``
+     - ``NAND2x1_0``
+     - the write access (``hold_we_q`` and ``access``) through its existing
+       hold buffers, and ``NOR2x1_0``
+     - the clear's next state, inverted
+   * - ``spare_regs_0``
+     - ``INVx2_0``, ``INVx2_1``, ``AO22x1_0``
+     - ``NAND2x1_0``, in a chain; the AO22 is a buffer with its second pair
+       tied low
+     - D of the clear register, delayed for hold in shift mode
+   * - ``spare_regs_0``
+     - ``SDFHx1_0``
+     - on its ``core_clk`` leaf as placed; scan enable and scan input from
+       the chain link ``core_rdata_q[8]`` to ``core_rdata_q[11]``
+     - the clear (its QN, as D is inverted), to ``spare_control_5`` and to
+       the scan input of ``core_rdata_q[11]``
+   * - ``spare_regs_0``
+     - ``BUFx4_0``
+     - ``core_rdata_q[8]``'s output
+     - the clear register's scan input, for hold in shift mode
+   * - ``spare_regs_0``
+     - ``OAI22x1_0``
+     - bit 1 of the core read multiplexer, inverted, and ``NAND2x1_1``
+     - bit 1 of the read data, into the read register's hold buffers
+   * - ``spare_control_5``
+     - ``INVx2_0``
+     - the clear
+     - the clear, inverted
+   * - ``spare_control_5``
+     - ``AO22x1_0``, ``BUFx4_0``
+     - the update term of the 16 next-state gates, and the inverted clear
+     - the update term gated by the clear, to the 16 gates
+   * - ``spare_control_5``
+     - ``NOR2x1_0``, ``INVx2_1``
+     - the update term, and the clear
+     - the update term or the clear, to the two inverters that give the
+       gates' inverted update term
+   * - ``spare_control_5``
+     - ``NAND2x1_0``, ``NAND2x1_1``
+     - the idle term whose inverse enables ``u_stall_gate``, and the inverted
+       clear
+     - the idle term gated by the clear, to the inverter that drives the
+       gate's enable
+
+While the clear is high, both terms of each next-state gate are 0 and the
+gate is enabled. The OAI22 takes the place of the inverter that drove the
+read bit and of the first of its four hold buffers, since the detour to the
+island costs that path about 25 ps at SS; the inverter and the buffer are
+left with their inputs on the island's tie net and their outputs open.
+
+The version field moves two loads from one tie cell to another. The other
+constant of bits 28 and 29 stands far from its load in 2.1's placement, so
+each bit takes the nearest tie cell of its new value among the eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IDCODE bit
+     - Value in 2.1
+     - Value in 2.2
+     - Driven in 2.2 by
+   * - 28
+     - 1
+     - 0
+     - ``u_tap.g_version[2].u_revision.u_low``, which also drives bit 30
+   * - 29
+     - 0
+     - 1
+     - ``u_tap.g_version[0].u_revision.u_high``
+   * - 30, 31
+     - 0
+     - 0
+     - unchanged
+
+The clear register joins the scan chain of ``core_rdata_q[8]`` and
+``core_rdata_q[11]``, which then holds 783 flops, against 781 to 782 in the
+others.
+
+Masks
+~~~~~
+
+Every net whose connections change must lie below M5 in 2.1's layout, as
+all of them do, and is routed again on M1 to M4 alone. Every other net keeps
+its wiring: the router works on a scratch copy in which the other nets of
+the window around the changed pins are fixed special wiring
+(``flow/eco22_route.tcl``), and only the changed nets' wiring is taken back
+(``scripts/def_splice.py``). M1 to M4 and the vias V1 to V3 may change. M5
+to M9 and the vias from V4 upward are held, as are the base layers, and
+``make rel22-masks`` compares 2.1's and 2.2's GDS layer by layer.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench gains the clear's tests inside its existing runs, since it
+already has the twelve runs that the sign-off bench allows. The ``dma`` run
+moves a window's close one core cycle at a time over a read of
+``STALL_MAX`` and a clear written back to back, and checks each outcome.
+``regs`` checks ``CTRL``'s value, a clear in quarantine and a clear with
+``restart``, ``reset_core`` a clear and restart written in a core reset
+and in the first cycle after one, and ``reset_reg`` a clear in the first
+cycle after a register reset. Every IDCODE read expects 0x2B7AC001.
+
+Proofs compare release 2.1's modules with 2.2's at their ports, with the
+clock gates and tie cells modelled as cells, by k-induction with ``scan_en``
+at 0 (``make rel22-proofs``). ``register_port`` and ``convergence_controller``
+are each proved twice. With no clear written (no ``CTRL`` write with bit 1
+set, or the controller's clear held at 0) every output and register is
+equal in every cycle, but for the read data of a ``CTRL`` access. With
+clears allowed, every output and register is equal but for ``STALL_MAX``,
+and 2.2's ``STALL_MAX`` is never above 2.1's. ``jtag_tap`` is equal but for
+IDCODE's bits 29:28, followed through the shift register to ``tdo``, and a
+script holds the top to 2.1's but for the clear's wire. Cover tasks show
+that no proof is vacuous, and each proof fails on a fault planted for it
+(``make rel22-proofs-faults``).
+
