@@ -283,7 +283,7 @@ set tie [pin_net [inst_named ${island}_TIELOx1] L]
 # register port about 190 ps before the core clock's in shift mode. Each
 # input is taken from the last copy that the hold buffers of its existing
 # paths give, below M5, and the decode reaches the register through an
-# inverter pair and a buffer of the island.
+# inverter pair and the island's AO22 as a buffer.
 proc latest_copy {net} {
   set latest $net
   while 1 {
@@ -328,8 +328,9 @@ set clear_next [output [spare $island INVx2_0] Y eco22_clear_next]
 connect [inst_named ${island}_INVx2_0] A $clear_next_n
 set clear_next_n_late [output [spare $island INVx2_1] Y eco22_clear_next_n_late]
 connect [inst_named ${island}_INVx2_1] A $clear_next
-set clear_register_d [output [spare $island BUFx4_0] Y eco22_clear_register_d]
-connect [inst_named ${island}_BUFx4_0] A $clear_next_n_late
+set clear_register_d [output [spare $island AO22x1_0] Y eco22_clear_register_d]
+connect [inst_named ${island}_AO22x1_0] A1 $clear_next_n_late
+connect [inst_named ${island}_AO22x1_0] A2 $clear_next_n_late
 connect $clear_flop D $clear_register_d
 set clear [output $clear_flop QN eco22_clear]
 
@@ -571,11 +572,10 @@ if {$link eq ""} {
   fail "no scan link below M5 within 20 um of the clear register"
 }
 lassign $link leading following link_net enable
-# the scan input passes the island's AO22 as a buffer, for hold in shift mode
-set scan_buffer [spare spare_regs_0 AO22x1_0]
+# the scan input passes the island's buffer, for hold in shift mode
+set scan_buffer [spare spare_regs_0 BUFx4_0]
 set scan_in [output $scan_buffer Y eco22_clear_scan_in]
-connect $scan_buffer A1 $link_net
-connect $scan_buffer A2 $link_net
+connect $scan_buffer A $link_net
 connect $clear_flop SE $enable
 connect $clear_flop SI $scan_in
 connect $following SI $clear

@@ -84,8 +84,12 @@ $(FLOW_BUILD)/route.stamp: backend-force $(FLOW_BUILD)/cts.odb
 	$(call backend_stamp,$@,$(ROUTE_INPUTS),$(PNR))
 $(FLOW_BUILD)/eco.stamp: backend-force $(FLOW_BUILD)/routed.odb
 	$(call backend_stamp,$@,$(ECO_INPUTS),$(PNR))
+# A release whose final database comes from a stage of its own (2.2's ECO)
+# sets FLOW_FINAL_GIVEN, and its views then follow that database's date.
+ifndef FLOW_FINAL_GIVEN
 $(FLOW_BUILD)/finish.stamp: backend-force $(FLOW_BUILD)/eco.odb
 	$(call backend_stamp,$@,$(FINISH_INPUTS),$(PNR))
+endif
 $(FLOW_BUILD)/gds.stamp: backend-force $(FLOW_BUILD)/final.odb
 	$(call backend_stamp,$@,$(GDS_INPUTS) $(CELL_GDS),$(KLAYOUT))
 $(FLOW_BUILD)/view_%.stamp: backend-force $(FLOW_BUILD)/final.odb
@@ -99,8 +103,10 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.stamp
 	$(call backend_stage,route,,$(FLOW_BUILD)/route.log)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call backend_stage,eco,,$(FLOW_BUILD)/eco.log)
+ifndef FLOW_FINAL_GIVEN
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.stamp
 	$(call backend_stage,finish,,$(FLOW_BUILD)/finish.log)
+endif
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/klt_tracker.lef: $(FLOW_BUILD)/final.odb
 
 # timing views, one corner a session

@@ -102,15 +102,15 @@ rel22-eco: rel22-start
 	$(MAKE) --no-print-directory $(REL22_FLOW)/final.odb
 
 # the shared hand-off and checks on the ECO's layout
-# The layout is the ECO's, so the nested make holds it old.
-REL22_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_NESTED=1 FLOW_BUILD=$(REL22_FLOW) \
+# The final database is the ECO's, which the nested make takes as given.
+REL22_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_NESTED=1 FLOW_FINAL_GIVEN=1 FLOW_BUILD=$(REL22_FLOW) \
   FLOW_NETLIST=$(REL22_NETLIST) FLOW_SDC=$(REL22_SDC) FLOW_SETTINGS="$(REL21_SETTINGS)" BENCH_PERIOD=$(REL22_PERIOD) \
   BACKEND_BUILD=$(REL22_BACKEND) HANDOFF_DIR=$(REL22_HANDOFF) HANDOFF_BUILD=$(REL22_HANDOFF) TAP_TABLE_RTL=$(REL22_SRC)/rtl \
   TAP_BIST_TABLE=$(REL22_HANDOFF)/tap_instructions.rst TRACKING_BENCH="$(REL22_TRACKING_BENCH)" \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
   HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl REPORTS_BUILD=$(REL22_DIR)/reports \
   SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp_eco1 FLOORPLAN_LISTED=$(REL21_FLOORPLAN_LISTED) \
-  -o $(REL22_NETLIST) $(addprefix -o ,$(REL22_LAYOUT))
+  -o $(REL22_NETLIST)
 REL22_TRACKING_BENCH = $(addprefix $(REL22_SRC)/,tb/bench_pkg.sv tb/register_master.sv tb/tap_master.sv tb/klt_tracker_tb.sv)
 
 rel22-layout: rel22-eco
