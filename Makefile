@@ -75,8 +75,8 @@ equivalence-stitched: stitch
 # proofs of its RTL patches, synthesis and its equivalence, placement with
 # the floorplan's drop run and checks, the early run and the stitched
 # netlist's equivalence. Every configuration's lock and design checks run.
-ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel21-proofs rel21-synth rel21-equivalence-synth \
-  rel21-ci-flow rel21-early rel21-equivalence-stitched
+ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-lock rel21-proofs rel22-proofs rel21-synth \
+  rel21-equivalence-synth rel21-ci-flow rel21-early rel21-equivalence-stitched
 
 # own checks on the routed layout
 own-checks: backend-checks
@@ -101,6 +101,8 @@ signoff: signoff-rel1
 	$(MAKE) rel2-checks
 	$(MAKE) rel21-signoff
 	$(MAKE) rel21-checks
+	$(MAKE) rel22-signoff
+	$(MAKE) rel22-checks
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests
