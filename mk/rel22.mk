@@ -119,7 +119,7 @@ rel22-layout: rel22-eco
 $(REL22_HANDOFF)/tap_instructions.rst: $(REL22_DESIGN)
 	$(REL22_SUBMAKE) tap-table
 
-.PHONY: rel22-handoff rel22-handoff-views rel22-views-commit rel22-scan-shift-sim rel22-checks rel22-masks \
+.PHONY: rel22-handoff rel22-handoff-views rel22-views-commit rel22-scan-shift-sim rel22-checks rel22-checks-rest rel22-masks \
   rel22-timing-paths rel22-picture rel22-signoff release-rel22 record-rel22
 
 rel22-handoff: rel22-eco $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.rst
@@ -153,7 +153,9 @@ $(REL22_FLOW)/masks.txt: $(REL22_FLOW)/final.gds $(REL21_FLOW)/final.gds scripts
 	@cat $@
 
 # own checks on the ECO's layout
-rel22-checks: rel22-handoff
+rel22-checks: rel22-handoff rel22-checks-rest
+
+rel22-checks-rest: rel22-eco $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.rst
 	$(MAKE) --no-print-directory rel22-masks rel22-equivalence rel22-proofs
 	$(REL22_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL22_FLOW)/final.v
