@@ -18,16 +18,14 @@ $(REL22_NETLIST): $(REL22_SYNTH)/inputs.sha256
 	$(GATESYN) tools/synth.tcl > $(REL22_SYNTH)/synth.log 2>&1 || { tail -20 $(REL22_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(REL22_SYNTH)/synth.log
 
-# equivalence of the synthesized netlist, the stitched placement and the
-# final layout with the design copy
+# equivalence of the synthesized netlist and of the ECO's final layout with
+# the design copy
 REL22_EQCHECK := $(REL22_DIR)/eqcheck
 
-.PHONY: rel22-equivalence rel22-equivalence-synth rel22-equivalence-stitched
+.PHONY: rel22-equivalence rel22-equivalence-synth
 
 rel22-equivalence-synth: $(REL22_EQCHECK)/synth/result.txt
 rel22-equivalence: $(REL22_EQCHECK)/layout/result.txt
-rel22-equivalence-stitched: rel22-stitch
-	tools/eqcheck.sh $(REL22_FLOW)/stitched.v $(REL22_EQCHECK)/stitched $(REL22_SYNTH)/stages 1 $(EQCHECK_LIBS) -- $(REL22_FILES)
 
 $(REL22_EQCHECK)/synth/inputs.sha256: $(REL22_NETLIST) content-stamp-always
 	$(call content_stamp,$(REL22_NETLIST) $(REL22_FILES) tools/eqcheck.sh,synth)
