@@ -156,12 +156,16 @@ $(REL22_FLOW)/masks.txt: $(REL22_FLOW)/final.gds $(REL21_FLOW)/final.gds scripts
 rel22-checks: rel22-handoff rel22-checks-rest
 
 rel22-checks-rest: rel22-eco $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.rst
-	$(MAKE) --no-print-directory rel22-masks rel22-equivalence rel22-proofs
-	$(REL22_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
-	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL22_FLOW)/final.v
-	$(PYTHON) scripts/check_m7_reservation.py $(REL22_FLOW)/final.def
-	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(REL22_HANDOFF)/klt_tracker.lef
-	$(PYTHON) scripts/compare_lef.py views/1ghz_lp/klt_tracker.lef $(REL22_HANDOFF)/klt_tracker.lef
+	@status=0; \
+	for target in rel22-masks rel22-equivalence rel22-proofs; do \
+	  $(MAKE) --no-print-directory $$target || { echo "rel22-checks: $$target failed"; status=1; }; done; \
+	$(REL22_SUBMAKE) -k chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking \
+	  || { echo "rel22-checks: a shared check failed"; status=1; }; \
+	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL22_FLOW)/final.v || status=1; \
+	$(PYTHON) scripts/check_m7_reservation.py $(REL22_FLOW)/final.def || status=1; \
+	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(REL22_HANDOFF)/klt_tracker.lef || status=1; \
+	$(PYTHON) scripts/compare_lef.py views/1ghz_lp/klt_tracker.lef $(REL22_HANDOFF)/klt_tracker.lef || status=1; \
+	exit $$status
 
 # picture of the final layout, cells coloured by unit
 rel22-picture: doc/images/klt_tracker_1ghz_lp_eco1.png
