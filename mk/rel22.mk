@@ -136,7 +136,7 @@ rel22-views-commit: rel22-handoff-views
 	@echo "$(REL22_VIEWS) renewed from $(REL22_HANDOFF); commit it with the layout it comes from"
 
 rel22-scan-shift-sim:
-	$(REL22_SUBMAKE) -o $(REL22_FLOW)/scan_chains.txt scan-shift-sim
+	$(REL22_SUBMAKE) -o $(REL22_FLOW)/final.v -o $(REL22_FLOW)/scan_chains.txt scan-shift-sim
 
 rel22-timing-paths: $(REL22_NETLIST)
 	$(REL22_SUBMAKE) timing-paths

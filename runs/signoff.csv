@@ -56,6 +56,26 @@ klt_tracker_1ghz_lp,setup_slack_ns,0.010083
 klt_tracker_1ghz_lp,synth_cells,79276
 klt_tracker_1ghz_lp,timed_endpoints,144466
 klt_tracker_1ghz_lp,wire_length_um,609122
+klt_tracker_1ghz_lp_eco1,bench_cycles,52315
+klt_tracker_1ghz_lp_eco1,bench_iteration_cycles,229
+klt_tracker_1ghz_lp_eco1,bench_load_stall_cycles,128
+klt_tracker_1ghz_lp_eco1,bench_power_window_end_ns,48714
+klt_tracker_1ghz_lp_eco1,bench_power_window_start_ns,45714
+klt_tracker_1ghz_lp_eco1,bench_solve_cycles,224
+klt_tracker_1ghz_lp_eco1,bench_stall_clear_gap_cycles,30
+klt_tracker_1ghz_lp_eco1,cell_area_um2,13548.9
+klt_tracker_1ghz_lp_eco1,core_area_um2,37225.1
+klt_tracker_1ghz_lp_eco1,die_area_um2,38947.1
+klt_tracker_1ghz_lp_eco1,excepted_endpoints,12016
+klt_tracker_1ghz_lp_eco1,exceptions,29
+klt_tracker_1ghz_lp_eco1,hold_slack_ns,0.016305
+klt_tracker_1ghz_lp_eco1,max_delays_ns,35
+klt_tracker_1ghz_lp_eco1,period_ns,1
+klt_tracker_1ghz_lp_eco1,power_mw,101.369
+klt_tracker_1ghz_lp_eco1,setup_slack_ns,0.010732
+klt_tracker_1ghz_lp_eco1,synth_cells,79049
+klt_tracker_1ghz_lp_eco1,timed_endpoints,144477
+klt_tracker_1ghz_lp_eco1,wire_length_um,609277
 klt_tracker_eco1,bench_cycles,52286
 klt_tracker_eco1,bench_iteration_cycles,228
 klt_tracker_eco1,bench_load_stall_cycles,128
