@@ -471,6 +471,61 @@ The resets and their minimum lengths, the test modes, ``test_mode`` and
 M7 bands, the required bump alignment, the BUFx4 driver and 10 fF load of
 the port budgets, and everything in "Not checked, and estimates" below.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a clear of ``STALL_MAX`` (``CTRL`` bit 1),
+``CTRL`` reading 0x00000002 and IDCODE 0x2B7AC001, made by changing M1 to M4
+and V1 to V3 alone on 2.1's released layout. A chip that holds 2.1 takes
+2.2 by those seven masks: the cells, their places, the fill, the clock
+tree, the power grid, the pins and every layer from V4 and M5 upward are
+2.1's. Software tells the parts apart by ``CTRL``'s read value (0 on 2.1,
+2 on 2.2), and the tester by IDCODE. The interface specification, section
+"Release 2.2", gives the clear's outcome wherever it meets a stall window,
+a read of ``STALL_MAX``, ``restart`` or a reset; a window that closes in the
+30 core cycles between a read of ``STALL_MAX`` and the clear that follows
+it back to back is lost, since no access reads and clears in one. Its
+record run ``rec22`` (``make record-rel22`` at ``11559ff``) passed every
+check but the planted faults' (below), and the views are in
+``views/1ghz_lp_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against 2.1
+   * - Masks
+     - M1 to M4 and V1 to V3 differ; every other layer of the GDS is equal
+       (``make rel22-masks``, ``runs/rel22.rst``). Sign-off's frozen check
+       holds the ports, pins, pin order, outline, base layers, clock tree
+       and V4 and M5 to M9 to 2.1's final DEF: no cell added, removed,
+       moved or resized, 32 nets rerouted
+   * - Abstract
+     - 2.1's outline, 648 pins and 738 pin shapes; the same lines as
+       ``views/1ghz_lp/klt_tracker.lef``, with the supply pins written in
+       another order
+   * - Slack
+     - worst setup +10.7 ps at SS and hold +16.3 ps at FF over five modes
+       (sign-off, run ``rec22``; 2.1: +10.1 and +16.3 ps)
+   * - Clock tree, port registers
+     - 2.1's tree, skew 33.2 ps at SS (own clock report), port registers
+       17.2 ps from the mean arrival (sign-off)
+   * - Power, tracking at TT
+     - 101.4 mW against the goal of 108.0 mW (sign-off, run ``rec22``;
+       2.1: 101.4 mW), static drop 1.53% on the worse rail at the required
+       offset
+   * - Scan
+     - the clear register joins a chain in ``u_regs``: 16 chains of 781 to
+       783 flops in a new chain description, flushed by the own scan shift
+       run
+   * - Timing models
+     - as 2.1's: the five SS models read hold at ``desc_data[47]`` 33.78 ps
+       more pessimistic than the netlist, against the check's 30 ps (section
+       "Timing models of 2.1")
+   * - TAP
+     - IDCODE 0x2B7AC001 in ``views/1ghz_lp_eco1/tap_instructions.rst``;
+       the own TAP run reads it on the final netlist
+
 Release 2.1
 -----------
 

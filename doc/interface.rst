@@ -653,7 +653,11 @@ exists.
      - 0x2B7AC001, version field 2
    * - ``ID`` (0x000)
      - 0x4B4C5401, as release 2.1
+   * - Scan
+     - sixteen chains as in release 2.1, but that the clear's register, a
+       spare flip-flop of 2.1, joins one of them in the register port, in
+       the order of 2.2's chain description
    * - Everything else: ports, pins, clocks, registers and reset values,
        access and acknowledge cycles, resets, quarantine, memory test,
-       scan, and every other outcome where requests meet
+       and every other outcome where requests meet
      - as release 2.1

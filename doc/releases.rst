@@ -99,6 +99,38 @@ whole sign-off of 1.0 (``make signoff-rel1``, own checks first) and of 1.1
 (``make signoff-eco1``), the layouts equal to their digests, and every own
 check of 2.0 (``make rel2-checks``).
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a clear of ``STALL_MAX`` from the register
+port (``CTRL`` bit 1), ``CTRL`` reading 0x00000002 and IDCODE 0x2B7AC001,
+made as a change of the metal and via layers alone on 2.1's released
+layout. It is the change that a fabricated 2.1 would take: every base layer
+(the cells, their places and the fill), the clock tree, the power grid, the
+pins and every layer from V4 and M5 upward are 2.1's, and only M1 to M4 and
+V1 to V3 differ. The abstract is 2.1's. Software tells the parts apart by
+``CTRL``'s read value, since the TAP cannot be reached in the vehicle.
+
+Its design copy in ``build/rel22`` is 2.1's with ``release22/rtl.patch``
+and ``release22/tb.patch``, and its synthesized netlist is sign-off's
+``files.synth``. The layout is not synthesized again: ``make rel22-layout``
+rebuilds 2.1's layout, holds it to 2.1's release digests, and runs the ECO
+stage on its final database (``flow/eco22.tcl``, ``flow/eco22_route.tcl``,
+``scripts/def_splice.py``, ``flow/eco22_finish.tcl``). The specification,
+section "Release 2.2", gives the spare cells and nets, and
+``runs/rel22.rst`` the stage's runs. The sign-off configuration is
+``signoff/klt_tracker_1ghz_lp_eco1.toml`` (level
+``klt_tracker_1ghz_lp_eco1``). It includes the locked 1 GHz limits and the
+power file, keeps the power goal of 108.0 mW, and adds a ``[frozen]`` table
+against 2.1's final DEF (ports, pins, pin order, outline, base layers and
+clock tree, with V4 and M5 to M9) and the goals of no cell added, removed,
+moved or resized. Its faults are 2.1's on the 2.2 copy and layout, and a
+reconnected spare input left on its tie net, which the equivalence check
+must catch. ``make rel22-signoff``, ``make record-rel22`` and ``make
+release-rel22`` run the whole sign-off, ``make rel22-checks`` the own
+checks, ``make rel22-masks`` the mask comparison and ``make
+rel22-views-commit`` renews ``views/1ghz_lp_eco1``.
+
 Release 2.1
 -----------
 
