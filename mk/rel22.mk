@@ -180,9 +180,18 @@ doc/images/klt_tracker_1ghz_lp_eco1_window.png: $(REL22_FLOW)/final.def $(REL22_
 	  > $(REL22_BACKEND)/picture.log 2>&1 || { cat $(REL22_BACKEND)/picture.log; rm -f $@; exit 1; }
 	@cat $(REL22_BACKEND)/picture.log
 
+# Release 2.2 stays as released: its final DEF and netlist are held to the
+# digests of its record build.
+REL22_LAYOUT_DIGESTS := runs/layout_digests_1ghz_lp_eco1.sha256
+.PHONY: rel22-layout-digests
+rel22-layout-digests: rel22-eco
+	@grep -v '^#' $(REL22_LAYOUT_DIGESTS) | sha256sum -c - | tee build/layout_digests_1ghz_lp_eco1.txt
+	@echo "layout digests: release 2.2 rebuilt equal to its record build" | tee -a build/layout_digests_1ghz_lp_eco1.txt
+
 REL22_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 rel22-signoff: rel22-handoff-views
+	$(MAKE) --no-print-directory rel22-layout-digests
 	$(SIGNOFF) run $(REL22_CONFIG) -j $(SIGNOFF_JOBS) $(REL22_SIGNOFF_FLAGS)
 
 release-rel22:
