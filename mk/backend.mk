@@ -215,7 +215,7 @@ $(BACKEND_BUILD)/bist_activity/window.txt: $(FLOW_BUILD)/final.v scripts/bist_ac
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(PYTHON) scripts/bist_activity_sim.py --netlist $< --work $(@D) --liberty $(SLOW_LIBS) --models $(RAM_MODELS) \
-	  --period-ns $(BENCH_PERIOD) \
+	  --period-ns $(BENCH_PERIOD) --idcode $(BENCH_IDCODE) \
 	  --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
 	  --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --threads 4
 

@@ -104,7 +104,7 @@ rel22-eco: rel22-start
 # the shared hand-off and checks on the ECO's layout
 # The final database is the ECO's, which the nested make takes as given.
 REL22_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_NESTED=1 FLOW_FINAL_GIVEN=1 FLOW_BUILD=$(REL22_FLOW) \
-  FLOW_NETLIST=$(REL22_NETLIST) FLOW_SDC=$(REL22_SDC) FLOW_SETTINGS="$(REL21_SETTINGS)" BENCH_PERIOD=$(REL22_PERIOD) \
+  FLOW_NETLIST=$(REL22_NETLIST) FLOW_SDC=$(REL22_SDC) FLOW_SETTINGS="$(REL21_SETTINGS)" BENCH_PERIOD=$(REL22_PERIOD) BENCH_IDCODE=2B7AC001 \
   BACKEND_BUILD=$(REL22_BACKEND) HANDOFF_DIR=$(REL22_HANDOFF) HANDOFF_BUILD=$(REL22_HANDOFF) TAP_TABLE_RTL=$(REL22_SRC)/rtl \
   TAP_BIST_TABLE=$(REL22_HANDOFF)/tap_instructions.rst TRACKING_BENCH="$(REL22_TRACKING_BENCH)" \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
@@ -137,6 +137,12 @@ rel22-views-commit: rel22-handoff-views
 
 rel22-scan-shift-sim:
 	$(REL22_SUBMAKE) -o $(REL22_FLOW)/final.v -o $(REL22_FLOW)/scan_chains.txt scan-shift-sim
+
+# static drop on both workloads at every offset of the bump array
+.PHONY: rel22-ir
+rel22-ir: rel22-eco $(REL22_NETLIST)
+	$(REL22_SUBMAKE) ir-bist ir-tracking
+	@cat $(REL22_FLOW)/ir_bist.rpt $(REL22_FLOW)/ir_tracking.rpt
 
 rel22-timing-paths: $(REL22_NETLIST)
 	$(REL22_SUBMAKE) timing-paths

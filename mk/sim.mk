@@ -15,6 +15,8 @@ design_value = $(if $(wildcard design.json),$(shell python3 -c 'import json, sys
 
 BENCH_TOP := $(or $(call design_value,bench.top),klt_tracker_tb)
 BENCH_PERIOD := $(or $(call design_value,clocks.0.period_ns),1.111)
+# IDCODE that the netlist benches expect; a release with another version gives its own
+BENCH_IDCODE ?= 1B7AC001
 BENCH_RTL := $(call design_value,files)
 BENCH_MODELS := models/ram_fault_pkg.sv $(filter-out models/ram_fault_pkg.sv,$(wildcard models/*.sv)) \
   $(wildcard tb/cells/*.v)

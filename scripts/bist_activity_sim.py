@@ -13,6 +13,7 @@ parser.add_argument("--models", nargs="+", required=True, help="macro models, pa
 parser.add_argument("--cells", nargs="*", default=[], help="hand-written cell models, which win over the libraries")
 parser.add_argument("--bench", default="scripts/bist_power_tb.sv")
 parser.add_argument("--period-ns", default="1.111", help="core_clk period of the release")
+parser.add_argument("--idcode", default="1B7AC001", help="IDCODE of the release, in hex")
 parser.add_argument("--window", type=int, default=2000, help="core_clk cycles dumped")
 parser.add_argument("--fault", help="macro instance given a stuck-at fault")
 parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
@@ -40,7 +41,7 @@ with open(os.path.join(arguments.work, "verilator.log"), "w") as log:
         fail(f"Verilator failed, see {log.name}")
 
 dump = os.path.join(arguments.work, "bist_power.vcd")
-plusargs = [f"+period_ns={arguments.period_ns}", f"+window={arguments.window}", f"+dump={dump}"]
+plusargs = [f"+period_ns={arguments.period_ns}", f"+idcode={arguments.idcode}", f"+window={arguments.window}", f"+dump={dump}"]
 if arguments.fault:
     plusargs.append(f"+fault={arguments.fault}")
 result = subprocess.run([binary, *plusargs], capture_output=True, text=True)

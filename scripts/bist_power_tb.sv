@@ -87,6 +87,7 @@ module bist_power_tb;
 
   initial begin
     logic [127:0] captured;
+    logic [31:0] idcode;
     logic seen;
     int window_cycles;
     string dump;
@@ -115,10 +116,14 @@ module bist_power_tb;
     tap_step(1'b0, 1'b0, seen);
     repeat (4) @(posedge tck);
 
-    // IDCODE first, so that a broken TAP shows as such
+    // IDCODE first, so that a broken TAP shows as such; a release that sets
+    // another version gives its value
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      idcode = 32'h1B7AC001;
+    end
     tap_scan(1'b0, 32, '0, captured);
-    if (captured[31:0] !== 32'h1B7AC001) begin
-      $display("FAIL IDCODE reads %h", captured[31:0]);
+    if (captured[31:0] !== idcode) begin
+      $display("FAIL IDCODE reads %h, %h expected", captured[31:0], idcode);
       failures++;
     end
 
