@@ -485,9 +485,11 @@ tree, the power grid, the pins and every layer from V4 and M5 upward are
 a read of ``STALL_MAX``, ``restart`` or a reset; a window that closes in the
 30 core cycles between a read of ``STALL_MAX`` and the clear that follows
 it back to back is lost, since no access reads and clears in one. Its
-record run ``rec22`` (``make record-rel22`` at ``11559ff``) passed every
-check but the planted faults' (below), and the views are in
-``views/1ghz_lp_eco1``.
+release run ``rel22r`` (``make release-rel22`` in a clean clone of
+``9417ea6``) rebuilt 2.1's layout and the ECO equal to the record run
+``rec22`` and ended in SIGNOFF PASS with the release bars, 32 passed. The
+views are in ``views/1ghz_lp_eco1`` and, with the GDS, netlist and
+parasitics, in ``build/rel22/handoff``.
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,14 @@
 Releases
 ========
 
-``klt_tracker`` has three releases and a fourth, 2.1, whose record run has
-passed sign-off. They stand side by side in this repository, each built and
-signed off by make targets of its own. Releases 1.0 and 1.1 are the 900 MHz
+``klt_tracker`` has five releases. They stand side by side in this
+repository, each built and signed off by make targets of its own. Releases 1.0 and 1.1 are the 900 MHz
 part. Release 2.0 is the 1 GHz part, with release 1.1's function,
 registers, pins and outline, so that the chip can place either part in the
 same slot. Release 2.1 is the 1 GHz part at lower power, a drop-in
-replacement for 2.0. The README's table of targets gives the figures of
+replacement for 2.0. Release 2.2 is 2.1 with a clear of ``STALL_MAX``,
+made by changing M1 to M4 and V1 to V3 alone on 2.1's released layout, so
+that a fabricated 2.1 can take it. The README's table of targets gives the figures of
 each release against the targets, and the figures below add to it.
 
 .. list-table::
@@ -48,7 +49,17 @@ each release against the targets, and the figures below add to it.
      - RTL run ``rel21_rtl1`` (``ed433d8`` with the RTL of ``f3f096e``),
        layout ``ghz21d``, whole run ``rec21`` (``--record``, ``7038bfa``),
        own checks ``r21c`` (clean clone, ``a71238f``)
-     - record run SIGNOFF PASS (30 passed), two own checks missed
+     - released, SIGNOFF PASS with the release bars (``rel21e``: 31
+       passed, nothing pending); two own checks miss
+   * - 2.2
+     - 1 GHz
+     - metal-only ECO (clear of ``STALL_MAX``, ``CTRL`` reads 2, IDCODE
+       version 2) on 2.1's released database, M1 to M4 and V1 to V3
+     - RTL run ``rel22_rtl``, record run ``rec22`` (``--record``,
+       ``11559ff``), release run ``rel22r`` (``make release-rel22`` in a
+       clean clone of ``9417ea6``, 2.1 and the ECO rebuilt equal)
+     - released, SIGNOFF PASS with the release bars (``rel22r``: 32
+       passed, nothing pending); two own checks miss (``runs/rel22.rst``)
 
 Building and sign-off
 ---------------------
@@ -61,7 +72,8 @@ check, and its whole sign-off; then the ECO of release 1.1 on 1.0's
 database with its own checks (``make eco1-checks``), hand-off and whole
 sign-off; then release 2.0's whole sign-off and its own checks, and last
 release 2.1's whole sign-off and own checks (``make rel21-signoff`` and
-``make rel21-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
+``make rel21-checks``), and after it release 2.2's (``make rel22-signoff``
+and ``make rel22-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
 flags, and ``ECO1_SIGNOFF_FLAGS``, ``REL2_SIGNOFF_FLAGS`` and
 ``REL21_SIGNOFF_FLAGS``, where set, give the later releases' runs flags of
 their own (run ``rel11`` used ``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
@@ -70,14 +82,15 @@ renews ``runs/signoff.csv`` and is made apart from a release run. Release
 1.0 was released by ``make release`` at a commit that held no other
 release. Alone, each release is signed off with the release bars by
 ``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1``,
-``make release-rel2`` and ``make release-rel21``. ``make timing-paths``
+``make release-rel2``, ``make release-rel21`` and ``make release-rel22``. ``make timing-paths``
 writes the worst paths of each mode.
 
 ``make test`` is the test command, and ``.ci/run`` calls it: the model's
 own checks, the unit testbenches, the top-level testbench in the event
 simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
 bench, mutants and coverage), the lock and design checks of releases 1.1,
-2.0 and 2.1, the proofs of release 2.1's RTL patches, and the flow of the
+2.0, 2.1 and 2.2, the proofs of the RTL patches of releases 2.1 and 2.2,
+and the flow of the
 latest release, 2.1, through placement: synthesis at 1 GHz and its
 equivalence proof, placement with the floorplan's drop run, the check
 that sign-off's feed points are the floorplan's bump sites, the floorplan

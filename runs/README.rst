@@ -433,6 +433,80 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - ``ghz21.rst``
 
+   * - rel22_rtl
+     - ``1e556f3`` (RTL and bench of 2.2)
+     - sign-off's lock, design, bench, coverage and mutants on the 2.2
+       copy: 12 bench runs pass, 98.36 / 95.05% covered, mutants 28/30 and
+       17/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rel22.rst``
+   * - eco22a
+     - ECO stage, first attempt, on 2.1's released database
+     - spares wired straight from the register port's flops, AO22 behind
+       the read bit's inverter: func setup -19.3 ps at SS, shift hold
+       -72.5 ps at SS and -65.6 ps at FF (router's extraction)
+     - -19.3
+     - -19.3
+     - -65.6
+     - 
+     - 0
+     - 13,549 um2
+     - ``rel22.rst``
+   * - eco22c
+     - ``4992321``, ECO stage as released
+     - decode from the hold-buffered copies, inverter pair and AO22 before
+       the clear register, OAI22 in place of the read inverter and one hold
+       buffer, BUFx4 on the scan input; 29 nets routed on M1 to M4 in 2.2 s
+     - +11.6
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 13,549 um2
+     - ``rel22.rst``
+   * - rec22
+     - ``11559ff``
+     - whole sign-off with ``--record``: 30 passed, faults failed on the
+       scan shift fault's clean run (fixed in ``d3f8452``, then ``--only
+       faults`` run ``rel22_faults`` passed 5 of 5)
+     - +10.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``rel22.rst``
+   * - r22r
+     - ``11559ff`` to ``d769607``, clean clone, empty build folder
+     - 2.1 rebuilt equal to its digests, the ECO repeated equal to rec22's,
+       own checks of 2.2 (scan, reset, TAP and BIST, masks, proofs, chain
+       and clock reports)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rel22.rst``
+
+   * - rel22r
+     - ``9417ea6``, clean clone ``r22r``
+     - ``make release-rel22``: 2.1 and the ECO rebuilt equal, whole
+       sign-off with ``--release`` (SIGNOFF PASS, 32 passed, nothing
+       pending)
+     - +10.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``rel22.rst``
+
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
@@ -443,4 +517,5 @@ of its sign-off is in ``power21.rst``. ``signoff.csv`` holds the figures
 that run ``full5`` recorded for release 1.0, which ``release1``'s and
 ``rel11``'s record checks found unchanged, those that run ``rel11``
 recorded for the ECO of release 1.1, those of run ``rec20b`` for release
-2.0 and those of run ``rec21`` for release 2.1.
+2.0, those of run ``rec21`` for release 2.1 and those of run ``rec22`` for
+release 2.2.

@@ -155,3 +155,116 @@ ran ``make rel22-handoff-views``: it rebuilt 2.1's layout equal to its
 release digests, and the ECO gave a final DEF and netlist equal to those of
 the working tree (SHA-256 ``81870d17...`` and ``18c85945...``), so the ECO
 repeats exactly.
+
+Record run, rec22
+-----------------
+
+``make record-rel22`` in the working tree at ``11559ff``, -j 8, 14:35 to
+15:35: the whole sign-off of ``signoff/klt_tracker_1ghz_lp_eco1.toml`` with
+``--record``. Every check passed but one::
+
+  PASS  frozen       16 of 16 items passed, 428 s
+  PASS  equiv        6 of 6 items passed, 957 s
+  PASS  rtl          7 of 7 items passed, 1000 s
+  PASS  slack        120 of 120 items passed, 1257 s
+  PASS  power        5 of 5 items passed, 1473 s
+  PASS  ir           2 of 2 items passed, 1828 s
+  PASS  goals        8 of 8 items passed, 0 s
+  ERROR faults       4 of 5 items passed, 711 s
+          error scan_inputs_swapped: the command fails without the fault: make[2]: *** [mk/rel22.mk:139: rel22-scan-shift-sim] Error 2
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL klt_tracker_1ghz_lp_eco1 (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+
+Its figures are setup +10.7 ps (func at SS) and hold +16.3 ps (func at FF),
+101.37 mW on tracking at TT, 1.53% of drop on the worse rail, 0 cells
+added, removed, resized or moved and 32 nets rerouted. The scan shift
+fault's clean run failed in the fault copy, which lacks the final database
+(sign-off copies no built file over 1 MB that no fault names): the make
+target held the netlist as given but not the database behind it. With the
+netlist held too (``d3f8452``), ``signoff run ... --only faults`` (run
+``rel22_faults``) passed::
+
+  PASS  faults       5 of 5 items passed, 673 s
+
+The fault of 2.2's own, the controller island's NOR2 left with its clear
+input on the tie net, is caught by ``equiv``.
+
+Own checks
+----------
+
+The own checks ran in the clean clone ``r22r`` on the same layout (``make
+-k rel22-checks-rest`` at ``d769607``, and its shared part again after the
+target's fix)::
+
+  PASS: only masks among M1 M2 M3 M4 V1 V2 V3 differ
+  register_port: PASS, 4 of 4 tasks, 3 s
+  convergence_controller: PASS, 4 of 4 tasks, 125 s
+  jtag_tap: PASS, 2 of 2 tasks, 2 s
+  top_wiring: PASS
+  SCAN PASS: 16 chains, 781 to 783 flops, flushed with 0 and 1 and a pattern of 1574 bits
+  RESET PASS: desc_ready dma_ready res_valid reg_ack tdo_en known in and after reset
+  PASS IDCODE after reset reads 0x2b7ac001, 0x2b7ac001 expected
+  TAP BIST PASS
+  hold buffers 6120, share 3.62% (limit 8%)
+  core_clk slow     12568    290.4   304.5   323.6    33.2    61.2   209.0    56.1  10 at 318.3 to 329.8
+  PASS: SLVT under 32% of the cells (1.47%)
+  PASS: no wire or via inside the reserved M7 bands
+  macro klt_tracker: 648 pins and 738 pin shapes compared, outline and pins equal: pass
+
+The drop runs (``make rel22-ir`` in the working tree, after the BIST power
+bench was given 2.2's IDCODE in ``c86bc9a``; it had failed on ``FAIL IDCODE
+reads 2b7ac001``)::
+
+  power 82.5 mW: cells and macro views 41.4 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.51%, margin 0.89 points
+  over 32 offsets: worst 2.91% at 25.0 37.5; over the limit at 5 offsets (12.5 37.5, 25.0 0.0, 25.0 37.5, 62.5 37.5, 75.0 37.5)
+  power 102.0 mW: cells and macro views 60.8 mW, macro figures added 41.2 mW
+  required offset 50.0 25.0: worst 1.45%, margin 0.95 points
+  over 32 offsets: worst 2.78% at 25.0 37.5; over the limit at 3 offsets (12.5 37.5, 25.0 37.5, 75.0 37.5)
+
+They equal 2.1's to the digit, as the cells and their activity but for a
+few nets are 2.1's.
+
+Two own checks miss:
+
+- The own equivalence run of the final netlist against the 2.2 RTL gives
+  no answer (``Verdict: INCONCLUSIVE (exit 2): no-proof no relation between
+  the registers was found``, 778 s), with 2.2's synthesis guiding it and
+  again with 2.1's (687 s). As for release 1.1's ECO, the layout's
+  registers and encodings come from an earlier synthesis than the RTL that
+  the check reads. Sign-off's ``equiv`` (against the resynthesized 2.2 RTL)
+  and ``rtl`` passed, and stand alone.
+- The hand-off's model check misses on the five SS models at
+  ``desc_data[47]`` (hold 33.78 ps more pessimistic than the netlist,
+  against 30 ps), as on 2.1: the block's logic at that port is unchanged.
+
+The abstract has 2.1's lines in another order (the supply pins first), and
+the utilization with the budgeted growth is 2.1's placement's (54.09%,
+listed for 2.1), since no cell moved.
+
+Sign-off's DRC runs the kit's deck on a sample of windows. In rec22, 7 of
+its 85 windows overlap the window of the change (the windows' M3 extents
+against 24.8 to 66.8 by -5.6 to 39.9 um), the two spare islands among them,
+and none has a violation outside the rules that stock blocks break.
+
+Release run, rel22r
+-------------------
+
+``make release-rel22`` in the clean clone ``r22r`` at ``9417ea6`` (the
+record's rows committed), -j 8, 15:55 to 16:50. It rebuilt 2.1's layout
+equal to its release digests and the ECO's layout equal to rec22's, and
+ended::
+
+  PASS  frozen       16 of 16 items passed, 401 s
+  PASS  equiv        6 of 6 items passed, 789 s
+  PASS  rtl          7 of 7 items passed, 891 s
+  PASS  slack        120 of 120 items passed, 1324 s
+  PASS  power        5 of 5 items passed, 1671 s
+  PASS  ir           2 of 2 items passed, 2050 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 597 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS klt_tracker_1ghz_lp_eco1: 32 passed; not applicable: antenna, levels
+
+Nothing is pending, the five planted faults were caught, and every figure
+of ``rec22`` was met again. Release 2.2 is signed off with this run.
