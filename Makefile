@@ -41,6 +41,10 @@ include tools/rel21.mk
 include mk/rel22.mk
 include tools/rel22.mk
 
+# release 2.3, a metal-only change on release 2.2's layout
+include mk/rel23.mk
+include tools/rel23.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
@@ -75,7 +79,8 @@ equivalence-stitched: stitch
 # proofs of its RTL patches, synthesis and its equivalence, placement with
 # the floorplan's drop run and checks, the early run and the stitched
 # netlist's equivalence. Every configuration's lock and design checks run.
-ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-lock rel21-proofs rel22-proofs rel21-synth \
+ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-lock rel23-lock rel21-proofs rel22-proofs \
+  rel23-proofs rel21-synth \
   rel21-equivalence-synth rel21-ci-flow rel21-early rel21-equivalence-stitched
 
 # own checks on the routed layout
@@ -94,7 +99,8 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 	@echo "layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds" | tee -a build/layout_digests.txt
 
 # Every release, one sign-off run at a time: 1.0, the ECO of release 1.1 on
-# its database, release 2.0, then release 2.1. Each target can also run alone.
+# its database, release 2.0, release 2.1, then the metal-only changes 2.2 and
+# 2.3. Each target can also run alone.
 signoff: signoff-rel1
 	$(MAKE) signoff-eco1
 	$(MAKE) rel2-signoff
@@ -103,6 +109,8 @@ signoff: signoff-rel1
 	$(MAKE) rel21-checks
 	$(MAKE) rel22-signoff
 	$(MAKE) rel22-checks
+	$(MAKE) rel23-signoff
+	$(MAKE) rel23-checks
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests

@@ -1,4 +1,6 @@
 source flow/scenes.tcl
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco22"}]
+set spares [expr {[info exists ::env(ECO_SPARES)] ? $::env(ECO_SPARES) : {spare_regs_0_* spare_control_5_*}}]
 
 # the edited layout with the changed nets' new wiring
 foreach lib [concat $slow_libs $fast_libs] {
@@ -8,7 +10,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/eco22_spliced.def
+read_def $build_dir/${eco}_spliced.def
 set block [ord::get_db_block]
 
 write_checkpoint final
@@ -26,14 +28,16 @@ write_spef $build_dir/final.spef
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $build_dir/final.spef
 }
-report_scenes $build_dir/eco22_timing.rpt
-set stream [open $build_dir/eco22_paths.rpt w]
+report_scenes $build_dir/${eco}_timing.rpt
+set paths $build_dir/${eco}_paths.rpt
+close [open $paths w]
 foreach mode {func shift} {
   set_mode $mode
   foreach side {max min} {
+    set stream [open $paths a]
     puts $stream "# $mode, [dict get {max setup min hold} $side]"
-    puts $stream [report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
-      -digits 1 -through [get_pins -of_objects [get_cells {spare_regs_0_* spare_control_5_*}]]]
+    close $stream
+    report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
+      -digits 1 -through [get_pins -of_objects [get_cells $spares]] >> $paths
   }
 }
-close $stream

@@ -6,14 +6,16 @@ source flow/common.tcl
 # around the changed pins its wire becomes fixed special wiring, and
 # elsewhere it is dropped. Only the changed nets' wiring is taken back into
 # the layout (scripts/def_splice.py).
-read_db $build_dir/eco22_edit.odb
+# release 2.2's stage, also run for later changes under their own name
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco22"}]
+read_db $build_dir/${eco}_edit.odb
 set block [ord::get_db_block]
 set top_layer M4
 set margin [dbu 8]
 set held_margin [dbu 6]
 
 set routed {}
-set stream [open $build_dir/eco22_nets.txt]
+set stream [open $build_dir/${eco}_nets.txt]
 foreach line [split [read $stream] "\n"] {
   if {[llength $line] == 2 && [lindex $line 1] >= 2} {
     set net [$block findNet [lindex $line 0]]
@@ -94,11 +96,11 @@ puts "held $held nets in the window as fixed wiring, dropped the wires of $dropp
 # route on M2 to M4, over the pins on M1
 set_routing_layers -signal M2-$top_layer
 global_route -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build_dir/eco22_route_drc.rpt \
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build_dir/${eco}_route_drc.rpt \
   -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations} {
-  fail "$violations routing violations, see $build_dir/eco22_route_drc.rpt"
+  fail "$violations routing violations, see $build_dir/${eco}_route_drc.rpt"
 }
 
 # every new wire lies in the held window and below M5
@@ -132,4 +134,4 @@ dict for {name net} $routed {
 }
 puts "[dict size $routed] nets routed within the window on M1 to $top_layer"
 
-write_def $build_dir/eco22_route.def
+write_def $build_dir/${eco}_route.def

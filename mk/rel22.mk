@@ -72,7 +72,7 @@ rel22-start:
 	$(MAKE) --no-print-directory rel21-layout-digests
 
 $(REL22_FLOW)/eco22_edit.stamp: backend-force
-	$(call backend_stamp,$@,flow/eco22.tcl $(REL22_COMMON) $(REL22_START),$(PNR))
+	$(call backend_stamp,$@,flow/eco22.tcl flow/eco_edit.tcl $(REL22_COMMON) $(REL22_START),$(PNR))
 $(REL22_FLOW)/eco22_route.stamp: backend-force $(REL22_FLOW)/eco22_edit.odb
 	$(call backend_stamp,$@,flow/eco22_route.tcl $(REL22_COMMON) $(REL22_FLOW)/eco22_edit.odb,$(PNR))
 $(REL22_FLOW)/eco22_finish.stamp: backend-force $(REL22_FLOW)/eco22_spliced.def
