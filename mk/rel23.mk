@@ -204,7 +204,7 @@ rel23-checks-rest: rel23-eco $(REL23_NETLIST) $(REL23_HANDOFF)/tap_instructions.
 
 # picture of the change: the changed nets' wiring over the other wires and
 # cells of the window that holds the request gate and the spare island
-REL23_WINDOW ?= 40 0 64 18
+REL23_WINDOW ?= 38 0 66 30
 rel23-picture: doc/images/klt_tracker_1ghz_lp_eco2_window.png
 
 doc/images/klt_tracker_1ghz_lp_eco2_window.png: $(REL23_FLOW)/final.def $(REL23_FLOW)/eco23_nets.txt scripts/eco_picture.py \
