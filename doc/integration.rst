@@ -152,8 +152,12 @@ latency of its own on these clocks beyond balancing its own tree to the
 block's pins.
 
 Each clock has its own active-low reset, asserted and released through a
-synchronizer of its own domain. A reset must be held for at least 16
-``core_clk``, 8 ``reg_clk`` or 2 ``tck`` cycles with its clock running. After
+synchronizer of its own domain. A reset must be held with its clock
+running for at least 8 ``reg_clk`` or 2 ``tck`` cycles, and ``core_rst_n``
+for 5 ``core_clk`` cycles plus 3 ``reg_clk`` cycles: 16 ``core_clk`` cycles
+at 900 MHz (releases 1.0 and 1.1) and 18 at 1 GHz (releases 2.0 to 2.2).
+Only then is every acknowledge sampled after ``core_rst_n`` rises (at a
+``reg_clk`` edge after the rise) one of an access made after the reset. After
 a core reset the block holds ``desc_ready`` low and drops every DMA beat until
 software writes ``CTRL.restart``, so that no tag of a load from before the
 reset is taken for a new one. ``trst_n`` clears the TAP asynchronously, as
@@ -466,10 +470,12 @@ need. Setup and clock-to-output agree as in 1.0.
 What stays
 ~~~~~~~~~~
 
-The resets and their minimum lengths, the test modes, ``test_mode`` and
+The resets, the test modes, ``test_mode`` and
 ``scan_en`` per mode, the TAP instructions and IDCODE, the register map, the
 M7 bands, the required bump alignment, the BUFx4 driver and 10 fF load of
-the port budgets, and everything in "Not checked, and estimates" below.
+the port budgets, and everything in "Not checked, and estimates" below. The
+minimum length of ``core_rst_n`` rises to 18 ``core_clk`` cycles at 1 GHz
+(section "Clocks and resets").
 
 Release 2.2
 -----------

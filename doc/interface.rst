@@ -143,8 +143,8 @@ A valid/ready transfer happens in each cycle in which both are high at the
 rising clock edge. The sender holds valid and data stable until the transfer.
 The block drives ``desc_ready``, ``dma_ready``, ``res_valid`` and ``reg_ack``
 from flip-flops, so they change only at clock edges. A reset is synchronized
-on assertion too: a transfer may still complete on the first three rising
-edges of the domain's clock after its reset port falls, and from the fourth
+on assertion too: a transfer may still complete on the first four rising
+edges of the domain's clock after its reset port falls, and after the fourth
 edge these four outputs are low until the reset has ended.
 
 Descriptor
@@ -165,6 +165,9 @@ Descriptor
      - start level
    * - 127:83
      - ignored
+
+``px`` and ``py``, scaled to level 0, lie within -16,384 and 16,383 pixels.
+Other positions are forbidden.
 
 ``desc_ready`` is high when a slot is free, the core is out of reset and
 quarantine, and no BIST run is requested or running. The descriptor goes to
@@ -251,7 +254,10 @@ written. Any other beat is consumed and dropped. A request is outstanding
 from the cycle after its record is accepted at the result port until its
 stream ends. A stream that ends early (``dma_last`` before beat 141) or that
 reaches beat 141 without ``dma_last`` ends the request and loses the feature
-(reason ``load``); later beats of that tag are dropped.
+(reason ``load``); later beats of that tag are dropped until the tag is
+requested again. The beats of an ended stream must come before its tag is
+requested again, since a slot's tag repeats after eight requests and every
+tag starts again at sequence 0 after a core reset.
 
 The streams answering the two slots' requests may interleave beat by beat.
 ``dma_ready`` is high whenever the core is out of reset and no BIST run is
@@ -265,7 +271,10 @@ Registers
 An access completes in the cycle in which ``reg_ack`` is high, for one cycle,
 with ``reg_rdata`` valid in that cycle. ``reg_req``, ``reg_we``, ``reg_addr``
 and ``reg_wdata`` stay stable until then. A request held high after the
-acknowledge starts the next access.
+acknowledge starts the next access. Bits outside a register's fields read 0
+and ignore writes. Access latencies are counted from the first rising edge
+of ``reg_clk`` at which ``reg_req`` is high to the edge at which ``reg_ack``
+is high.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +303,8 @@ acknowledge starts the next access.
        returns ``STALL_MAX`` to 0. Both act in the core cycle after the one
        in which the core carries out the write, and a write with both bits
        set does both. Reads as 0 up to release 2.1 and as 0x00000002 from
-       release 2.2, whatever was written.
+       release 2.2, whatever was written. ``restart`` is written only once
+       the DMA has ended every stream requested before the core reset
    * - 0x014
      - ``THRESH``
      - read, write
@@ -319,11 +329,12 @@ acknowledge starts the next access.
      - ``STALL_MAX``
      - read
      - 0
-     - 15:0 longest sampler stall caused by one load: the cycles, from the
-       first patch beat written to the next sample issued, in which the
-       sampler had a sample to issue and issued none. Taken when that sample
-       is issued (the window's close). Returns to 0 on a core reset and,
-       from release 2.2, on ``CTRL.clear_stall``
+     - 15:0 longest sampler stall: the cycles of a window in which the
+       sampler had a sample to issue and issued none. A window opens at a
+       patch write and closes at the first sample issued once no load is
+       outstanding, so loads that overlap share one window (at most 256
+       cycles). Taken at the window's close. Returns to 0 on a core reset
+       and, from release 2.2, on ``CTRL.clear_stall``
    * - 0x028
      - ``BIST_CTRL`` (release 1.1)
      - read, write
@@ -399,7 +410,9 @@ TAP
 ---
 
 The instruction register is four bits and captures 0001. After
-Test-Logic-Reset it holds IDCODE.
+Test-Logic-Reset it holds IDCODE. The TAP's reset is released through two
+``tck`` stages, so TMS is ignored on the first two rising edges of ``tck``
+after ``trst_n`` rises and must be 1 there.
 
 .. list-table::
    :header-rows: 1

@@ -390,7 +390,9 @@ Register handshake
   through ``sync_cell``. The register side then drops its request, gives
   ``reg_ack`` with the core's read data, and starts a new request only
   after the acknowledge has fallen. An access takes at most 7 ``reg_clk``
-  cycles, also back to back. The core raises its acknowledge only while the
+  cycles, also back to back. Cycles are counted from the first rising edge
+  of ``reg_clk`` at which ``reg_req`` is high to the edge at which
+  ``reg_ack`` is high. The core raises its acknowledge only while the
   request is still up and its port stayed open for the four cycles, which
   holds exactly when ``core_rst_n`` was high one cycle after the access. An
   access that a core reset overtakes is therefore made again after the
@@ -405,10 +407,12 @@ Register handshake
   A core reset alone is seen by the register side only through the
   acknowledge. An access whose acknowledge reaches ``reg_ack`` while
   ``core_rst_n`` is low was made before the reset, which then cleared it.
-  With a core reset of 16 or more ``core_clk`` cycles every acknowledge
-  after ``core_rst_n`` rises belongs to an access made after the reset.
-  With a reset of 8 to 15 cycles, one that comes within one ``reg_clk``
-  cycle of the release may still belong to an access made before it.
+  With a core reset of the minimum length (section "Clocks and resets") or
+  longer, every acknowledge after ``core_rst_n`` rises belongs to an access
+  made after the reset. Here "after ``core_rst_n`` rises" means that the
+  ``reg_clk`` edge at which ``reg_ack`` is sampled high comes after the
+  rise. With a shorter reset, an acknowledge near the release may still
+  belong to an access made before it.
 
 Reset sequence
   ``reset_sync`` on ``core_clk`` and ``reg_clk`` passes the raw reset
@@ -597,19 +601,26 @@ closed. ``test_mode`` bypasses the synchronizer so that the reset ports
 control the resets during scan. ``trst_n`` resets the TAP asynchronously, as
 IEEE 1149.1 requires, and is released through ``reset_sync`` on ``tck``.
 
-Minimum reset lengths: ``core_rst_n`` 16 ``core_clk`` cycles, ``reg_rst_n`` 8
-``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, with every clock running.
-The core reset is the longest because it must also outlast the register
-handshake's return path (two ``reg_clk`` synchronizing stages). At 8 cycles a
-core register access acknowledged just after the reset could have been
-carried out before it and then cleared by it.
+Minimum reset lengths, with every clock running: ``reg_rst_n`` 8
+``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, and ``core_rst_n`` 5
+``core_clk`` cycles plus 3 ``reg_clk`` cycles, which is 16 ``core_clk``
+cycles at 1.111 ns (releases 1.0 and 1.1) and 18 at 1.000 ns (releases 2.0
+to 2.2). The core reset must outlast the register handshake's return path.
+The core raises an acknowledge at the latest on the third ``core_clk`` edge
+after ``core_rst_n`` falls, and its logic reset clears it on the fifth. The
+register side catches it before then, and ``reg_ack`` is sampled high three
+``reg_clk`` edges later, up to 5 ``core_clk`` plus 3 ``reg_clk`` cycles
+after the fall. With a shorter reset, an access acknowledged after the reset
+could have been carried out before it and then cleared by it.
 
 A core reset alone empties both slots, drops pending results, aborts a load,
 a solve and a BIST run, returns ``THRESH`` and ``ITER_LIMIT`` to their reset
 values and puts the core into quarantine: ``desc_ready`` stays low and every
 DMA beat is consumed and dropped until ``CTRL.restart`` is written. A stream
-that was in flight across the reset therefore cannot reach a new feature,
-even though tags restart from sequence 0. A register reset alone aborts a
+that was in flight across the reset therefore cannot reach a new feature
+until its tag is requested again, and tags restart from sequence 0, so
+``CTRL.restart`` is written only once the DMA has ended every stream
+requested before the reset. A register reset alone aborts a
 register access in progress (a write that had not been acknowledged may or
 may not take effect) and leaves the core running. From release 1.1 a core
 reset also clears the register ``BIST_CTRL`` and the done flag of the
@@ -1426,8 +1437,13 @@ Sizes and margins
      - Derivation
      - Value
    * - Iteration period
-     - ``max(221, S, (234 + S + W)/2)`` with S = 224 (measured) and W = 4
-     - 231 cycles, against 240
+     - bound ``max(221, S, (234 + S + W)/2)`` with S = 224 (measured) and
+       W = 4. Measured as ``core_clk`` cycles divided by the increase of
+       ``ITER_COUNT``, which counts both slots, while both slots iterate:
+       the sign-off bench's figure ``iteration_cycles``, from its workload
+       run and rounded to a whole cycle
+     - 231 cycles at most, measured 228 at 1.111 ns and 229 at 1.000 ns,
+       against 240
    * - Load stall
      - 128 patch beats, one cycle each, restart inside the same window
      - 128 cycles, against 150
