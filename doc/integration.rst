@@ -155,7 +155,7 @@ Each clock has its own active-low reset, asserted and released through a
 synchronizer of its own domain. A reset must be held with its clock
 running for at least 8 ``reg_clk`` or 2 ``tck`` cycles, and ``core_rst_n``
 for 5 ``core_clk`` cycles plus 3 ``reg_clk`` cycles: 16 ``core_clk`` cycles
-at 900 MHz (releases 1.0 and 1.1) and 18 at 1 GHz (releases 2.0 to 2.2).
+at 900 MHz (releases 1.0 and 1.1) and 18 at 1 GHz (releases 2.0 to 2.3).
 Only then is every acknowledge sampled after ``core_rst_n`` rises (at a
 ``reg_clk`` edge after the rise) one of an access made after the reset. After
 a core reset the block holds ``desc_ready`` low and drops every DMA beat until

@@ -422,7 +422,8 @@ after ``trst_n`` rises and must be 1 there.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1B7AC001 (0x2B7AC001 from release 2.2)
+     - 32 bits, 0x1B7AC001 (0x2B7AC001 in release 2.2, 0x3B7AC001 from
+       release 2.3)
    * - BIST_CTRL
      - 0100
      - 2 bits: 0 ``start``, 1 ``background``
@@ -436,7 +437,7 @@ after ``trst_n`` rises and must be 1 there.
 
 From release 2.1 the version field of IDCODE, bits 31:28, comes from tie
 cells that a change of the metal layers alone can set (see Release 2.1
-below). Release 2.2 sets it to 2.
+below). Release 2.2 sets it to 2 and release 2.3 to 3.
 
 Macros 0 to 3 are lane 0's patch banks 0 to 3, 4 to 7 lane 1's, 8 and 9 the
 templates of slots 0 and 1. A failing address is 0 for a macro that passed.
@@ -501,8 +502,17 @@ Where requests meet
        port. No record is lost.
    * - A core reset during a register access to a core register
      - An access acknowledged while ``core_rst_n`` is low was carried out
-       before the reset, which then cleared its effect. Any other access is
-       carried out after the reset ends, then acknowledged.
+       before the reset, which then cleared its effect. A read returns the
+       register's value from before the reset. Any other access is carried
+       out after the reset ends, then acknowledged. Releases 1.0 to 2.2
+       differ for reads (see the next row)
+   * - A core reset during a read of a core register (releases 1.0 to
+       2.2)
+     - A read acknowledged while ``core_rst_n`` is low may return the
+       register's reset value, because the core loads the read word again
+       in each cycle of its logic reset while the request is still up.
+       Software reads such a register again once the reset has ended.
+       Writes are not affected
    * - A register reset during an access
      - No acknowledge. A write may or may not have taken effect.
    * - ``CTRL.restart`` outside quarantine
@@ -674,3 +684,32 @@ exists.
        access and acknowledge cycles, resets, quarantine, memory test,
        and every other outcome where requests meet
      - as release 2.1
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the read word of a core register held
+through a core reset, so that a read acknowledged while ``core_rst_n`` is
+low returns the register's value from before the reset. It sets the version
+field of IDCODE to 3. Registers read as in release 2.2, ``CTRL`` included,
+so software tells 2.3 from 2.2 only through IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.3
+   * - A core reset during a read of a core register
+     - the read returns the register's value from before the reset, as the
+       table of section "Where requests meet" gives
+   * - An access whose request reaches the core in the first cycle after
+       its logic reset
+     - carried out one ``core_clk`` cycle later than in release 2.2, within
+       the same acknowledge limit
+   * - IDCODE
+     - 0x3B7AC001, version field 3
+   * - Everything else: ports, pins, clocks, registers and reset values,
+       access and acknowledge cycles, resets, quarantine, memory test,
+       scan chains, the clear of ``STALL_MAX``, and every other outcome
+       where requests meet
+     - as release 2.2

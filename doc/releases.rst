@@ -1,15 +1,18 @@
 Releases
 ========
 
-``klt_tracker`` has five releases. They stand side by side in this
+``klt_tracker`` has six releases. They stand side by side in this
 repository, each built and signed off by make targets of its own. Releases 1.0 and 1.1 are the 900 MHz
 part. Release 2.0 is the 1 GHz part, with release 1.1's function,
 registers, pins and outline, so that the chip can place either part in the
 same slot. Release 2.1 is the 1 GHz part at lower power, a drop-in
 replacement for 2.0. Release 2.2 is 2.1 with a clear of ``STALL_MAX``,
 made by changing M1 to M4 and V1 to V3 alone on 2.1's released layout, so
-that a fabricated 2.1 can take it. The README's table of targets gives the figures of
-each release against the targets, and the figures below add to it.
+that a fabricated 2.1 can take it. Release 2.3 is 2.2 with the core's read
+word held through a core reset, made the same way on 2.2's layout. Releases
+1.0 to 2.2 keep the defect that 2.3 mends (see Known defects). The README's
+table of targets gives the figures of each release against the targets,
+and the figures below add to it.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +62,15 @@ each release against the targets, and the figures below add to it.
        ``11559ff``), release run ``rel22r`` (``make release-rel22`` in a
        clean clone of ``9417ea6``, 2.1 and the ECO rebuilt equal)
      - released, SIGNOFF PASS with the release bars (``rel22r``: 32
-       passed, nothing pending); two own checks miss (``runs/rel22.rst``)
+       passed, nothing pending); two own checks miss (``runs/rel22.rst``).
+       Has the read defect (Known defects)
+   * - 2.3
+     - 1 GHz
+     - metal-only ECO (core read word held through a core reset, IDCODE
+       version 3) on 2.2's released database, M1 to M4 and V1 to V3
+     - RTL run ``rel23_rtl``, record run ``rec23``, release run ``rel23r``
+       (``runs/rel23.rst``)
+     - see ``runs/rel23.rst``
 
 Building and sign-off
 ---------------------
@@ -73,7 +84,8 @@ database with its own checks (``make eco1-checks``), hand-off and whole
 sign-off; then release 2.0's whole sign-off and its own checks, and last
 release 2.1's whole sign-off and own checks (``make rel21-signoff`` and
 ``make rel21-checks``), and after it release 2.2's (``make rel22-signoff``
-and ``make rel22-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
+and ``make rel22-checks``) and release 2.3's (``make rel23-signoff``
+and ``make rel23-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
 flags, and ``ECO1_SIGNOFF_FLAGS``, ``REL2_SIGNOFF_FLAGS`` and
 ``REL21_SIGNOFF_FLAGS``, where set, give the later releases' runs flags of
 their own (run ``rel11`` used ``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
@@ -82,14 +94,16 @@ renews ``runs/signoff.csv`` and is made apart from a release run. Release
 1.0 was released by ``make release`` at a commit that held no other
 release. Alone, each release is signed off with the release bars by
 ``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1``,
-``make release-rel2``, ``make release-rel21`` and ``make release-rel22``. ``make timing-paths``
+``make release-rel2``, ``make release-rel21``, ``make release-rel22`` and
+``make release-rel23``. ``make timing-paths``
 writes the worst paths of each mode.
 
 ``make test`` is the test command, and ``.ci/run`` calls it: the model's
 own checks, the unit testbenches, the top-level testbench in the event
 simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
 bench, mutants and coverage), the lock and design checks of releases 1.1,
-2.0, 2.1 and 2.2, the proofs of the RTL patches of releases 2.1 and 2.2,
+2.0, 2.1, 2.2 and 2.3, the proofs of the RTL patches of releases 2.1, 2.2
+and 2.3,
 and the flow of the
 latest release, 2.1, through placement: synthesis at 1 GHz and its
 equivalence proof, placement with the floorplan's drop run, the check
@@ -111,6 +125,52 @@ sign-off passed again there at ``9374d9f``, and at ``5db189e`` so did the
 whole sign-off of 1.0 (``make signoff-rel1``, own checks first) and of 1.1
 (``make signoff-eco1``), the layouts equal to their digests, and every own
 check of 2.0 (``make rel2-checks``).
+
+Known defects
+-------------
+
+In releases 1.0, 1.1, 2.0, 2.1 and 2.2 a read of a core register that is
+acknowledged while ``core_rst_n`` is low can return the register's reset
+value instead of its value from before the reset. During the core's logic
+reset the register port carries out the held request again in every cycle
+and loads its read word with the reset values, while the acknowledge of the
+read made before the reset is still crossing to ``reg_clk``. Every core
+register is affected, ``ITER_COUNT`` and ``STALL_MAX`` included; writes are
+not. ``make reset-read-releases`` runs the sweep of a core reset over reads
+on each release's RTL and fails on each of these five (run ``rr23``,
+``runs/rel23.rst``). Software that asserts ``core_rst_n`` must read a core
+register again once the reset has ended. Release 2.3 mends it by a change
+of M1 to M4 and V1 to V3 on 2.2's layout, whose base layers are 2.1's, so a
+fabricated 2.1 or 2.2 takes the mend as 2.3. Releases 1.0, 1.1 and 2.0 have
+no spare cells, so a mend there needs new base layers, and none is made.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the register port's core side leaving the
+register request alone from the second cycle of the logic reset to the
+first cycle after it, so that the read word of an access acknowledged while
+``core_rst_n`` is low is never loaded again, and IDCODE 0x3B7AC001. It is a
+change of the metal and via layers alone on 2.2's released layout: every
+base layer, the clock tree, the power grid, the pins and every layer from
+V4 and M5 upward are 2.2's (and 2.1's). Software cannot tell 2.3 from 2.2
+by a register, since ``CTRL`` reads 2 in both, and the tester tells them
+apart by IDCODE.
+
+Its design copy in ``build/rel23`` is 2.2's with ``release23/rtl.patch``,
+``release23/tb_idcode.patch`` and ``release23/tb_reset_read.patch``. ``make
+rel23-layout`` rebuilds 2.1's and 2.2's layouts, holds each to its digests,
+and runs ``flow/eco23.tcl`` on 2.2's final database, then 2.2's routing and
+finishing stages under the name ``eco23``. The specification, section
+"Release 2.3", gives the cells and nets. The sign-off configuration is
+``signoff/klt_tracker_1ghz_lp_eco2.toml`` (level
+``klt_tracker_1ghz_lp_eco2``), 2.2's with a ``[frozen]`` table against 2.2's
+final DEF. Its faults are 2.2's on the 2.3 copy and layout, the request
+gate's AO22 taking the request at both inputs (equivalence must fail), and
+2.2's register port (the bench must fail). ``make rel23-signoff``, ``make
+record-rel23`` and ``make release-rel23`` run the whole sign-off, ``make
+rel23-checks`` the own checks, ``make rel23-masks`` the mask comparison and
+``make rel23-views-commit`` renews ``views/1ghz_lp_eco2``.
 
 Release 2.2
 -----------

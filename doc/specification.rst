@@ -406,13 +406,26 @@ Register handshake
 
   A core reset alone is seen by the register side only through the
   acknowledge. An access whose acknowledge reaches ``reg_ack`` while
-  ``core_rst_n`` is low was made before the reset, which then cleared it.
-  With a core reset of the minimum length (section "Clocks and resets") or
-  longer, every acknowledge after ``core_rst_n`` rises belongs to an access
-  made after the reset. Here "after ``core_rst_n`` rises" means that the
+  ``core_rst_n`` is low was made before the reset, which then cleared it,
+  and a read returns the register's value from before the reset. With a
+  core reset of the minimum length (section "Clocks and resets") or longer,
+  every acknowledge after ``core_rst_n`` rises belongs to an access made
+  after the reset. Here "after ``core_rst_n`` rises" means that the
   ``reg_clk`` edge at which ``reg_ack`` is sampled high comes after the
   rise. With a shorter reset, an acknowledge near the release may still
   belong to an access made before it.
+
+  The core's read word, ``core_rdata_q``, is loaded at the access and must
+  hold until the register side has taken it. During the logic reset
+  ``core_done_q`` and ``core_ack_q`` are held at 0 while the request may
+  still be up, so from release 2.3 the core also leaves the request alone
+  while ``status_q[0]``, its logic reset one cycle late, is high: from the
+  second cycle of the logic reset to the first cycle after it. In the
+  reset's first cycle an acknowledge in flight still holds ``access`` low.
+  Releases 1.0 to 2.2 lack that term. They carry out the held request again
+  in every cycle of the logic reset and load the read word with reset
+  values, so a read acknowledged while ``core_rst_n`` is low can return the
+  register's reset value (section "Release 2.3").
 
 Reset sequence
   ``reset_sync`` on ``core_clk`` and ``reg_clk`` passes the raw reset
@@ -605,7 +618,7 @@ Minimum reset lengths, with every clock running: ``reg_rst_n`` 8
 ``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, and ``core_rst_n`` 5
 ``core_clk`` cycles plus 3 ``reg_clk`` cycles, which is 16 ``core_clk``
 cycles at 1.111 ns (releases 1.0 and 1.1) and 18 at 1.000 ns (releases 2.0
-to 2.2). The core reset must outlast the register handshake's return path.
+to 2.3). The core reset must outlast the register handshake's return path.
 The core raises an acknowledge at the latest on the third ``core_clk`` edge
 after ``core_rst_n`` falls, and its logic reset clears it on the fifth. The
 register side catches it before then, and ``reg_ack`` is sampled high three
@@ -2086,3 +2099,107 @@ script holds the top to 2.1's but for the clear's wire. Cover tasks show
 that no proof is vacuous, and each proof fails on a fault planted for it
 (``make rel22-proofs-faults``).
 
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the core's read word held through a core
+reset, and IDCODE 0x3B7AC001 (version 3). It is a change of the metal and
+via layers alone on release 2.2's released layout, built from 2.2's spare
+and revision cells, so that a fabricated 2.1 or 2.2 can take it. Every base
+layer, every cell and its place, the clock tree and the power grid stay as
+in 2.2. What is seen at the ports is given in the interface document
+(*klt_tracker interface*, section "Release 2.3").
+
+Function
+~~~~~~~~
+
+In releases 1.0 to 2.2 the logic reset holds ``core_done_q`` and
+``core_ack_q`` at 0, while the register side's request may still be up. The
+core then carries out the held request in every cycle of its logic reset
+and loads ``core_rdata_q`` with the reset values, also while the
+acknowledge of a read carried out before the reset is crossing to
+``reg_clk``. The register side takes the reloaded word, so a read
+acknowledged while ``core_rst_n`` is low can return the register's reset
+value. The RTL change, a patch applied after release 2.2's patches, gates
+``core_req`` in ``u_regs`` with ``!status_q[0]``, the registered copy of the
+logic reset that ``STATUS`` bit 0 already carries. The core leaves the
+request alone from the second cycle of the logic reset to the first cycle
+after it. In the first cycle ``core_done_q`` or ``core_ack_q`` still stands
+for an access carried out before the reset, and an access made in that
+cycle is cleared by the reset and gets no acknowledge. An access whose
+request is up when the reset ends is carried out one cycle later than in
+2.2. Writes, the clear of ``STALL_MAX`` and ``restart`` are unchanged,
+since the logic reset overrides them in every cycle in which the term acts.
+
+The term relies on the minimum length of ``core_rst_n``. A proof (see
+Verification) shows that the read word holds with a logic reset of 18
+``core_clk`` cycles and up to five rising edges of either clock between two
+of the other. With a reset of 7 cycles it holds up to four edges, and with
+6 cycles it can change before the register side takes it.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco23.tcl``) finds every net by query, as 2.2's does,
+and writes the connections it changes to ``eco23_edits.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``spare_tap_0_AO22x1_0``, the free AO22 nearest to the request gate
+       and its loads (9.6 um on average)
+     - the request gate's output, and the inverted output of
+       ``status_q[0]``. The second pair stays on the island's tie
+     - the request net, to the four gates that read it
+   * - the request gate (NOR2 of both request synchronizers' inverted
+       outputs)
+     - unchanged
+     - a new net, ``eco23_request_raw``, to the AO22
+   * - ``hold10733``, the second of three hold buffers on the write access
+     - unchanged
+     - open
+   * - ``u_tap.g_version[0].u_revision.u_high``
+     - 
+     - bit 28 of IDCODE too, with bit 29
+
+The AO22 and its wires cost the request about 65 ps at SS, where 2.2 left
+64 ps of slack from it to the writes of ``THRESH``. The write access passes
+three hold buffers, with about 48 ps of hold slack in every mode, so the
+second is left out and the slack through the island is 35.6 ps in the ECO
+stage's report. No cell is added, removed, moved or resized, and no flip-flop
+joins or leaves a scan chain.
+
+Masks
+~~~~~
+
+Every net whose connections change lies below M5 in 2.2's layout and is
+routed again on M1 to M4 alone, with every other net of the window held as
+fixed wiring, by 2.2's routing and finishing stages run under the name
+``eco23``. ``make rel23-masks`` compares 2.2's and 2.3's GDS layer by layer.
+
+Verification
+~~~~~~~~~~~~
+
+The ``reset_core`` run of the testbench sweeps the fall of ``core_rst_n``
+over a read, in 50 steps a fifth of a ``reg_clk`` cycle apart, for
+``THRESH`` and ``ITER_LIMIT``, and reads ``ITER_COUNT`` and ``STALL_MAX``
+after tracking with the reset at one offset that gives an acknowledge while
+``core_rst_n`` is low. Every read acknowledged while ``core_rst_n`` is low
+must return the value from before the reset, and any other read that value
+or the reset value. ``make reset-read-releases`` runs it on the RTL of
+every release. Every IDCODE read expects 0x3B7AC001.
+
+Proofs (``make rel23-proofs``) show that 2.3's ``register_port`` equals
+2.2's at every port while the core is out of reset and was out of reset at
+the edge before, that ``jtag_tap`` differs only in IDCODE's version field,
+and that the top is 2.2's line for line. A proof on 2.3's ``register_port``
+alone, with both clocks and the core reset free but for the bounds of the
+section "Function" (18 cycles, five edges), shows that once ``core_ack_q`` rises, ``core_rdata_q``
+keeps its word until the register side loads it, and that ``rdata_q``
+takes that word. Release 2.2's ``register_port`` fails it, and each proof
+fails on a fault planted for it (``make rel23-proofs-faults``).
