@@ -76,6 +76,26 @@ klt_tracker_1ghz_lp_eco1,setup_slack_ns,0.010732
 klt_tracker_1ghz_lp_eco1,synth_cells,79049
 klt_tracker_1ghz_lp_eco1,timed_endpoints,144477
 klt_tracker_1ghz_lp_eco1,wire_length_um,609277
+klt_tracker_1ghz_lp_eco2,bench_cycles,52315
+klt_tracker_1ghz_lp_eco2,bench_iteration_cycles,229
+klt_tracker_1ghz_lp_eco2,bench_load_stall_cycles,128
+klt_tracker_1ghz_lp_eco2,bench_power_window_end_ns,48714
+klt_tracker_1ghz_lp_eco2,bench_power_window_start_ns,45714
+klt_tracker_1ghz_lp_eco2,bench_solve_cycles,224
+klt_tracker_1ghz_lp_eco2,bench_stall_clear_gap_cycles,30
+klt_tracker_1ghz_lp_eco2,cell_area_um2,13548.9
+klt_tracker_1ghz_lp_eco2,core_area_um2,37225.1
+klt_tracker_1ghz_lp_eco2,die_area_um2,38947.1
+klt_tracker_1ghz_lp_eco2,excepted_endpoints,12016
+klt_tracker_1ghz_lp_eco2,exceptions,29
+klt_tracker_1ghz_lp_eco2,hold_slack_ns,0.016305
+klt_tracker_1ghz_lp_eco2,max_delays_ns,35
+klt_tracker_1ghz_lp_eco2,period_ns,1
+klt_tracker_1ghz_lp_eco2,power_mw,101.369
+klt_tracker_1ghz_lp_eco2,setup_slack_ns,0.010732
+klt_tracker_1ghz_lp_eco2,synth_cells,78167
+klt_tracker_1ghz_lp_eco2,timed_endpoints,144477
+klt_tracker_1ghz_lp_eco2,wire_length_um,609304
 klt_tracker_eco1,bench_cycles,52286
 klt_tracker_eco1,bench_iteration_cycles,228
 klt_tracker_eco1,bench_load_stall_cycles,128
