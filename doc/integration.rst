@@ -477,6 +477,53 @@ the port budgets, and everything in "Not checked, and estimates" below. The
 minimum length of ``core_rst_n`` rises to 18 ``core_clk`` cycles at 1 GHz
 (section "Clocks and resets").
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the read word of a core register held
+through a core reset and IDCODE 0x3B7AC001, made by changing M1 to M4 and
+V1 to V3 alone on 2.2's released layout, so a chip that holds 2.1 or 2.2
+takes it by those seven masks. A read acknowledged while ``core_rst_n`` is
+low returns the register's value from before the reset. Releases 1.0 to 2.2
+may return the reset value there, so software on them reads a core
+register again once a core reset has ended (interface specification,
+section "Where requests meet"). Software cannot tell 2.3 from 2.2 by a
+register (``CTRL`` reads 2 on both); the tester tells them apart by
+IDCODE. Its release run ``rel23r`` ended in SIGNOFF PASS with the release
+bars (``runs/rel23.rst``). The views are in ``views/1ghz_lp_eco2`` and,
+with the GDS, netlist and parasitics, in ``build/rel23/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.3 against 2.2
+   * - Masks
+     - M1 to M4 and V1 to V3 differ; every other layer of the GDS is equal
+       (``make rel23-masks``). Sign-off's frozen check holds the ports,
+       pins, pin order, outline, base layers, clock tree and V4 and M5 to
+       M9 to 2.2's final DEF: no cell added, removed, moved or resized,
+       8 nets rerouted
+   * - Abstract
+     - equal to 2.2's (``views/1ghz_lp_eco2/klt_tracker.lef``)
+   * - Slack
+     - worst setup +10.7 ps at SS and hold +16.3 ps at FF over five
+       modes (sign-off, run ``rec23``; 2.2: +10.7 and +16.3 ps)
+   * - Power, tracking at TT
+     - 101.4 mW against the goal of 108.0 mW (sign-off, run ``rec23``),
+       static drop 1.53% on the worse rail at the required offset
+   * - Scan
+     - 2.2's chains and chain description
+   * - Timing models
+     - as 2.2's, renewed from the layout; the same miss at
+       ``desc_data[47]`` (section "Timing models of 2.1")
+   * - TAP
+     - IDCODE 0x3B7AC001 in ``views/1ghz_lp_eco2/tap_instructions.rst``;
+       the own TAP run reads it on the final netlist
+   * - Minimum core reset
+     - 18 ``core_clk`` cycles at 1 GHz, as for every 1 GHz release
+       (section "Clocks and resets")
+
 Release 2.2
 -----------
 

@@ -68,9 +68,12 @@ and the figures below add to it.
      - 1 GHz
      - metal-only ECO (core read word held through a core reset, IDCODE
        version 3) on 2.2's released database, M1 to M4 and V1 to V3
-     - RTL run ``rel23_rtl``, record run ``rec23``, release run ``rel23r``
+     - RTL run ``rel23_rtl``, record run ``rec23`` (``--record``,
+       ``5257a6b``), release run ``rel23r`` (``make release-rel23`` in a
+       clean clone of ``315b07c``, 2.1, 2.2 and the ECO rebuilt equal)
+     - released, SIGNOFF PASS with the release bars (``rel23r``:
+       32 passed, nothing pending); two own checks miss
        (``runs/rel23.rst``)
-     - see ``runs/rel23.rst``
 
 Building and sign-off
 ---------------------

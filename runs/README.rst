@@ -507,6 +507,88 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 13,549 um2
      - ``rel22.rst``
 
+   * - rr23
+     - working tree with the patches of ``7658cf0`` and ``a7b2187``
+     - ``make reset-read-releases``: the sweep of a core reset over reads
+       on every release's RTL fails on 1.0 to 2.2 (``THRESH`` reads 0x800
+       for 0x6B3A) and passes on 2.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rel23.rst``
+   * - rel23_rtl
+     - ``7658cf0`` (RTL and bench of 2.3)
+     - sign-off's lock, design, bench, coverage and mutants on the 2.3
+       copy: 12 bench runs pass, 98.36 / 95.05% covered, mutants 28/30 and
+       17/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rel23.rst``
+   * - eco23a
+     - ECO stage, first attempt, on 2.2's released database
+     - the request through the AO22 of ``spare_tap_0``, every hold buffer
+       kept: func setup -2.4 ps at SS at ``thresh_q[17]`` (router's
+       extraction)
+     - -2.4
+     - -4.5
+     - +16.7
+     - 
+     - 0
+     - 13,549 um2
+     - ``rel23.rst``
+   * - eco23b
+     - ``a7b2187``, ECO stage as released
+     - the middle of three hold buffers on the write access left out; 7
+       nets routed on M1 to M4 in 2 s; timing equal to 2.2's
+     - +11.6
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 13,549 um2
+     - ``rel23.rst``
+   * - rec23
+     - ``5257a6b``
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 passed,
+       7 of 7 faults caught
+     - +10.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``rel23.rst``
+   * - r23r
+     - ``7b1c5f6``, clean clone, empty build folder
+     - 2.1 and 2.2 rebuilt equal to their digests, the ECO repeated equal
+       to rec23's, own checks of 2.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rel23.rst``
+   * - rel23r
+     - ``315b07c``, clean clone ``r23s``
+     - ``make release-rel23``: 2.1, 2.2 and the ECO rebuilt equal, whole
+       sign-off with ``--release`` (SIGNOFF PASS, 32 passed, nothing
+       pending)
+     - +10.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 13,549 um2
+     - ``rel23.rst``
+
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
@@ -517,5 +599,5 @@ of its sign-off is in ``power21.rst``. ``signoff.csv`` holds the figures
 that run ``full5`` recorded for release 1.0, which ``release1``'s and
 ``rel11``'s record checks found unchanged, those that run ``rel11``
 recorded for the ECO of release 1.1, those of run ``rec20b`` for release
-2.0, those of run ``rec21`` for release 2.1 and those of run ``rec22`` for
-release 2.2.
+2.0, those of run ``rec21`` for release 2.1, those of run ``rec22`` for
+release 2.2 and those of run ``rec23`` for release 2.3.
