@@ -289,6 +289,9 @@ Open
   relies on the minimum core reset.
 - The mend is made on releases 2.1 and 2.2's base layers only. Releases
   1.0, 1.1 and 2.0 keep the defect, which their documents state.
+- The sweep is part of 2.3's bench alone. The benches of 1.0 to 2.2, which
+  their sign-off runs used, do not hold it, since it fails on their RTL;
+  ``make reset-read-releases`` runs it on that RTL instead.
 - The mutant draw put no mutant into the changed logic; the bench sweep was
   seen to fail on 2.2's register port (fault ``rel23_read_reloaded_in_reset``
   and run ``rr23``) instead.
