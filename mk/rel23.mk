@@ -53,8 +53,8 @@ rel23-lock: $(REL23_DESIGN)
 	$(SIGNOFF) run $(REL23_CONFIG) --only lock,design -j 4 --out build/signoff/rel23_lock
 
 # The reset_core run with the sweep of a core reset over reads, on the RTL
-# of every release: it fails on releases 1.0 to 2.2, which have the defect
-# that 2.3 mends, and passes on 2.3.
+# of every release: it fails on releases 1.0 to 2.2, which have the defect,
+# and passes on 2.3, 1.0.1, 1.1.1 and 2.0.1, which mend it.
 RESET_READ_DIR := build/reset_read
 RESET_READ_PATCH := release23/tb_reset_read.patch
 .PHONY: reset-read-releases
@@ -72,6 +72,12 @@ reset-read-releases:
 	  --patches $(REL22_PATCHES) $(RESET_READ_PATCH) || status=1; \
 	$(PYTHON) scripts/bench_release.py --name 2.3 --period 1.0 --build $(RESET_READ_DIR)/rel23 --expect pass \
 	  --patches $(REL23_PATCHES) || status=1; \
+	$(PYTHON) scripts/bench_release.py --name 1.0.1 --period 1.111 --build $(RESET_READ_DIR)/rel101 --expect pass \
+	  --patches $(rel101_PATCHES) || status=1; \
+	$(PYTHON) scripts/bench_release.py --name 1.1.1 --period 1.111 --build $(RESET_READ_DIR)/rel111 --expect pass \
+	  --patches $(rel111_PATCHES) || status=1; \
+	$(PYTHON) scripts/bench_release.py --name 2.0.1 --period 1.0 --build $(RESET_READ_DIR)/rel201 --expect pass \
+	  --patches $(rel201_PATCHES) || status=1; \
 	exit $$status
 
 # the ECO stages on release 2.2's final database, which must equal its

@@ -1,0 +1,206 @@
+module register_port_miter (
+  input  logic         reg_rst_n,
+  input  logic         reg_rst_raw_n,
+  input  logic         reg_port_open,
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [11:2]  reg_addr,
+  input  logic [23:0]  reg_wdata,
+  input  logic         core_rst_n,
+  input  logic         core_port_open,
+  input  logic         quarantine,
+  input  logic [1:0]   slot_busy,
+  input  logic         load_active,
+  input  logic         bist_active,
+  input  logic         bist_done,
+  input  logic [9:0]   bist_pass,
+  input  logic [79:0]  bist_fail_addr,
+  input  logic [15:0]  solve_cycles,
+  input  logic [31:0]  iter_count,
+  input  logic [15:0]  stall_max,
+  input  logic         reg_run,
+  input  logic         core_run
+);
+
+  localparam logic [3:0] WORD_THRESH = 4'd5;
+
+  logic             reg_clk;
+  logic             core_clk;
+  logic [1:0][67:0] ports;
+  logic             started = 1'b0;
+  logic             core_read_end;
+
+  // both clocks free to run, pause or overtake each other
+  clock_source u_reg_clock (
+    .run (reg_run),
+    .clk (reg_clk)
+  );
+
+  clock_source u_core_clock (
+    .run (core_run),
+    .clk (core_clk)
+  );
+
+  register_port u_rel11 (
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_rst_raw_n   (reg_rst_raw_n),
+    .reg_port_open   (reg_port_open),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (ports[0][31:0]),
+    .reg_ack         (ports[0][32]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_port_open  (core_port_open),
+    .thresh          (ports[0][56:33]),
+    .iter_limit      (ports[0][64:57]),
+    .restart         (ports[0][65]),
+    .quarantine      (quarantine),
+    .slot_busy       (slot_busy),
+    .load_active     (load_active),
+    .bist_active     (bist_active),
+    .bist_start      (ports[0][66]),
+    .bist_background (ports[0][67]),
+    .bist_done       (bist_done),
+    .bist_pass       (bist_pass),
+    .bist_fail_addr  (bist_fail_addr),
+    .solve_cycles    (solve_cycles),
+    .iter_count      (iter_count),
+    .stall_max       (stall_max)
+  );
+
+  register_port u_rel111 (
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_rst_raw_n   (reg_rst_raw_n),
+    .reg_port_open   (reg_port_open),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (ports[1][31:0]),
+    .reg_ack         (ports[1][32]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_port_open  (core_port_open),
+    .thresh          (ports[1][56:33]),
+    .iter_limit      (ports[1][64:57]),
+    .restart         (ports[1][65]),
+    .quarantine      (quarantine),
+    .slot_busy       (slot_busy),
+    .load_active     (load_active),
+    .bist_active     (bist_active),
+    .bist_start      (ports[1][66]),
+    .bist_background (ports[1][67]),
+    .bist_done       (bist_done),
+    .bist_pass       (bist_pass),
+    .bist_fail_addr  (bist_fail_addr),
+    .solve_cycles    (solve_cycles),
+    .iter_count      (iter_count),
+    .stall_max       (stall_max)
+  );
+
+  always_ff @(posedge core_clk) begin
+    started <= 1'b1;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    core_read_end <= reg_rst_n && reg_port_open && u_rel111.hold_req_q && u_rel111.core_ack_sync
+                     && !u_rel111.hold_we_q;
+  end
+
+  // The core's logic reset stays high in every step. The registered copy of
+  // it must be low at the start too, since it stands for the edge before.
+  always_comb begin
+    assume (core_rst_n);
+    if (!started) begin
+      assume (!u_rel111.status_q[0]);
+    end
+  end
+
+  // any common start otherwise
+  always_comb begin
+    if (!started) begin
+      assume (u_rel11.hold_pending_q == u_rel111.hold_pending_q);
+      assume (u_rel11.hold_req_q == u_rel111.hold_req_q);
+      assume (u_rel11.hold_word_q == u_rel111.hold_word_q);
+      assume (u_rel11.hold_we_q == u_rel111.hold_we_q);
+      assume (u_rel11.hold_wdata_q == u_rel111.hold_wdata_q);
+      assume (u_rel11.ack_q == u_rel111.ack_q);
+      assume (u_rel11.rdata_q == u_rel111.rdata_q);
+      assume (u_rel11.core_done_q == u_rel111.core_done_q);
+      assume (u_rel11.core_age_q == u_rel111.core_age_q);
+      assume (u_rel11.core_ack_q == u_rel111.core_ack_q);
+      assume (u_rel11.core_rdata_q == u_rel111.core_rdata_q);
+      assume (u_rel11.status_q == u_rel111.status_q);
+      assume (u_rel11.thresh_q == u_rel111.thresh_q);
+      assume (u_rel11.iter_limit_q == u_rel111.iter_limit_q);
+      assume (u_rel11.restart_q == u_rel111.restart_q);
+      assume (u_rel11.bist_ctrl_q == u_rel111.bist_ctrl_q);
+      assume (u_rel11.u_ack_sync.stage1_q == u_rel111.u_ack_sync.stage1_q);
+      assume (u_rel11.u_ack_sync.stage2_q == u_rel111.u_ack_sync.stage2_q);
+      assume (u_rel11.u_req_sync.stage1_q == u_rel111.u_req_sync.stage1_q);
+      assume (u_rel11.u_req_sync.stage2_q == u_rel111.u_req_sync.stage2_q);
+      assume (u_rel11.u_reg_up_sync.stage1_q == u_rel111.u_reg_up_sync.stage1_q);
+      assume (u_rel11.u_reg_up_sync.stage2_q == u_rel111.u_reg_up_sync.stage2_q);
+    end
+  end
+
+  // ports and registers
+  always_comb begin
+    assert (ports[0] == ports[1]);
+    assert (!u_rel111.status_q[0]);
+    assert (u_rel11.hold_pending_q == u_rel111.hold_pending_q);
+    assert (u_rel11.hold_req_q == u_rel111.hold_req_q);
+    assert (u_rel11.hold_word_q == u_rel111.hold_word_q);
+    assert (u_rel11.hold_we_q == u_rel111.hold_we_q);
+    assert (u_rel11.hold_wdata_q == u_rel111.hold_wdata_q);
+    assert (u_rel11.ack_q == u_rel111.ack_q);
+    assert (u_rel11.rdata_q == u_rel111.rdata_q);
+    assert (u_rel11.core_done_q == u_rel111.core_done_q);
+    assert (u_rel11.core_age_q == u_rel111.core_age_q);
+    assert (u_rel11.core_ack_q == u_rel111.core_ack_q);
+    assert (u_rel11.core_rdata_q == u_rel111.core_rdata_q);
+    assert (u_rel11.status_q == u_rel111.status_q);
+    assert (u_rel11.thresh_q == u_rel111.thresh_q);
+    assert (u_rel11.iter_limit_q == u_rel111.iter_limit_q);
+    assert (u_rel11.restart_q == u_rel111.restart_q);
+    assert (u_rel11.bist_ctrl_q == u_rel111.bist_ctrl_q);
+    assert (u_rel11.u_ack_sync.stage1_q == u_rel111.u_ack_sync.stage1_q);
+    assert (u_rel11.u_ack_sync.stage2_q == u_rel111.u_ack_sync.stage2_q);
+    assert (u_rel11.u_req_sync.stage1_q == u_rel111.u_req_sync.stage1_q);
+    assert (u_rel11.u_req_sync.stage2_q == u_rel111.u_req_sync.stage2_q);
+    assert (u_rel11.u_reg_up_sync.stage1_q == u_rel111.u_reg_up_sync.stage1_q);
+    assert (u_rel11.u_reg_up_sync.stage2_q == u_rel111.u_reg_up_sync.stage2_q);
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_status
+    always_comb begin
+      if (!started) begin
+        assume (u_rel11.g_status[i].u_status_sync.stage1_q == u_rel111.g_status[i].u_status_sync.stage1_q);
+        assume (u_rel11.g_status[i].u_status_sync.stage2_q == u_rel111.g_status[i].u_status_sync.stage2_q);
+      end
+      assert (u_rel11.g_status[i].u_status_sync.stage1_q == u_rel111.g_status[i].u_status_sync.stage1_q);
+      assert (u_rel11.g_status[i].u_status_sync.stage2_q == u_rel111.g_status[i].u_status_sync.stage2_q);
+    end
+  end
+
+  // core read, THRESH write, request dropped by a register reset, restart, BIST start
+  always_comb begin
+    cover (started && core_read_end && ports[1][32] && ports[1][31:0] != 32'd0);
+    cover (started && u_rel111.access && u_rel111.hold_we_q && u_rel111.hold_word_q == WORD_THRESH);
+    cover (started && u_rel111.core_done_q && !u_rel111.core_req && u_rel111.core_req_sync);
+    cover (started && ports[1][65]);
+    cover (started && ports[1][66]);
+  end
+
+endmodule
+
+config register_port_config;
+  design work.register_port_miter;
+  instance register_port_miter.u_rel11 liblist rel11 work;
+  instance register_port_miter.u_rel111 liblist rel111 work;
+endconfig
