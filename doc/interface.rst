@@ -422,8 +422,9 @@ after ``trst_n`` rises and must be 1 there.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1B7AC001 (0x2B7AC001 in release 2.2, 0x3B7AC001 from
-       release 2.3)
+     - 32 bits, 0x1B7AC001 (0x2B7AC001 in release 2.2, 0x3B7AC001 in
+       release 2.3, 0x4B7AC001 in release 1.0.1, 0x5B7AC001 in release
+       1.1.1, 0x6B7AC001 in release 2.0.1)
    * - BIST_CTRL
      - 0100
      - 2 bits: 0 ``start``, 1 ``background``
