@@ -45,6 +45,11 @@ include tools/rel22.mk
 include mk/rel23.mk
 include tools/rel23.mk
 
+# releases 1.0.1, 1.1.1 and 2.0.1, functional ECOs on the routed databases of
+# releases 1.0, 1.1 and 2.0
+include mk/mend.mk
+include tools/mend.mk
+
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/klt_tracker.toml
 SIGNOFF_JOBS ?= 8
@@ -79,8 +84,8 @@ equivalence-stitched: stitch
 # proofs of its RTL patches, synthesis and its equivalence, placement with
 # the floorplan's drop run and checks, the early run and the stitched
 # netlist's equivalence. Every configuration's lock and design checks run.
-ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-lock rel23-lock rel21-proofs rel22-proofs \
-  rel23-proofs rel21-synth \
+ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-lock rel23-lock rel101-lock rel111-lock \
+  rel201-lock rel21-proofs rel22-proofs rel23-proofs mend-ci-proofs rel21-synth \
   rel21-equivalence-synth rel21-ci-flow rel21-early rel21-equivalence-stitched
 
 # own checks on the routed layout
@@ -99,12 +104,19 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 	@echo "layout digests: releases 1.0 and 1.1 rebuilt equal to their release builds" | tee -a build/layout_digests.txt
 
 # Every release, one sign-off run at a time: 1.0, the ECO of release 1.1 on
-# its database, release 2.0, release 2.1, then the metal-only changes 2.2 and
-# 2.3. Each target can also run alone.
+# its database, the mends 1.0.1 and 1.1.1, release 2.0 and its mend 2.0.1,
+# release 2.1, then the metal-only changes 2.2 and 2.3. Each target can also
+# run alone.
 signoff: signoff-rel1
 	$(MAKE) signoff-eco1
+	$(MAKE) rel101-signoff
+	$(MAKE) rel101-checks
+	$(MAKE) rel111-signoff
+	$(MAKE) rel111-checks
 	$(MAKE) rel2-signoff
 	$(MAKE) rel2-checks
+	$(MAKE) rel201-signoff
+	$(MAKE) rel201-checks
 	$(MAKE) rel21-signoff
 	$(MAKE) rel21-checks
 	$(MAKE) rel22-signoff

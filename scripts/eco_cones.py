@@ -177,8 +177,9 @@ def base_name(instance):
 class Design:
     """A flat netlist, with drivers and loads, evaluated on random bit vectors."""
 
-    def __init__(self, path, cells, macros):
+    def __init__(self, path, cells, macros, register_prefix=""):
         self.path = path
+        self.register_prefix = register_prefix
         self.ports, self.instances, assigns = read_netlist(path)
         self.cells = cells
         self.alias = {}
@@ -197,7 +198,7 @@ class Design:
             elif cells[master]["sequential"]:
                 kind = "register"
                 if not master.startswith(("ICG", "DLL")):
-                    self.registers[base_name(name)] = name
+                    self.registers[self.register_key(name)] = name
             else:
                 kind = "logic"
             outputs = cells[master]["outputs"] if kind != "macro" else None
@@ -210,6 +211,12 @@ class Design:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+
+    def register_key(self, name):
+        key = base_name(name)
+        if self.register_prefix and key.startswith(self.register_prefix):
+            key = key[len(self.register_prefix):]
+        return key
 
     def resolve(self, net):
         seen = 0
@@ -302,11 +309,11 @@ class Evaluator:
         if master.startswith("TIELO"):
             return 0, ("const", "0")
         if design.cells[master]["sequential"]:
-            state = self.source(("register", base_name(name)))
+            state = self.source(("register", design.register_key(name)))
             if pin == "QN":
-                return (~state) & self.mask, ("register", base_name(name), "QN")
+                return (~state) & self.mask, ("register", design.register_key(name), "QN")
             if pin == "Q":
-                return state, ("register", base_name(name), "Q")
+                return state, ("register", design.register_key(name), "Q")
             return self.source(("clock", name, pin)), ("other", name, pin)
         return None, None
 
@@ -477,6 +484,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True, help="macros' LEF, for their pin directions")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--start-register-prefix", default="",
+                        help="prefix that an earlier ECO gave its registers in the start netlist, left out of their names")
     parser.add_argument("--hold-port", nargs="*", default=[], help="input ports held 0, such as a scan enable")
     parser.add_argument("--ignore-output", nargs="*", default=[], help="output ports left out, such as scan outputs")
     parser.add_argument("--width", type=int, default=16384)
@@ -500,7 +509,7 @@ def main():
             macros[macro.group(1)] = outputs
 
     log("reading")
-    start = Design(args.start, cells, macros)
+    start = Design(args.start, cells, macros, args.start_register_prefix)
     patched = Design(args.patched, cells, macros)
     evaluator = Evaluator(args.width, args.seed)
     for port in args.hold_port:
@@ -619,6 +628,8 @@ def main():
                 result = ("new_register", prefix + patched.registers[leaf[1]], leaf[2])
             elif leaf[0] == "other":
                 fail(f"the patch reads {net}, which is not a data output")
+            elif leaf[0] == "register":
+                result = ("register", base_name(start.registers[leaf[1]]), leaf[2])
             else:
                 result = leaf
             references[net] = result
@@ -643,7 +654,10 @@ def main():
     for key in changed + added:
         if key[0] == "register" and key in added:
             continue
-        connections.append((key, reference(patched_points[key])))
+        item = reference(patched_points[key])
+        if key[0] == "register":
+            key = ("register", base_name(start.registers[key[1]]), key[2])
+        connections.append((key, item))
     new_registers = []
     for base in sorted(set(key[1] for key in added)):
         name = patched.registers[base]

@@ -39,11 +39,11 @@ parser.add_argument("layout", help="DEF of the routed block")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
 parser.add_argument("--limit", type=float, default=8.0, help="largest share in percent")
 parser.add_argument("--output", help="file for the figures")
-parser.add_argument("--prefix", default="", help="prefix of an ECO's own hold buffers, counted too")
+parser.add_argument("--prefix", nargs="*", default=[], help="prefixes of ECOs' own hold buffers, counted too")
 arguments = parser.parse_args()
 
 if arguments.prefix:
-    HOLD = re.compile(rf"(?:{re.escape(arguments.prefix)})?hold\d+")
+    HOLD = re.compile(rf"(?:{'|'.join(re.escape(prefix) for prefix in arguments.prefix)})?hold\d+")
 sizes, classes = lef_sizes(arguments.lef)
 cell_area = 0.0
 hold_area = 0.0
