@@ -115,3 +115,22 @@ klt_tracker_eco1,setup_slack_ns,0.033462
 klt_tracker_eco1,synth_cells,76983
 klt_tracker_eco1,timed_endpoints,144328
 klt_tracker_eco1,wire_length_um,605045
+klt_tracker_rel101,bench_cycles,52286
+klt_tracker_rel101,bench_iteration_cycles,228
+klt_tracker_rel101,bench_load_stall_cycles,128
+klt_tracker_rel101,bench_power_window_end_ns,53761
+klt_tracker_rel101,bench_power_window_start_ns,50761
+klt_tracker_rel101,bench_solve_cycles,224
+klt_tracker_rel101,cell_area_um2,12916.7
+klt_tracker_rel101,core_area_um2,37225.1
+klt_tracker_rel101,die_area_um2,38947.1
+klt_tracker_rel101,excepted_endpoints,11916
+klt_tracker_rel101,exceptions,29
+klt_tracker_rel101,hold_slack_ns,0.010963
+klt_tracker_rel101,max_delays_ns,35.111
+klt_tracker_rel101,period_ns,1.111
+klt_tracker_rel101,power_mw,100.317
+klt_tracker_rel101,setup_slack_ns,0.036307
+klt_tracker_rel101,synth_cells,76527
+klt_tracker_rel101,timed_endpoints,143294
+klt_tracker_rel101,wire_length_um,572129
