@@ -27,6 +27,7 @@ rel101_IDCODE := 4B7AC001
 rel101_SETUP_MARGIN := 30
 rel101_HOLD_PREFIXES := rel101_
 rel101_CONES_FLAGS :=
+rel101_REG_BIST :=
 
 rel111_NAME := 1.1.1
 rel111_BASE_PATCHES := $(ECO1_PATCHES)
@@ -42,6 +43,7 @@ rel111_SETUP_MARGIN := 30
 rel111_HOLD_PREFIXES := eco1_ rel111_
 # 1.1's own registers are named eco1_* in its layout and synthesis
 rel111_CONES_FLAGS := --start-register-prefix eco1_
+rel111_REG_BIST := build/rel111/backend/reg_bist_sim.txt
 
 rel201_NAME := 2.0.1
 rel201_BASE_PATCHES := $(REL2_PATCHES)
@@ -56,6 +58,7 @@ rel201_IDCODE := 6B7AC001
 rel201_SETUP_MARGIN := 15
 rel201_HOLD_PREFIXES := rel201_
 rel201_CONES_FLAGS :=
+rel201_REG_BIST := build/rel201/backend/reg_bist_sim.txt
 
 # $(1): the release's tag
 define mend_release
@@ -236,13 +239,26 @@ $(1)-checks-rest: $(1)-layout $$($(1)_NETLIST) $$($(1)_HANDOFF)/tap_instructions
 	@status=0; \
 	for target in $(1)-equivalence $(1)-proofs; do \
 	  $$(MAKE) --no-print-directory $$$$target || { echo "$(1)-checks: $$$$target failed"; status=1; }; done; \
-	$$(MAKE) --no-print-directory $$($(1)_FLOW)/hold_buffer_area.txt || status=1; \
+	$$(MAKE) --no-print-directory $$($(1)_FLOW)/hold_buffer_area.txt $$($(1)_REG_BIST) || status=1; \
 	$$($(1)_SUBMAKE) -k chain-report clock-report scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking \
 	  || { echo "$(1)-checks: a shared check failed"; status=1; }; \
 	$$(PYTHON) scripts/vt_share.py --max-share 0.32 $$($(1)_FLOW)/final.v || status=1; \
 	$$(PYTHON) scripts/check_m7_reservation.py $$($(1)_FLOW)/final.def || status=1; \
 	$$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $$($(1)_HANDOFF)/klt_tracker.lef || status=1; \
 	exit $$$$status
+
+# memory test started from the register port on the final netlist, with a
+# planted fault read back through the registers (releases with the
+# register port's memory test)
+$$($(1)_BACKEND)/reg_bist_sim.txt: $$($(1)_FLOW)/final.v scripts/reg_bist_sim.py scripts/reg_bist_tb.sv scripts/gate_models.py \
+  $$(RAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/reg_bist_sim.py --netlist $$< --work $$($(1)_BACKEND)/reg_bist --liberty $$(SLOW_LIBS) \
+	  --models $$(RAM_MODELS) --cells tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/DLLx1_ASAP7_75t_R.v \
+	  --verilator "$$(VERILATOR)" --yosys "$$(YOSYS)" --threads $$(SIM_THREADS) > $$@.new \
+	  || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv -f $$@.new $$@
+	@cat $$@
 
 # hold buffers of the mended release and of the ECO
 $$($(1)_FLOW)/hold_buffer_area.txt: $$($(1)_FLOW)/final.def scripts/hold_buffer_area.py
