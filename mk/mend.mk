@@ -28,6 +28,7 @@ rel101_SETUP_MARGIN := 30
 rel101_HOLD_PREFIXES := rel101_
 rel101_CONES_FLAGS :=
 rel101_REG_BIST :=
+rel101_SLEW_STAGE :=
 
 rel111_NAME := 1.1.1
 rel111_BASE_PATCHES := $(ECO1_PATCHES)
@@ -44,6 +45,8 @@ rel111_HOLD_PREFIXES := eco1_ rel111_
 # 1.1's own registers are named eco1_* in its layout and synthesis
 rel111_CONES_FLAGS := --start-register-prefix eco1_
 rel111_REG_BIST := build/rel111/backend/reg_bist_sim.txt
+# an AND3x1 of the ECO came out of its routing with 24 loads over the slew limit
+rel111_SLEW_STAGE := flow/mend_slew.tcl
 
 rel201_NAME := 2.0.1
 rel201_BASE_PATCHES := $(REL2_PATCHES)
@@ -59,6 +62,7 @@ rel201_SETUP_MARGIN := 15
 rel201_HOLD_PREFIXES := rel201_
 rel201_CONES_FLAGS :=
 rel201_REG_BIST := build/rel201/backend/reg_bist_sim.txt
+rel201_SLEW_STAGE :=
 
 # $(1): the release's tag
 define mend_release
@@ -151,8 +155,8 @@ $$($(1)_SYNTH_PATCHED): $$($(1)_SYNTH)/plan.tcl $$($(1)_BASE_SYNTH) flow/eco1_ne
 
 # the ECO stage
 $$($(1)_FLOW)/mend.stamp: backend-force $$($(1)_FLOW)/plan.tcl
-	$$(call backend_stamp,$$@,flow/mend.tcl flow/eco1_patch.tcl flow/scenes.tcl $$($(1)_COMMON) $$($(1)_SDC_DIR)/*.sdc \
-	  $$($(1)_FLOW)/plan.tcl $$($(1)_START),$$(PNR) $$($(1)_SETUP_MARGIN))
+	$$(call backend_stamp,$$@,flow/mend.tcl $$($(1)_SLEW_STAGE) flow/eco1_patch.tcl flow/scenes.tcl $$($(1)_COMMON) \
+	  $$($(1)_SDC_DIR)/*.sdc $$($(1)_FLOW)/plan.tcl $$($(1)_START),$$(PNR) $$($(1)_SETUP_MARGIN))
 
 $$($(1)_FLOW)/eco.odb: $$($(1)_FLOW)/mend.stamp
 	@echo "$(1): ECO"
@@ -161,6 +165,9 @@ $$($(1)_FLOW)/eco.odb: $$($(1)_FLOW)/mend.stamp
 	  || { rm -f $$@; tail -n 30 $$($(1)_FLOW)/mend.log; echo "$(1): ECO failed, see $$($(1)_FLOW)/mend.log"; exit 1; }
 	@cat $$($(1)_FLOW)/mend.rpt
 	@head -n 6 $$($(1)_FLOW)/mend_changes.rpt
+	$$(if $$($(1)_SLEW_STAGE),@$$($(1)_ENV) ECO_NAME=mend ECO_PREFIX=$(1)_ $$(PNR) $$($(1)_SLEW_STAGE) \
+	  > $$($(1)_FLOW)/mend_slew.log 2>&1 || { rm -f $$@; tail -n 30 $$($(1)_FLOW)/mend_slew.log; exit 1; })
+	$$(if $$($(1)_SLEW_STAGE),@head -n 3 $$($(1)_FLOW)/mend_slew_changes.rpt)
 
 # the floorplan is the mended release's
 $$($(1)_FLOW)/reserved_bands.txt: $$($(1)_BASE_FLOW)/reserved_bands.txt
