@@ -134,3 +134,22 @@ klt_tracker_rel101,setup_slack_ns,0.036307
 klt_tracker_rel101,synth_cells,76527
 klt_tracker_rel101,timed_endpoints,143294
 klt_tracker_rel101,wire_length_um,572129
+klt_tracker_rel201,bench_cycles,52315
+klt_tracker_rel201,bench_iteration_cycles,229
+klt_tracker_rel201,bench_load_stall_cycles,128
+klt_tracker_rel201,bench_power_window_end_ns,48714
+klt_tracker_rel201,bench_power_window_start_ns,45714
+klt_tracker_rel201,bench_solve_cycles,224
+klt_tracker_rel201,cell_area_um2,13266.6
+klt_tracker_rel201,core_area_um2,37225.1
+klt_tracker_rel201,die_area_um2,38947.1
+klt_tracker_rel201,excepted_endpoints,11960
+klt_tracker_rel201,exceptions,29
+klt_tracker_rel201,hold_slack_ns,0.01466
+klt_tracker_rel201,max_delays_ns,35
+klt_tracker_rel201,period_ns,1
+klt_tracker_rel201,power_mw,112.295
+klt_tracker_rel201,setup_slack_ns,0.01704
+klt_tracker_rel201,synth_cells,79110
+klt_tracker_rel201,timed_endpoints,144372
+klt_tracker_rel201,wire_length_um,589973
