@@ -134,6 +134,25 @@ klt_tracker_rel101,setup_slack_ns,0.036307
 klt_tracker_rel101,synth_cells,76527
 klt_tracker_rel101,timed_endpoints,143294
 klt_tracker_rel101,wire_length_um,572129
+klt_tracker_rel111,bench_cycles,52286
+klt_tracker_rel111,bench_iteration_cycles,228
+klt_tracker_rel111,bench_load_stall_cycles,128
+klt_tracker_rel111,bench_power_window_end_ns,53761
+klt_tracker_rel111,bench_power_window_start_ns,50761
+klt_tracker_rel111,bench_solve_cycles,224
+klt_tracker_rel111,cell_area_um2,12979
+klt_tracker_rel111,core_area_um2,37225.1
+klt_tracker_rel111,die_area_um2,38947.1
+klt_tracker_rel111,excepted_endpoints,11942
+klt_tracker_rel111,exceptions,29
+klt_tracker_rel111,hold_slack_ns,0.011206
+klt_tracker_rel111,max_delays_ns,35.111
+klt_tracker_rel111,period_ns,1.111
+klt_tracker_rel111,power_mw,100.52
+klt_tracker_rel111,setup_slack_ns,0.033887
+klt_tracker_rel111,synth_cells,76984
+klt_tracker_rel111,timed_endpoints,144328
+klt_tracker_rel111,wire_length_um,607908
 klt_tracker_rel201,bench_cycles,52315
 klt_tracker_rel201,bench_iteration_cycles,229
 klt_tracker_rel201,bench_load_stall_cycles,128
