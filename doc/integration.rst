@@ -155,7 +155,8 @@ Each clock has its own active-low reset, asserted and released through a
 synchronizer of its own domain. A reset must be held with its clock
 running for at least 8 ``reg_clk`` or 2 ``tck`` cycles, and ``core_rst_n``
 for 5 ``core_clk`` cycles plus 3 ``reg_clk`` cycles: 16 ``core_clk`` cycles
-at 900 MHz (releases 1.0 and 1.1) and 18 at 1 GHz (releases 2.0 to 2.3).
+at 900 MHz (releases 1.0, 1.1, 1.0.1 and 1.1.1) and 18 at 1 GHz (releases
+2.0, 2.0.1, 2.1, 2.2 and 2.3).
 Only then is every acknowledge sampled after ``core_rst_n`` rises (at a
 ``reg_clk`` edge after the rise) one of an access made after the reset. After
 a core reset the block holds ``desc_ready`` low and drops every DMA beat until
@@ -292,9 +293,11 @@ block's supply straps only, which the chip joins from above.
 Spare cells
 -----------
 
-Releases 1.0, 1.1 and 2.0 contain no spare gates or flops. A functional fix
-after tapeout therefore needs new base layers, not a change of the metal
-layers alone. Release 2.1 adds spare cells (see Release 2.1 below).
+Releases 1.0, 1.1 and 2.0 contain no spare gates or flops, and neither do
+1.0.1, 1.1.1 and 2.0.1, which are made from them. A functional fix after
+tapeout therefore needs new base layers, not a change of the metal layers
+alone, and releases 1.0.1, 1.1.1 and 2.0.1 are such fixes. Release 2.1
+adds spare cells (see Release 2.1 below).
 
 Release 1.1
 -----------
@@ -477,6 +480,165 @@ the port budgets, and everything in "Not checked, and estimates" below. The
 minimum length of ``core_rst_n`` rises to 18 ``core_clk`` cycles at 1 GHz
 (section "Clocks and resets").
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the read word of a core register held
+through a core reset and IDCODE 0x4B7AC001, the change that release 2.3
+makes to 2.2. A read acknowledged while ``core_rst_n`` is low returns the
+register's value from before the reset (interface specification, section
+"Release 1.0.1"). It is a functional ECO on release 1.0's routed database,
+made as release 1.1 was. No cell of 1.0 is moved or resized, but the cells
+of the changed logic are replaced, so the base layers differ from 1.0's and
+a chip that holds 1.0 takes 1.0.1 in the same slot with a new mask set.
+Registers read as in 1.0, so software and the tester tell the two apart
+only by IDCODE. The figures come from sign-off run ``rec101`` at
+``ce1851a`` (31 checks passed). The views are in
+``views/rel101`` and, with the GDS, netlist and parasitics, in
+``build/rel101/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1 against 1.0
+   * - Ports, pins, pin order, outline
+     - 1.0's. Sign-off's frozen check holds them, the placement and the
+       clock tree to 1.0's database before fill, but for the new cells
+       (``rel101_*``) and the cells that they replace
+   * - Abstract
+     - 1.0's outline and pin shapes (``views/rel101/klt_tracker.lef``,
+       compared with ``views/klt_tracker.lef`` by the own checks). The M7
+       bands, the M9 straps and the bump sites are 1.0's
+   * - Masks
+     - every layer may differ where the new cells and their nets lie, so
+       the chip needs a new mask set, not a change of the metal alone
+   * - Port budgets and constraints
+     - 1.0's
+   * - Clock tree
+     - 1.0's, with no sink added. Skew 18.6 ps at SS (own clock
+       report)
+   * - Slack
+     - worst setup +36.3 ps and hold +11.0 ps over five
+       modes at SS, TT and FF (sign-off; 1.0: +32.9 and +11.0 ps)
+   * - Power, tracking at TT
+     - 100.3 mW (sign-off; 1.0: 100.3 mW), static drop
+       1.54% on the worse rail at the required offset (1.0:
+       1.54%)
+   * - Scan
+     - 1.0's 16 chains, described in ``views/rel101/scan_chains.txt``
+   * - Timing models
+     - derated in every arc as 1.1's (section "Timing models of 1.1"),
+       where 1.0's are nominal. The chip times them without derates of its
+       own
+   * - TAP
+     - IDCODE 0x4B7AC001 in ``views/rel101/tap_instructions.rst``. The own
+       TAP run reads it on the final netlist
+   * - Minimum core reset
+     - 16 ``core_clk`` cycles at 900 MHz, as for 1.0 (section "Clocks and
+       resets")
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the change of release 1.0.1 and IDCODE
+0x5B7AC001, a functional ECO on release 1.1's routed database (interface
+specification, section "Release 1.1.1"). As for 1.0.1, no cell of 1.1 is
+moved or resized, the cells of the changed logic are replaced, and a chip
+that holds 1.1 takes 1.1.1 in the same slot with a new mask set. Registers
+read as in 1.1, the memory test registers included, so software and the
+tester tell the two apart only by IDCODE. The figures come from sign-off
+run ``rec111b`` at ``3a1d7e3`` (31 checks
+passed). The views are in ``views/rel111`` and, with the GDS, netlist and
+parasitics, in ``build/rel111/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1.1 against 1.1
+   * - Ports, pins, pin order, outline
+     - 1.1's (and 1.0's). Sign-off's frozen check holds them, the placement
+       and the clock tree to 1.1's database before fill, but for the new
+       cells (``rel111_*``) and the cells that they replace
+   * - Abstract
+     - 1.1's outline and pin shapes (``views/rel111/klt_tracker.lef``)
+   * - Masks
+     - every layer may differ where the new cells and their nets lie, so
+       the chip needs a new mask set
+   * - Port budgets and constraints
+     - 1.1's
+   * - Clock tree
+     - 1.1's, with no sink added. Skew 18.6 ps at SS (own clock
+       report)
+   * - Slack
+     - worst setup +33.9 ps and hold +11.2 ps over five
+       modes at SS, TT and FF (sign-off; 1.1: +33.5 and +11.2 ps)
+   * - Power, tracking at TT
+     - 100.5 mW (sign-off; 1.1: 100.5 mW), static drop
+       1.54% on the worse rail at the required offset (1.1:
+       1.54%)
+   * - Scan
+     - 1.1's 16 chains, described in ``views/rel111/scan_chains.txt``
+   * - Timing models
+     - derated in every arc as 1.1's (section "Timing models of 1.1")
+   * - TAP
+     - IDCODE 0x5B7AC001 in ``views/rel111/tap_instructions.rst``. The own
+       TAP run reads it on the final netlist
+   * - Minimum core reset
+     - 16 ``core_clk`` cycles at 900 MHz, as for 1.1
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the change of release 1.0.1 and IDCODE
+0x6B7AC001, a functional ECO on release 2.0's routed database at 1 GHz
+(interface specification, section "Release 2.0.1"). As for 1.0.1, no cell
+of 2.0 is moved or resized, the cells of the changed logic are replaced,
+and a chip that holds 2.0 takes 2.0.1 in the same slot with a new mask set.
+Registers read as in 2.0, so software and the tester tell the two apart
+only by IDCODE. The figures come from sign-off run ``rec201`` at
+``80f1906`` (31 checks passed). The views are in
+``views/rel201`` and, with the GDS, netlist and parasitics, in
+``build/rel201/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0.1 against 2.0
+   * - Ports, pins, pin order, outline
+     - 2.0's (and 1.0's). Sign-off's frozen check holds them, the placement
+       and the clock tree to 2.0's database before fill, but for the new
+       cells (``rel201_*``) and the cells that they replace
+   * - Abstract
+     - 2.0's outline and pin shapes (``views/rel201/klt_tracker.lef``)
+   * - Masks
+     - every layer may differ where the new cells and their nets lie, so
+       the chip needs a new mask set
+   * - Port budgets and constraints
+     - 2.0's, with ``core_clk`` at 1.000 ns
+   * - Clock tree
+     - 2.0's, with no sink added. Skew 16.9 ps at SS (own clock
+       report; 2.0: 16.9 ps)
+   * - Slack
+     - worst setup +17.0 ps and hold +14.7 ps over five
+       modes at SS, TT and FF (sign-off; 2.0: +20.8 and +16.2 ps)
+   * - Power, tracking at TT
+     - 112.3 mW (sign-off; 2.0: 112.3 mW), static drop
+       1.69% on the worse rail at the required offset (2.0:
+       1.69%)
+   * - Scan
+     - 2.0's 16 chains, described in ``views/rel201/scan_chains.txt``
+   * - Timing models
+     - derated in every arc as 2.0's, written from 2.0.1's layout and held
+       to its netlist by the model check (section "Timing models of 2.0")
+   * - TAP
+     - IDCODE 0x6B7AC001 in ``views/rel201/tap_instructions.rst``. The own
+       TAP run reads it on the final netlist
+   * - Minimum core reset
+     - 18 ``core_clk`` cycles at 1 GHz, as for 2.0
+
 Release 2.3
 -----------
 
@@ -484,10 +646,11 @@ Release 2.3 is release 2.2 with the read word of a core register held
 through a core reset and IDCODE 0x3B7AC001, made by changing M1 to M4 and
 V1 to V3 alone on 2.2's released layout, so a chip that holds 2.1 or 2.2
 takes it by those seven masks. A read acknowledged while ``core_rst_n`` is
-low returns the register's value from before the reset. Releases 1.0 to 2.2
-may return the reset value there, so software on them reads a core
-register again once a core reset has ended (interface specification,
-section "Where requests meet"). Software cannot tell 2.3 from 2.2 by a
+low returns the register's value from before the reset, as in releases
+1.0.1, 1.1.1 and 2.0.1. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 may return the
+reset value there, so software on them reads a core register again once a
+core reset has ended (interface specification, section "Where requests
+meet"). Software cannot tell 2.3 from 2.2 by a
 register (``CTRL`` reads 2 on both); the tester tells them apart by
 IDCODE. Its release run ``rel23r`` ended in SIGNOFF PASS with the release
 bars (``runs/rel23.rst``). The views are in ``views/1ghz_lp_eco2`` and,

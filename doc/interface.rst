@@ -302,8 +302,8 @@ is high.
      - 0 ``restart``: leaves quarantine. 1 ``clear_stall`` (release 2.2):
        returns ``STALL_MAX`` to 0. Both act in the core cycle after the one
        in which the core carries out the write, and a write with both bits
-       set does both. Reads as 0 up to release 2.1 and as 0x00000002 from
-       release 2.2, whatever was written. ``restart`` is written only once
+       set does both. Reads as 0x00000002 in releases 2.2 and 2.3 and as 0
+       in the others, whatever was written. ``restart`` is written only once
        the DMA has ended every stream requested before the core reset
    * - 0x014
      - ``THRESH``
@@ -334,7 +334,7 @@ is high.
        patch write and closes at the first sample issued once no load is
        outstanding, so loads that overlap share one window (at most 256
        cycles). Taken at the window's close. Returns to 0 on a core reset
-       and, from release 2.2, on ``CTRL.clear_stall``
+       and, in releases 2.2 and 2.3, on ``CTRL.clear_stall``
    * - 0x028
      - ``BIST_CTRL`` (release 1.1)
      - read, write
@@ -368,9 +368,9 @@ is high.
 ``reg_clk`` cycles. ``STATUS`` is a synchronized copy and lags the core by up
 to 3 ``reg_clk`` cycles. Accesses to the core registers are carried out in
 the core by a four-phase handshake, and acknowledged within 12 ``reg_clk``
-cycles while the core is out of reset. In release 1.0 the core registers run
-from 0x010 to 0x024, from release 1.1 from 0x010 to 0x038. While the core
-is in reset such an access waits, and is carried out when the core leaves
+cycles while the core is out of reset. In releases 1.0 and 1.0.1 the core
+registers run from 0x010 to 0x024, in the others from 0x010 to 0x038. While
+the core is in reset such an access waits, and is carried out when the core leaves
 reset (see the table below for an access that the reset overtakes). Other addresses read 0 and ignore writes. A core reset returns every core
 register, the counters included, to its reset value.
 
@@ -436,9 +436,11 @@ after ``trst_n`` rises and must be 1 there.
      - 1111 and every other code
      - 1 bit, captures 0
 
-From release 2.1 the version field of IDCODE, bits 31:28, comes from tie
-cells that a change of the metal layers alone can set (see Release 2.1
-below). Release 2.2 sets it to 2 and release 2.3 to 3.
+The version field of IDCODE, bits 31:28, tells apart releases whose
+registers read alike. It is 1 in releases 1.0, 1.1, 2.0 and 2.1. In
+releases 2.1, 2.2 and 2.3 it comes from tie cells that a change of the
+metal layers alone can set (see Release 2.1 below), and 2.2 sets it to 2
+and 2.3 to 3. Releases 1.0.1, 1.1.1 and 2.0.1 set it to 4, 5 and 6.
 
 Macros 0 to 3 are lane 0's patch banks 0 to 3, 4 to 7 lane 1's, 8 and 9 the
 templates of slots 0 and 1. A failing address is 0 for a macro that passed.
@@ -503,12 +505,13 @@ Where requests meet
        port. No record is lost.
    * - A core reset during a register access to a core register
      - An access acknowledged while ``core_rst_n`` is low was carried out
-       before the reset, which then cleared its effect. A read returns the
-       register's value from before the reset. Any other access is carried
-       out after the reset ends, then acknowledged. Releases 1.0 to 2.2
-       differ for reads (see the next row)
-   * - A core reset during a read of a core register (releases 1.0 to
-       2.2)
+       before the reset, which then cleared its effect. Any other access is
+       carried out after the reset ends, then acknowledged. In releases 2.3,
+       1.0.1, 1.1.1 and 2.0.1 a read acknowledged while ``core_rst_n`` is
+       low returns the register's value from before the reset. Releases
+       1.0, 1.1, 2.0, 2.1 and 2.2 differ for reads (see the next row)
+   * - A core reset during a read of a core register (releases 1.0, 1.1,
+       2.0, 2.1 and 2.2)
      - A read acknowledged while ``core_rst_n`` is low may return the
        register's reset value, because the core loads the read word again
        in each cycle of its logic reset while the request is still up.
@@ -714,3 +717,86 @@ so software tells 2.3 from 2.2 only through IDCODE.
        scan chains, the clear of ``STALL_MAX``, and every other outcome
        where requests meet
      - as release 2.2
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the read word of a core register held
+through a core reset, the change of release 2.3, so that a read
+acknowledged while ``core_rst_n`` is low returns the register's value from
+before the reset. It sets the version field of IDCODE to 4. Registers read
+as in release 1.0, so software tells 1.0.1 from 1.0 only through IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1
+   * - A core reset during a read of a core register
+     - the read returns the register's value from before the reset, as the
+       table of section "Where requests meet" gives
+   * - An access whose request reaches the core in the first cycle after
+       its logic reset
+     - carried out one ``core_clk`` cycle later than in release 1.0, within
+       the same acknowledge limit
+   * - IDCODE
+     - 0x4B7AC001, version field 4
+   * - Everything else: ports, pins, clocks, registers and reset values,
+       access and acknowledge cycles, resets, quarantine, memory test from
+       the TAP, scan chains, and every other outcome where requests meet
+     - as release 1.0, which has no memory test registers
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the read word of a core register held
+through a core reset, as in release 1.0.1, and the version field of IDCODE
+set to 5. Registers read as in release 1.1, so software tells 1.1.1 from
+1.1 only through IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1.1
+   * - A core reset during a read of a core register
+     - the read returns the register's value from before the reset, as the
+       table of section "Where requests meet" gives
+   * - An access whose request reaches the core in the first cycle after
+       its logic reset
+     - carried out one ``core_clk`` cycle later than in release 1.1, within
+       the same acknowledge limit
+   * - IDCODE
+     - 0x5B7AC001, version field 5
+   * - Everything else: ports, pins, clocks, registers and reset values,
+       access and acknowledge cycles, resets, quarantine, memory test from
+       both sources, scan chains, and every other outcome where requests
+       meet
+     - as release 1.1
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the read word of a core register held
+through a core reset, as in release 1.0.1, and the version field of IDCODE
+set to 6. Registers read as in release 2.0, so software tells 2.0.1 from
+2.0 only through IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0.1
+   * - A core reset during a read of a core register
+     - the read returns the register's value from before the reset, as the
+       table of section "Where requests meet" gives
+   * - An access whose request reaches the core in the first cycle after
+       its logic reset
+     - carried out one ``core_clk`` cycle later than in release 2.0, within
+       the same acknowledge limit
+   * - IDCODE
+     - 0x6B7AC001, version field 6
+   * - Everything else: ports, pins, clocks, registers and reset values,
+       access and acknowledge cycles, resets, quarantine, memory test,
+       scan chains, and every other outcome where requests meet
+     - as release 2.0

@@ -1,18 +1,21 @@
 Releases
 ========
 
-``klt_tracker`` has six releases. They stand side by side in this
-repository, each built and signed off by make targets of its own. Releases 1.0 and 1.1 are the 900 MHz
-part. Release 2.0 is the 1 GHz part, with release 1.1's function,
-registers, pins and outline, so that the chip can place either part in the
-same slot. Release 2.1 is the 1 GHz part at lower power, a drop-in
-replacement for 2.0. Release 2.2 is 2.1 with a clear of ``STALL_MAX``,
-made by changing M1 to M4 and V1 to V3 alone on 2.1's released layout, so
-that a fabricated 2.1 can take it. Release 2.3 is 2.2 with the core's read
-word held through a core reset, made the same way on 2.2's layout. Releases
-1.0 to 2.2 keep the defect that 2.3 mends (see Known defects). The README's
-table of targets gives the figures of each release against the targets,
-and the figures below add to it.
+``klt_tracker`` has nine releases. They stand side by side in this
+repository, each built and signed off by make targets of its own. Releases
+1.0 and 1.1 are the 900 MHz part. Release 2.0 is the 1 GHz part, with
+release 1.1's function, registers, pins and outline, so that the chip can
+place either part in the same slot. Release 2.1 is the 1 GHz part at lower
+power, a drop-in replacement for 2.0. Release 2.2 is 2.1 with a clear of
+``STALL_MAX``, made by changing M1 to M4 and V1 to V3 alone on 2.1's
+released layout, so that a fabricated 2.1 can take it. Release 2.3 is 2.2
+with the core's read word held through a core reset, made the same way on
+2.2's layout. Releases 1.0.1, 1.1.1 and 2.0.1 are 1.0, 1.1 and 2.0 with the
+same change, each made as a functional ECO on the routed database of the
+release it mends, as 1.1 was made on 1.0's. Releases 1.0, 1.1, 2.0, 2.1 and
+2.2 keep the defect that the four later releases mend (see Known defects).
+The README's table of targets gives the figures of each release against the
+targets, and the figures below add to it.
 
 .. list-table::
    :header-rows: 1
@@ -74,13 +77,31 @@ and the figures below add to it.
      - released, SIGNOFF PASS with the release bars (``rel23r``:
        32 passed, nothing pending); two own checks miss
        (``runs/rel23.rst``)
+   * - 1.0.1
+     - 900 MHz
+     - functional ECO (core read word held through a core reset, IDCODE
+       version 4) on 1.0's routed database
+     - sign-off run ``rec101`` (``ce1851a``)
+     - signed off: SIGNOFF PASS, 31 passed (record run); the run with the release bars is not run yet
+   * - 1.1.1
+     - 900 MHz
+     - functional ECO (core read word held through a core reset, IDCODE
+       version 5) on 1.1's routed database
+     - sign-off run ``rec111b`` (``3a1d7e3``)
+     - signed off: SIGNOFF PASS, 31 passed (record run ``rec111b``); the run with the release bars is not run yet
+   * - 2.0.1
+     - 1 GHz
+     - functional ECO (core read word held through a core reset, IDCODE
+       version 6) on 2.0's routed database
+     - sign-off run ``rec201`` (``80f1906``)
+     - signed off: SIGNOFF PASS, 31 passed (record run); the run with the release bars is not run yet
 
 Building and sign-off
 ---------------------
 
-``make signoff`` runs the four releases in turn: release 1.0's layout to
-GDS, its own checks (scan shift, reset, TAP and BIST on the final netlist,
-the drop runs on both workloads over every bump offset, the chain, clock,
+``make signoff`` runs releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 in turn:
+release 1.0's layout to GDS, its own checks (scan shift, reset, TAP and
+BIST on the final netlist, the drop runs on both workloads over every bump offset, the chain, clock,
 hold-buffer, SLVT and M7 reports), its hand-off views with the timing model
 check, and its whole sign-off; then the ECO of release 1.1 on 1.0's
 database with its own checks (``make eco1-checks``), hand-off and whole
@@ -97,24 +118,57 @@ renews ``runs/signoff.csv`` and is made apart from a release run. Release
 1.0 was released by ``make release`` at a commit that held no other
 release. Alone, each release is signed off with the release bars by
 ``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1``,
-``make release-rel2``, ``make release-rel21``, ``make release-rel22`` and
-``make release-rel23``. ``make timing-paths``
-writes the worst paths of each mode.
+``make release-rel2``, ``make release-rel21``, ``make release-rel22``,
+``make release-rel23``, ``make release-rel101``, ``make release-rel111``
+and ``make release-rel201``. ``make timing-paths`` writes the worst paths
+of each mode.
+
+Releases 1.0.1, 1.1.1 and 2.0.1 have the same targets, named with the tags
+``rel101``, ``rel111`` and ``rel201``. The table gives them for 1.0.1.
+``rel101_SIGNOFF_FLAGS`` and its like, where set, give a release's runs
+flags of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make rel101-layout``
+     - release 1.0's layout rebuilt and held to its digests, the patch plan,
+       the ECO stage on 1.0's database, then fill and GDS
+   * - ``make rel101-frozen``
+     - the ``[frozen]`` table and the cell-count goals of the sign-off
+       configuration, written from the ECO stage's record against 1.0's
+       database before fill
+   * - ``make rel101-checks``
+     - the hand-off views and the own checks on the final layout, the
+       equivalence run and the proofs included
+   * - ``make rel101-proofs``
+     - the proofs of the RTL patch against release 1.0's modules and the
+       check of the top's wiring. ``make rel101-proofs-faults`` plants a
+       fault for each and expects it to fail
+   * - ``make rel101-ir``
+     - the drop on both workloads at every bump offset
+   * - ``make rel101-signoff``
+     - the whole sign-off of ``signoff/klt_tracker_rel101.toml``, with the
+       final layout held to the digests of its record build
+   * - ``make record-rel101``, ``make release-rel101``
+     - the same with ``--record`` and with ``--release``
+   * - ``make rel101-views-commit``
+     - renews ``views/rel101`` from the hand-off folder
 
 ``make test`` is the test command, and ``.ci/run`` calls it: the model's
 own checks, the unit testbenches, the top-level testbench in the event
 simulator, the sign-off command's RTL checks of release 1.0 (lock, design,
-bench, mutants and coverage), the lock and design checks of releases 1.1,
-2.0, 2.1, 2.2 and 2.3, the proofs of the RTL patches of releases 2.1, 2.2
-and 2.3,
-and the flow of the
-latest release, 2.1, through placement: synthesis at 1 GHz and its
+bench, mutants and coverage), the lock and design checks of every other
+release, the proofs of the RTL patches of releases 2.1, 2.2, 2.3, 1.0.1,
+1.1.1 and 2.0.1, and the flow of release 2.1 through placement: synthesis at 1 GHz and its
 equivalence proof, placement with the floorplan's drop run, the check
 that sign-off's feed points are the floorplan's bump sites, the floorplan
 check, the early sign-off run on the stitched, placed layout and the
 stitched netlist's equivalence. One flow through placement fits the CI
-run's time of about 20 minutes and two do not, so 1.0's and 1.1's flows run
-only in ``make signoff``.
+run's time and two do not, so the other releases' flows run only in ``make
+signoff``.
 
 Releases 1.0 and 1.1 keep their layouts. ``make layout-digests`` holds
 their rebuilt final DEF and netlist to the digests of their release builds
@@ -138,14 +192,109 @@ value instead of its value from before the reset. During the core's logic
 reset the register port carries out the held request again in every cycle
 and loads its read word with the reset values, while the acknowledge of the
 read made before the reset is still crossing to ``reg_clk``. Every core
-register is affected, ``ITER_COUNT`` and ``STALL_MAX`` included; writes are
-not. ``make reset-read-releases`` runs the sweep of a core reset over reads
-on each release's RTL and fails on each of these five (run ``rr23``,
-``runs/rel23.rst``). Software that asserts ``core_rst_n`` must read a core
-register again once the reset has ended. Release 2.3 mends it by a change
-of M1 to M4 and V1 to V3 on 2.2's layout, whose base layers are 2.1's, so a
-fabricated 2.1 or 2.2 takes the mend as 2.3. Releases 1.0, 1.1 and 2.0 have
-no spare cells, so a mend there needs new base layers, and none is made.
+register is affected, ``ITER_COUNT`` and ``STALL_MAX`` included. Writes are
+not. Software that asserts ``core_rst_n`` on these releases must read a
+core register again once the reset has ended.
+
+Releases 2.3, 1.0.1, 1.1.1 and 2.0.1 mend it by the same RTL change
+(specification, section "Release 2.3"). A fabricated 2.1 or 2.2 takes the
+mend as 2.3, by a change of M1 to M4 and V1 to V3 on 2.2's layout, whose
+base layers are 2.1's. Releases 1.0, 1.1 and 2.0 have no spare cells, so
+they are replaced by 1.0.1, 1.1.1 and 2.0.1, which need new base layers and
+so a new mask set. ``make reset-read-releases`` runs the sweep of a core
+reset over reads on each release's RTL. It expects the sweep to fail on the
+five releases that keep the defect and to pass on the four that mend it,
+as run ``rrmend`` found (``runs/mend.rst``).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the register port's core side leaving the
+register request alone from the second cycle of the logic reset to the
+first cycle after it, the change of release 2.3, and IDCODE 0x4B7AC001. It
+is a functional ECO on release 1.0's routed database, made as release 1.1
+was. The pins, outline, abstract, floorplan, power grid and clock tree are
+1.0's, and no cell of 1.0 is moved or resized. The cells of the cones that
+the patch changes are removed, and the new cells are named ``rel101_*``.
+Registers read as in 1.0, so software and the tester tell 1.0.1 from 1.0
+only by IDCODE.
+
+Its design copy in ``build/rel101`` is ``rtl/`` with
+``release101/rtl.patch``, then the bench patches
+``release23/tb_reset_read.patch`` and ``release101/tb.patch``. The last sets
+the bench's IDCODE and gives the sweep's core resets 16 ``core_clk``
+cycles, the minimum at 900 MHz. ``make rel101-layout`` rebuilds release
+1.0's layout and holds it to its digests (``make layout-digests``). It then
+plans the patch with ``scripts/eco_cones.py``, which compares the netlist
+of 1.0's layout with a synthesis of the design copy in which
+``register_port`` and ``jtag_tap`` keep their hierarchy, and has a solver
+prove every changed point. ``flow/mend.tcl`` applies the plan to 1.0's
+database after its timing ECO and before fill, and fill and GDS follow by
+1.0's own finishing rules. The specification, section "Release 1.0.1",
+gives the stage.
+
+The sign-off configuration is ``signoff/klt_tracker_rel101.toml``, under
+release 1.0's limits. Its ``[frozen]`` table, which
+``scripts/mend_frozen.py`` generates against 1.0's database before fill,
+holds the ports, pins, pin order, outline, placement and clock tree, and
+lists the removed cells. Its faults are 1.0's on the 1.0.1 copy and
+layout (a bench fault, the request synchronizer bypassed and the scan
+inputs swapped), 1.0's register port (the bench's sweep must fail) and the
+mend's reset input taken with the wrong sense (equivalence must fail). The
+views are committed in ``views/rel101``. What the status of release 1.0
+lists as open holds for 1.0.1 as well.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the change of release 2.3 and IDCODE
+0x5B7AC001. It is a functional ECO on release 1.1's routed database, made
+as 1.0.1 is made on 1.0's, with the new cells named ``rel111_*``. The pins,
+outline, abstract, floorplan, power grid and clock tree are 1.1's, and no
+cell of 1.1 is moved or resized. Registers read as in 1.1, the memory test
+registers included, so software and the tester tell 1.1.1 from 1.1 only by
+IDCODE.
+
+Its design copy in ``build/rel111`` is ``rtl/`` with ``eco/rtl.patch``,
+``eco/tb.patch``, ``release111/rtl.patch``,
+``release23/tb_reset_read.patch`` and ``release111/tb.patch``, and the
+sweep's core resets last 16 ``core_clk`` cycles. ``make rel111-layout``
+rebuilds release 1.1's layout, holds it to its digests (``make
+layout-digests``) and runs the ECO stage on 1.1's database before fill.
+The patch plan matches the registers that 1.1's ECO named ``eco1_*`` with
+their names in the synthesis, which lack the prefix. A slew repair stage
+(``flow/mend_slew.tcl``) follows the ECO stage for 1.1.1 alone, since one
+new net came out of the ECO's last routing over its slew limit. The sign-off
+configuration is ``signoff/klt_tracker_rel111.toml``, under release 1.1's
+limits, with a ``[frozen]`` table against 1.1's database before fill. Its
+faults are 1.1's on the 1.1.1 copy and layout, 1.1's register port and
+the mend's reset input taken with the wrong sense. The views are committed
+in ``views/rel111``. What the section on release 1.1 lists as open holds for
+1.1.1 as well.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the change of release 2.3 and IDCODE
+0x6B7AC001, at 1 GHz. It is a functional ECO on release 2.0's routed
+database, made as 1.0.1 is made on 1.0's, with the new cells named
+``rel201_*``. The pins, outline, abstract, floorplan, power grid and clock
+tree are 2.0's, and no cell of 2.0 is moved or resized. Registers read as in
+2.0, so software and the tester tell 2.0.1 from 2.0 only by IDCODE.
+
+Its design copy in ``build/rel201`` is ``rtl/`` with 2.0's patches
+(``eco/*.patch`` and ``release2/*.patch``), then ``release201/rtl.patch``,
+``release23/tb_reset_read.patch`` and ``release201/tb.patch``. The sweep's
+core resets last 18 ``core_clk`` cycles, the minimum at 1 GHz. ``make
+rel201-layout`` rebuilds release 2.0's layout, holds it to its digests
+(``make rel2-layout-digests``) and runs the ECO stage on 2.0's database
+after its timing ECO and before fill, under the settings and constraints
+of 2.0. The sign-off configuration is ``signoff/klt_tracker_rel201.toml``,
+under release 2.0's locked limits, with a ``[frozen]`` table against 2.0's
+database before fill. Its faults are 2.0's on the 2.0.1 copy and layout,
+2.0's register port and the mend's reset input taken with the wrong sense. The views are committed in
+``views/rel201``. What the section on release 2.0 lists as open or weak
+holds for 2.0.1 as well.
 
 Release 2.3
 -----------

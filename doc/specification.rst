@@ -418,14 +418,15 @@ Register handshake
   The core's read word, ``core_rdata_q``, is loaded at the access and must
   hold until the register side has taken it. During the logic reset
   ``core_done_q`` and ``core_ack_q`` are held at 0 while the request may
-  still be up, so from release 2.3 the core also leaves the request alone
-  while ``status_q[0]``, its logic reset one cycle late, is high: from the
-  second cycle of the logic reset to the first cycle after it. In the
-  reset's first cycle an acknowledge in flight still holds ``access`` low.
-  Releases 1.0 to 2.2 lack that term. They carry out the held request again
-  in every cycle of the logic reset and load the read word with reset
-  values, so a read acknowledged while ``core_rst_n`` is low can return the
-  register's reset value (section "Release 2.3").
+  still be up, so in releases 2.3, 1.0.1, 1.1.1 and 2.0.1 the core also
+  leaves the request alone while ``status_q[0]``, its logic reset one cycle
+  late, is high: from the second cycle of the logic reset to the first
+  cycle after it. In the reset's first cycle an acknowledge in flight still
+  holds ``access`` low. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 lack that term.
+  They carry out the held request again in every cycle of the logic reset
+  and load the read word with reset values, so a read acknowledged while
+  ``core_rst_n`` is low can return the register's reset value (section
+  "Release 2.3").
 
 Reset sequence
   ``reset_sync`` on ``core_clk`` and ``reg_clk`` passes the raw reset
@@ -617,9 +618,9 @@ IEEE 1149.1 requires, and is released through ``reset_sync`` on ``tck``.
 Minimum reset lengths, with every clock running: ``reg_rst_n`` 8
 ``reg_clk`` cycles, ``trst_n`` 2 ``tck`` cycles, and ``core_rst_n`` 5
 ``core_clk`` cycles plus 3 ``reg_clk`` cycles, which is 16 ``core_clk``
-cycles at 1.111 ns (releases 1.0 and 1.1) and 18 at 1.000 ns (releases 2.0
-to 2.3). The core reset must outlast the register handshake's return path.
-The core raises an acknowledge at the latest on the third ``core_clk`` edge
+cycles at 1.111 ns (releases 1.0, 1.1, 1.0.1 and 1.1.1) and 18 at 1.000 ns
+(releases 2.0, 2.0.1, 2.1, 2.2 and 2.3). The core reset must outlast the
+register handshake's return path. The core raises an acknowledge at the latest on the third ``core_clk`` edge
 after ``core_rst_n`` falls, and its logic reset clears it on the fifth. The
 register side catches it before then, and ``reg_ack`` is sampled high three
 ``reg_clk`` edges later, up to 5 ``core_clk`` plus 3 ``reg_clk`` cycles
@@ -2114,11 +2115,11 @@ in 2.2. What is seen at the ports is given in the interface document
 Function
 ~~~~~~~~
 
-In releases 1.0 to 2.2 the logic reset holds ``core_done_q`` and
-``core_ack_q`` at 0, while the register side's request may still be up. The
-core then carries out the held request in every cycle of its logic reset
-and loads ``core_rdata_q`` with the reset values, also while the
-acknowledge of a read carried out before the reset is crossing to
+In releases 1.0, 1.1, 2.0, 2.1 and 2.2 the logic reset holds
+``core_done_q`` and ``core_ack_q`` at 0, while the register side's request
+may still be up. The core then carries out the held request in every cycle
+of its logic reset and loads ``core_rdata_q`` with the reset values, also
+while the acknowledge of a read carried out before the reset is crossing to
 ``reg_clk``. The register side takes the reloaded word, so a read
 acknowledged while ``core_rst_n`` is low can return the register's reset
 value. The RTL change, a patch applied after release 2.2's patches, gates
@@ -2203,3 +2204,182 @@ section "Function" (18 cycles, five edges), shows that once ``core_ack_q`` rises
 keeps its word until the register side loads it, and that ``rdata_q``
 takes that word. Release 2.2's ``register_port`` fails it, and each proof
 fails on a fault planted for it (``make rel23-proofs-faults``).
+
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the core's read word held through a core
+reset, as in release 2.3, and IDCODE 0x4B7AC001 (version 4). Release 1.0
+has no spare cells, so the change is a functional ECO on 1.0's routed
+database, made as release 1.1 was made on it, and it needs new base layers.
+The pins, outline, abstract, floorplan, power grid and clock tree stay as in
+1.0, and no cell of 1.0 is moved or resized. What is seen at the ports is
+given in the interface document (*klt_tracker interface*, section "Release
+1.0.1").
+
+Function
+~~~~~~~~
+
+The RTL change is ``release101/rtl.patch`` on ``rtl/``. It is release 2.3's
+change (section "Release 2.3"): ``core_req`` in ``u_regs`` is gated with
+``!status_q[0]``, so the core leaves the register request alone from the
+second cycle of its logic reset to the first cycle after it. ``jtag_tap``
+gives IDCODE's version field the value 4. Every register reads as in 1.0,
+``CTRL`` included. The gate relies on the minimum core reset, which is 16
+``core_clk`` cycles at 1.111 ns (section "Clocks and resets").
+
+Layout
+~~~~~~
+
+``make rel101-layout`` rebuilds release 1.0's layout and holds its final
+DEF and netlist to 1.0's digests (``make layout-digests``). The design copy
+is synthesized (76,245 cells) with ``register_port`` and ``jtag_tap`` kept
+as modules, so that their logic comes from their own RTL. Sign-off's
+``files.synth`` is 1.0's synthesized netlist with the same plan applied
+(76,527 cells), since a whole resynthesis restructures logic that the patch
+leaves alone.
+``scripts/eco_cones.py`` compares that
+netlist with the netlist of 1.0's layout, finds the changed points and has a
+solver prove each of them. The plan replaces the cones of the changed
+points: their cells in 1.0's layout are removed and the new cells, named
+``rel101_*``, take their place in the netlist. The plan adds no register,
+so no clock sink is added and the scan chains are 1.0's.
+
+``flow/mend.tcl`` applies the plan to 1.0's database after its timing ECO
+and before fill. Each new cell is placed at the mean position of the cells
+it shares a net with, and the rows are legalized with every other cell
+locked, so only new cells move. The nets whose pins changed are routed
+again by incremental global and detailed routing. Repair of slews, loads
+and setup works on new cells alone and adds buffers. Setup repair runs only
+when a path falls below 30 ps, just under 1.0's worst setup slack, so that
+it touches only paths that the patch made or slowed. Hold is mended at the
+failing endpoints alone. Each gets one ``BUFx2`` for every 10 ps that it lacks,
+placed before the input pin nearest the endpoint whose setup slack can take
+the buffers (40 ps each at SS, and the setup margin), so that a slower path
+into the same endpoint keeps its slack. Cells and nets that repair adds take
+the prefix too. Fill, the final files and the GDS then follow by 1.0's own
+finishing rules. The stage writes its record to ``mend_changes.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+   * - Cells added (patch and repair) and removed
+     - 616 added (144 of new logic, 472 hold buffers), 399 removed (257 of them hold buffers)
+   * - Hold buffers, share of the cell area (limit 8%)
+     - 3.03%
+
+The sign-off's ``[frozen]`` table holds the ports, pins, pin order, outline,
+placement and clock tree to 1.0's database before fill, and lists the
+removed cells. The new cells, named ``rel101_*``, are not in that database,
+and none of them is a clock sink. ``scripts/mend_frozen.py`` writes
+it from the stage's record (``make rel101-frozen``), with goals that bound
+the cells added and removed by the size of the changed cones.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is 1.0's with ``release23/tb_reset_read.patch`` and
+``release101/tb.patch``. Its ``reset_core`` run sweeps the fall of
+``core_rst_n`` over a read as in release 2.3 (section "Release 2.3"), with
+core resets of 16 ``core_clk`` cycles, and every IDCODE read expects
+0x4B7AC001. ``make reset-read-releases`` runs the sweep on 1.0.1's RTL and
+expects it to pass. In sign-off the bench must fail on the copy with 1.0's
+``register_port``, and equivalence must fail on the layout with the mend's
+reset input taken with the wrong sense.
+
+Proofs (``make rel101-proofs``, ``release101/proof``) show that 1.0.1's
+``register_port`` equals 1.0's at every port while the core is out of reset
+and was out of reset at the edge before, that ``jtag_tap`` differs only in
+IDCODE's version field, and that the top is 1.0's line for line. A proof on
+1.0.1's ``register_port`` alone (``read_word``) shows that once
+``core_ack_q`` rises, ``core_rdata_q`` keeps its word until the register
+side loads it, with a logic reset of at least 16 ``core_clk`` cycles and at
+most five rising edges of either clock between two of the other. Release
+1.0's ``register_port`` fails it, and each proof fails on a fault planted
+for it (``make rel101-proofs-faults``).
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with the change of release 1.0.1 and IDCODE
+0x5B7AC001 (version 5), a functional ECO on release 1.1's routed database,
+which is itself 1.0's with 1.1's ECO. What is seen at the ports is given in
+the interface document (*klt_tracker interface*, section "Release 1.1.1").
+What differs from release 1.0.1 is given below, and everything else is
+made and checked as there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1.1
+   * - Design copy
+     - ``rtl/`` with ``eco/rtl.patch``, ``eco/tb.patch``,
+       ``release111/rtl.patch``, ``release23/tb_reset_read.patch`` and
+       ``release111/tb.patch``
+   * - Start of the ECO
+     - 1.1's database before fill, rebuilt and held to 1.1's digests
+       (``make layout-digests``)
+   * - Patch plan
+     - the registers that 1.1's ECO named ``eco1_*`` are matched with their
+       names in the synthesis, which lack the prefix
+   * - New cells and nets
+     - named ``rel111_*``. The hold-buffer share counts the hold buffers
+       of 1.0, of 1.1's ECO (``eco1_*``) and of this one
+   * - Setup repair
+     - when a path falls below 30 ps, just under 1.1's worst setup slack
+   * - Slew repair
+     - ``flow/mend_slew.tcl`` follows the ECO stage. Where the final wires
+       show a pin over its slew limit it repairs the new cells with a 10%
+       margin, moves only new cells and routes their nets again. It added 7
+       buffers and resized one inverter on the net of an AND3x1 into 24
+       loads
+   * - Bench sweep and ``read_word`` proof
+     - core resets of 16 ``core_clk`` cycles, against 1.1's
+       ``register_port``
+   * - Cells synthesized, added (patch and repair) and removed
+     - 75,894 (mended copy), 486 added (sign-off's count; the stages'
+       records give 108 of new logic, 372 hold buffers and 7 slew
+       buffers), 334 removed (208 of them hold buffers)
+   * - Hold buffers, share of the cell area (limit 8%)
+     - 2.95%
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the change of release 1.0.1 and IDCODE
+0x6B7AC001 (version 6), a functional ECO on release 2.0's routed database
+at 1 GHz. What is seen at the ports is given in the interface document
+(*klt_tracker interface*, section "Release 2.0.1"). What differs from
+release 1.0.1 is given below, and everything else is made and checked as
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0.1
+   * - Design copy
+     - ``rtl/`` with 2.0's patches (``eco/*.patch`` and
+       ``release2/*.patch``), ``release201/rtl.patch``,
+       ``release23/tb_reset_read.patch`` and ``release201/tb.patch``
+   * - Constraints and settings
+     - 2.0's, ``constraints/1ghz`` and ``flow/settings_1ghz.tcl``
+   * - Start of the ECO
+     - 2.0's database after its timing ECO and before fill, rebuilt and held
+       to 2.0's digests (``make rel2-layout-digests``)
+   * - New cells and nets
+     - named ``rel201_*``
+   * - Setup repair
+     - when a path falls below 15 ps, under 2.0's worst setup slack
+   * - Bench sweep and ``read_word`` proof
+     - core resets of 18 ``core_clk`` cycles, the minimum at 1 GHz, against
+       2.0's ``register_port``
+   * - Cells synthesized, added (patch and repair) and removed
+     - 78,855 (mended copy), 654 added (193 of new logic, 461 hold buffers),
+       390 removed (201 of them hold buffers)
+   * - Hold buffers, share of the cell area (limit 8%)
+     - 3.29%

@@ -589,6 +589,87 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 13,549 um2
      - ``rel23.rst``
 
+   * - mend101a
+     - working tree of ``abb64f1``, ECO stage on 1.0's database
+     - hold buffers before each failing endpoint: eight on ``thresh_q``'s
+       input put 210 ps on the path from ``status_q[0]`` (router's
+       extraction)
+     - -4.7
+     - -9.7
+     - +16.6
+     - 
+     - 0
+     - 
+     - ``mend.rst``
+   * - mend201a
+     - working tree of ``abb64f1``, ECO stage on 2.0's database
+     - hold buffers before the nearest input pin with setup slack for 30 ps
+       a buffer: a ``reg_clk`` max-delay path into ``iter_limit_q[4]``
+     - -0.3
+     - -0.3
+     - +16.1
+     - 
+     - 0
+     - 
+     - ``mend.rst``
+   * - rrmend
+     - working tree of ``7326d8e``
+     - ``make reset-read-releases``: the sweep fails on 1.0, 1.1, 2.0, 2.1
+       and 2.2 (``THRESH`` reads 0x800 for 0x6B3A) and passes on 2.3, 1.0.1,
+       1.1.1 and 2.0.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mend.rst``
+   * - rec101
+     - ``ce1851a``
+     - 1.0.1's whole sign-off with ``--record``: SIGNOFF PASS, 31 passed,
+       5 of 5 faults caught
+     - +36.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,917 um2
+     - ``mend.rst``
+   * - rec111
+     - ``7c43790``
+     - 1.1.1's whole sign-off with ``--record``: SIGNOFF FAIL on
+       ``electrical`` alone (24 pins of one new net at 324 ps slew, limit
+       320), 30 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mend.rst``
+   * - rec111b
+     - ``3a1d7e3``, after the slew repair stage
+     - 1.1.1's whole sign-off with ``--record``: SIGNOFF PASS, 31 passed,
+       6 of 6 faults caught
+     - +33.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,979 um2
+     - ``mend.rst``
+   * - rec201
+     - ``80f1906``
+     - 2.0.1's whole sign-off with ``--record``: SIGNOFF PASS, 31 passed,
+       6 of 6 faults caught
+     - +17.0
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 13,267 um2
+     - ``mend.rst``
+
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
 workload and the drop at every offset of the bump array have records of
@@ -600,4 +681,5 @@ that run ``full5`` recorded for release 1.0, which ``release1``'s and
 ``rel11``'s record checks found unchanged, those that run ``rel11``
 recorded for the ECO of release 1.1, those of run ``rec20b`` for release
 2.0, those of run ``rec21`` for release 2.1, those of run ``rec22`` for
-release 2.2 and those of run ``rec23`` for release 2.3.
+release 2.2, those of run ``rec23`` for release 2.3, and those of runs
+``rec101``, ``rec111`` and ``rec201`` for releases 1.0.1, 1.1.1 and 2.0.1.
