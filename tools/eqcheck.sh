@@ -56,9 +56,22 @@ if grep -Eq '^z ' "$work/in/reference.findings"; then
 fi
 
 hints=""
-if [ -n "$stages" ] && [ -d "$stages" ]; then
-    cp -r "$stages" "$work/in/stages"
-    hints="hints: ['in/stages']"
+# The third argument lists the synthesis stages that guide the search, one
+# folder for each synthesis whose cells the netlist holds: an ECO's netlist
+# holds its base's and its own. A folder that is named but missing fails.
+hint_list=()
+for dir in $stages; do
+    name=stages
+    [ ${#hint_list[@]} = 0 ] || name=stages_$(( ${#hint_list[@]} + 1 ))
+    if [ ! -d "$dir" ]; then
+        echo "no synthesis stages $dir" >&2
+        exit 1
+    fi
+    cp -r "$dir" "$work/in/$name"
+    hint_list+=("'in/$name'")
+done
+if [ ${#hint_list[@]} -gt 0 ]; then
+    hints="hints: [$(IFS=,; echo "${hint_list[*]}")]"
 fi
 
 library_list=$(IFS=,; echo "${quoted[*]}")

@@ -11,9 +11,12 @@ ifndef REL21_NESTED
 MEND_SYNTH_VTS ?= LVT RVT
 MEND_SYNTH_LIBS = $(call vt_libs,$(MEND_SYNTH_VTS)) $(MACRO_LIBS)
 
-rel101_GUIDE := $(SYNTH_DIR)/stages
-rel111_GUIDE := $(SYNTH_DIR)/stages
-rel201_GUIDE := $(REL2_SYNTH)/stages
+# The equivalence search is guided by the stages of every synthesis whose
+# cells the ECO's netlist holds: the base layout's (for 1.1.1 also 1.1's
+# patch) and the mend's own.
+rel101_GUIDE_NETLISTS := $(SYNTH_DIR)/$(DESIGN_TOP).v $(rel101_NETLIST)
+rel111_GUIDE_NETLISTS := $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO1_NETLIST) $(rel111_NETLIST)
+rel201_GUIDE_NETLISTS := $(REL2_NETLIST) $(rel201_NETLIST)
 
 define mend_tools
 
@@ -32,11 +35,12 @@ $$($(1)_NETLIST): $$($(1)_SYNTH)/inputs.sha256
 .PHONY: $(1)-equivalence
 $(1)-equivalence: $$($(1)_DIR)/eqcheck/result.txt
 
-$$($(1)_DIR)/eqcheck/inputs.sha256: $$($(1)_FLOW)/final.v content-stamp-always
-	$$(call content_stamp,$$($(1)_FLOW)/final.v $$($(1)_NETLIST) $$($(1)_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
+$$($(1)_DIR)/eqcheck/inputs.sha256: $$($(1)_FLOW)/final.v $$($(1)_GUIDE_NETLISTS) content-stamp-always
+	$$(call content_stamp,$$($(1)_FLOW)/final.v $$($(1)_GUIDE_NETLISTS) $$($(1)_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
 
 $$($(1)_DIR)/eqcheck/result.txt: $$($(1)_DIR)/eqcheck/inputs.sha256
-	tools/eqcheck.sh $$($(1)_FLOW)/final.v $$(@D) $$($(1)_GUIDE) 1 $$(EQCHECK_LIBS) -- $$($(1)_FILES)
+	tools/eqcheck.sh $$($(1)_FLOW)/final.v $$(@D) "$$(foreach netlist,$$($(1)_GUIDE_NETLISTS),$$(dir $$(netlist))stages)" 1 \
+	  $$(EQCHECK_LIBS) -- $$($(1)_FILES)
 
 endef
 
