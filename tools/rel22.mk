@@ -33,11 +33,15 @@ $(REL22_EQCHECK)/synth/inputs.sha256: $(REL22_NETLIST) content-stamp-always
 $(REL22_EQCHECK)/synth/result.txt: $(REL22_EQCHECK)/synth/inputs.sha256
 	tools/eqcheck.sh $(REL22_NETLIST) $(@D) $(REL22_SYNTH)/stages 0 $(EQCHECK_LIBS) -- $(REL22_FILES)
 
-$(REL22_EQCHECK)/layout/inputs.sha256: $(REL22_FLOW)/final.v content-stamp-always
-	$(call content_stamp,$(REL22_FLOW)/final.v $(REL22_NETLIST) $(REL22_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
+# the layout's netlist holds the cells of each synthesis named here, whose
+# stages guide the search
+REL22_GUIDE_NETLISTS = $(REL21_NETLIST) $(REL22_NETLIST)
+
+$(REL22_EQCHECK)/layout/inputs.sha256: $(REL22_FLOW)/final.v $(REL22_GUIDE_NETLISTS) content-stamp-always
+	$(call content_stamp,$(REL22_FLOW)/final.v $(REL22_GUIDE_NETLISTS) $(REL22_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
 
 $(REL22_EQCHECK)/layout/result.txt: $(REL22_EQCHECK)/layout/inputs.sha256
-	tools/eqcheck.sh $(REL22_FLOW)/final.v $(@D) $(REL22_SYNTH)/stages 1 $(EQCHECK_LIBS) -- $(REL22_FILES)
+	tools/eqcheck.sh $(REL22_FLOW)/final.v $(@D) "$(REL21_SYNTH)/stages $(REL22_SYNTH)/stages" 1 $(EQCHECK_LIBS) -- $(REL22_FILES)
 
 endif
 endif

@@ -33,11 +33,15 @@ $(REL23_EQCHECK)/synth/inputs.sha256: $(REL23_NETLIST) content-stamp-always
 $(REL23_EQCHECK)/synth/result.txt: $(REL23_EQCHECK)/synth/inputs.sha256
 	tools/eqcheck.sh $(REL23_NETLIST) $(@D) $(REL23_SYNTH)/stages 0 $(EQCHECK_LIBS) -- $(REL23_FILES)
 
-$(REL23_EQCHECK)/layout/inputs.sha256: $(REL23_FLOW)/final.v content-stamp-always
-	$(call content_stamp,$(REL23_FLOW)/final.v $(REL23_NETLIST) $(REL23_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
+# the layout's netlist holds the cells of each synthesis named here, whose
+# stages guide the search
+REL23_GUIDE_NETLISTS = $(REL21_NETLIST) $(REL22_NETLIST) $(REL23_NETLIST)
+
+$(REL23_EQCHECK)/layout/inputs.sha256: $(REL23_FLOW)/final.v $(REL23_GUIDE_NETLISTS) content-stamp-always
+	$(call content_stamp,$(REL23_FLOW)/final.v $(REL23_GUIDE_NETLISTS) $(REL23_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
 
 $(REL23_EQCHECK)/layout/result.txt: $(REL23_EQCHECK)/layout/inputs.sha256
-	tools/eqcheck.sh $(REL23_FLOW)/final.v $(@D) $(REL23_SYNTH)/stages 1 $(EQCHECK_LIBS) -- $(REL23_FILES)
+	tools/eqcheck.sh $(REL23_FLOW)/final.v $(@D) "$(REL21_SYNTH)/stages $(REL22_SYNTH)/stages $(REL23_SYNTH)/stages" 1 $(EQCHECK_LIBS) -- $(REL23_FILES)
 
 endif
 endif
