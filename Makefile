@@ -67,6 +67,7 @@ unit:
 	bash tests/unit/solver/run.sh
 	bash tests/unit/control/run.sh
 	bash tests/unit/test_logic/run.sh
+	sh tests/unit/listed/run.sh
 
 # RTL checks of the sign-off command: testbench, mutants and coverage
 design-bench:
@@ -105,24 +106,17 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 
 # Every release, one sign-off run at a time: 1.0, the ECO of release 1.1 on
 # its database, the mends 1.0.1 and 1.1.1, release 2.0 and its mend 2.0.1,
-# release 2.1, then the metal-only changes 2.2 and 2.3. Each target can also
-# run alone.
-signoff: signoff-rel1
-	$(MAKE) signoff-eco1
-	$(MAKE) rel101-signoff
-	$(MAKE) rel101-checks
-	$(MAKE) rel111-signoff
-	$(MAKE) rel111-checks
-	$(MAKE) rel2-signoff
-	$(MAKE) rel2-checks
-	$(MAKE) rel201-signoff
-	$(MAKE) rel201-checks
-	$(MAKE) rel21-signoff
-	$(MAKE) rel21-checks
-	$(MAKE) rel22-signoff
-	$(MAKE) rel22-checks
-	$(MAKE) rel23-signoff
-	$(MAKE) rel23-checks
+# release 2.1, then the metal-only changes 2.2 and 2.3, each sign-off run
+# followed by the release's own checks. A failed step does not stop the later
+# ones; build/signoff_steps/summary.txt gives each step's outcome, each
+# sign-off verdict and the listed misses of the own checks, and the target
+# fails if any step failed. Each target can also run alone.
+SIGNOFF_STEPS := signoff-rel1 signoff-eco1 rel101-signoff rel101-checks rel111-signoff rel111-checks \
+  rel2-signoff rel2-checks rel201-signoff rel201-checks rel21-signoff rel21-checks rel22-signoff rel22-checks \
+  rel23-signoff rel23-checks
+
+signoff:
+	+@MAKE="$(MAKE)" bash scripts/signoff_steps.sh build/signoff_steps $(SIGNOFF_STEPS)
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests

@@ -12,6 +12,8 @@ HANDOFF_CORNERS = ss ff
 # sign-off bound on the port registers' spread around their mean arrival
 MODEL_TOLERANCE ?= 2.0
 MODEL_PESSIMISM ?= 30.0
+# a release's listed misses of the model check (model, fault, reason), if any
+MODEL_LISTED ?=
 # views that others build into the hand-off folder, such as the TAP instruction table
 HANDOFF_EXTRA ?= $(HANDOFF_DIR)/tap_instructions.rst
 # scripts that write the models and constraints and check the models; another
@@ -113,18 +115,19 @@ $(HANDOFF_CHECK)/$(1)_$(2).netlist: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HAN
 	  || { tail -n 20 $$@.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/$(1)_$(2).netlist $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib \
-  $(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v
+  $(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v $(MODEL_LISTED)
 	@$(BACKEND_ENV) CHECK_ROLE=model CHECK_CORNER=$(2) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc \
 	  CHECK_FIGURES=$$< CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib CHECK_TOLERANCE=$(MODEL_TOLERANCE) CHECK_PESSIMISM=$(MODEL_PESSIMISM) \
-	  CHECK_WRAPPER=$(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v CHECK_REPORT=$$@ \
+	  CHECK_WRAPPER=$(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v CHECK_REPORT=$$@ CHECK_LISTED=$(MODEL_LISTED) \
 	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_CHECK_SCRIPT) > $$@.log 2>&1 \
 	  || { grep -v "^Warning" $$@.log | tail -n 25; rm -f $$@; exit 1; }
+	@grep "^MISS" $$@.log || true
 	@tail -n 1 $$@.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
 
 $(HANDOFF_CHECK)/models.txt: $(MODEL_CHECKS)
-	@for report in $^; do tail -n 1 $$report.log; done > $@
+	@for report in $^; do grep "^MISS" $$report.log; tail -n 1 $$report.log; done > $@
 	@cat $@
 
 # manifest: each view with its mode and corner, the commit and the layout

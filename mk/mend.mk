@@ -244,8 +244,9 @@ $(1)-checks: $(1)-handoff $(1)-checks-rest
 
 $(1)-checks-rest: $(1)-layout $$($(1)_NETLIST) $$($(1)_HANDOFF)/tap_instructions.rst
 	@status=0; \
-	for target in $(1)-equivalence $(1)-proofs; do \
-	  $$(MAKE) --no-print-directory $$$$target || { echo "$(1)-checks: $$$$target failed"; status=1; }; done; \
+	$$(PYTHON) scripts/listed_miss.py --listed $$(EQUIVALENCE_LISTED) --check $(1)-equivalence -- \
+	  $$(MAKE) --no-print-directory $(1)-equivalence || { echo "$(1)-checks: $(1)-equivalence failed"; status=1; }; \
+	$$(MAKE) --no-print-directory $(1)-proofs || { echo "$(1)-checks: $(1)-proofs failed"; status=1; }; \
 	$$(MAKE) --no-print-directory $$($(1)_FLOW)/hold_buffer_area.txt $$($(1)_REG_BIST) || status=1; \
 	$$($(1)_SUBMAKE) -k chain-report clock-report scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking \
 	  || { echo "$(1)-checks: a shared check failed"; status=1; }; \

@@ -167,9 +167,60 @@ file rename -force $report_file.new $report_file
 
 set optimism [tcl::mathfunc::max 0.0 {*}[lmap row $rows {lindex $row end}]]
 puts [format "%s at %s: %d figures, most optimistic %+.2f ps, most pessimistic %+.2f ps, tolerance +%.1f and -%.1f ps, %d latency-free bounds not compared" [file tail $model] [string toupper $corner] $compared $optimism [tcl::mathfunc::min 0.0 {*}[lmap row $rows {lindex $row end}]] $tolerance $pessimism [llength $apart]]
-foreach fault [lrange $faults 0 20] {
+# A release may list a fault of a model as a miss (CHECK_LISTED, one a line:
+# the model's file name, the fault as printed below, the reason, tab-separated).
+# A listed fault is printed as MISS; one that no longer occurs fails, so that
+# the list is kept true.
+set listed {}
+if {[info exists ::env(CHECK_LISTED)] && $::env(CHECK_LISTED) ne ""} {
+  set listed_file $::env(CHECK_LISTED)
+  if {![file exists $listed_file]} {
+    fail "no file $listed_file"
+  }
+  set stream [open $listed_file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3 || [lsearch -exact [lmap field $fields {string trim $field}] ""] >= 0} {
+      fail "$listed_file:$number is not model, fault and reason, tab-separated"
+    }
+    lassign [lmap field $fields {string trim $field}] listed_model listed_fault reason
+    if {$listed_model eq [file tail $model]} {
+      dict set listed $listed_fault $reason
+    }
+  }
+  close $stream
+}
+set unlisted {}
+foreach fault $faults {
+  if {[dict exists $listed $fault]} {
+    puts "MISS [file tail $model] at [string toupper $corner]: $fault; listed in $listed_file: [dict get $listed $fault]"
+  } else {
+    lappend unlisted $fault
+  }
+}
+set stale {}
+foreach fault [dict keys $listed] {
+  if {$fault ni $faults} {
+    lappend stale $fault
+  }
+}
+foreach fault $stale {
+  puts "Error: listed in $listed_file but not found: $fault"
+}
+foreach fault [lrange $unlisted 0 20] {
   puts "Error: $fault"
 }
+if {[llength $unlisted]} {
+  fail "[llength $unlisted] port figures of [file tail $model] differ from the netlist's, see $report_file"
+}
+if {[llength $stale]} {
+  fail "[llength $stale] listed misses of [file tail $model] no longer occur; the list no longer holds"
+}
 if {[llength $faults]} {
-  fail "[llength $faults] port figures of [file tail $model] differ from the netlist's, see $report_file"
+  puts "[file tail $model] at [string toupper $corner]: [llength $faults] faults, each a listed miss"
 }
