@@ -222,5 +222,5 @@ if {[llength $stale]} {
   fail "[llength $stale] listed misses of [file tail $model] no longer occur; the list no longer holds"
 }
 if {[llength $faults]} {
-  puts "[file tail $model] at [string toupper $corner]: [llength $faults] faults, each a listed miss"
+  puts "[file tail $model] at [string toupper $corner]: [llength $faults] of [llength $faults] faults listed as misses"
 }
