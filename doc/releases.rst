@@ -99,17 +99,25 @@ targets, and the figures below add to it.
 Building and sign-off
 ---------------------
 
-``make signoff`` runs releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 in turn:
-release 1.0's layout to GDS, its own checks (scan shift, reset, TAP and
-BIST on the final netlist, the drop runs on both workloads over every bump offset, the chain, clock,
-hold-buffer, SLVT and M7 reports), its hand-off views with the timing model
-check, and its whole sign-off; then the ECO of release 1.1 on 1.0's
-database with its own checks (``make eco1-checks``), hand-off and whole
-sign-off; then release 2.0's whole sign-off and its own checks, and last
-release 2.1's whole sign-off and own checks (``make rel21-signoff`` and
-``make rel21-checks``), and after it release 2.2's (``make rel22-signoff``
-and ``make rel22-checks``) and release 2.3's (``make rel23-signoff``
-and ``make rel23-checks``). ``SIGNOFF_FLAGS`` gives the sign-off runs their
+``make signoff`` runs every release in turn, one step at a time
+(``SIGNOFF_STEPS``): release 1.0's layout to GDS with its own checks (scan
+shift, reset, TAP and BIST on the final netlist, the drop runs on both
+workloads over every bump offset, the chain, clock, hold-buffer, SLVT and M7
+reports), its hand-off views with the timing model check, and its whole
+sign-off; then the ECO of release 1.1 on 1.0's database with its own checks
+(``make eco1-checks``), hand-off and whole sign-off; then for 1.0.1, 1.1.1,
+2.0, 2.0.1, 2.1, 2.2 and 2.3 each the whole sign-off and the own checks
+(``make rel101-signoff`` and ``make rel101-checks``, and so on). A failed
+step does not stop the later ones; a sign-off step passes only with
+``SIGNOFF PASS``; ``build/signoff_steps/summary.txt`` gives each step's
+outcome, and the target fails if any step failed. An own check whose miss
+is listed prints ``MISS`` with the figure and the reason and does not fail;
+any other miss fails, and so does a listed one that no longer occurs. The
+lists: ``tools/listed_equivalence.txt`` (the own equivalence runs of 1.1.1,
+2.0.1, 2.2 and 2.3, which give no answer), ``runs/listed_models_1ghz_lp.txt``
+and its ``_eco1`` and ``_eco2`` copies (the SS models' hold at
+``desc_data[47]`` in 2.1, 2.2 and 2.3) and ``runs/listed_misses_1ghz_lp.txt``
+(2.1's floorplan check). ``SIGNOFF_FLAGS`` gives the sign-off runs their
 flags, and ``ECO1_SIGNOFF_FLAGS``, ``REL2_SIGNOFF_FLAGS`` and
 ``REL21_SIGNOFF_FLAGS``, where set, give the later releases' runs flags of
 their own (run ``rel11`` used ``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
@@ -241,8 +249,11 @@ lists the removed cells. Its faults are 1.0's on the 1.0.1 copy and
 layout (a bench fault, the request synchronizer bypassed and the scan
 inputs swapped), 1.0's register port (the bench's sweep must fail) and the
 mend's reset input taken with the wrong sense (equivalence must fail). The
-views are committed in ``views/rel101``. What the status of release 1.0
-lists as open holds for 1.0.1 as well.
+views are committed in ``views/rel101``. The own equivalence run of the
+final netlist (``make rel101-equivalence``), guided by the stages of 1.0's
+and 1.0.1's synthesis, proves it equal to the design copy (120 s, run
+``steps1``). What the status of release 1.0 lists as open holds for 1.0.1
+as well.
 
 Release 1.1.1
 -------------
@@ -269,8 +280,10 @@ configuration is ``signoff/klt_tracker_rel111.toml``, under release 1.1's
 limits, with a ``[frozen]`` table against 1.1's database before fill. Its
 faults are 1.1's on the 1.1.1 copy and layout, 1.1's register port and
 the mend's reset input taken with the wrong sense. The views are committed
-in ``views/rel111``. What the section on release 1.1 lists as open holds for
-1.1.1 as well.
+in ``views/rel111``. The own equivalence run of the final netlist gives no
+answer, with the stages of 1.0's, 1.1's and 1.1.1's synthesis as hints, and
+stands as a listed miss of ``make rel111-checks``. What the section on
+release 1.1 lists as open holds for 1.1.1 as well.
 
 Release 2.0.1
 -------------
@@ -293,8 +306,12 @@ of 2.0. The sign-off configuration is ``signoff/klt_tracker_rel201.toml``,
 under release 2.0's locked limits, with a ``[frozen]`` table against 2.0's
 database before fill. Its faults are 2.0's on the 2.0.1 copy and layout,
 2.0's register port and the mend's reset input taken with the wrong sense. The views are committed in
-``views/rel201``. What the section on release 2.0 lists as open or weak
-holds for 2.0.1 as well.
+``views/rel201``. The own equivalence run of the final netlist gives no
+answer, with the stages of 2.0's and 2.0.1's synthesis as hints (625 s) and
+with the TAP reset named as well (the budget's share used up at 2,365 s,
+run ``eqhint``), and stands as a listed miss of ``make rel201-checks``.
+What the section on release 2.0 lists as open or weak holds for 2.0.1 as
+well.
 
 Release 2.3
 -----------
@@ -487,7 +504,8 @@ and its figures below add to the README's table.
 Open in 2.1:
 
 - The model check misses on the five SS models at ``desc_data[47]``
-  (33.78 ps pessimistic against 30 ps). The floorplan check reads 54.09%
+  (33.78 ps pessimistic against 30 ps), a listed miss
+  (``runs/listed_models_1ghz_lp.txt``). The floorplan check reads 54.09%
   with the budgeted growth against 54%, and the final layout stands at
   53.8% (run ``rec21``).
 - The skew of ``core_clk`` rose from 16.9 ps in release 2.0 to 33.2 ps in
@@ -715,7 +733,8 @@ and design checks, and its bench, with every other check, runs in
 ``make signoff``. Open or weak in 1.1:
 
 - The project's own equivalence run of the ECO's netlist against the
-  patched RTL (``make eco1-equivalence``) ends without a proof, so
+  patched RTL (``make eco1-equivalence``) ends without a proof, also with
+  the stages of 1.0's and 1.1's synthesis as hints (run ``eqhint``), so
   sign-off's ``rtl`` and ``equiv`` stand alone there.
 - A core reset that falls at the pin in the last four cycles before a BIST
   run's end, whichever source armed the run, reaches the BIST only after

@@ -669,6 +669,29 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 0
      - 13,267 um2
      - ``mend.rst``
+   * - eqhint
+     - working tree and clean clones of ``5ff203d``
+     - own equivalence of the ECOs' final netlists with the stages of every
+       synthesis that the netlist holds: 1.0.1 proved (117 s); 1.1, 2.0.1
+       and 2.2 no answer, also with the TAP reset named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``steps1.rst``
+   * - steps1
+     - ``b025f91`` and ``b5f7ff0``, working tree and clean clones
+     - own checks of 1.0.1, 1.1.1, 2.0.1, 2.1, 2.2 and 2.3 with the listed
+       misses; ``make signoff`` steps of 1.0.1 (SIGNOFF PASS, 32 passed, and its own checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``steps1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
@@ -683,3 +706,5 @@ recorded for the ECO of release 1.1, those of run ``rec20b`` for release
 2.0, those of run ``rec21`` for release 2.1, those of run ``rec22`` for
 release 2.2, those of run ``rec23`` for release 2.3, and those of runs
 ``rec101``, ``rec111`` and ``rec201`` for releases 1.0.1, 1.1.1 and 2.0.1.
+``steps1.rst`` holds the runs of ``make signoff``'s steps and of the own
+equivalence of the ECOs.
