@@ -16,17 +16,20 @@ $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha256
 	$(GATESYN) tools/synth.tcl > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(ECO1_SYNTH)/synth.log
 
-# the ECO's routed netlist against the patched RTL
+# the ECO's routed netlist against the patched RTL, guided by the stages of
+# both syntheses whose cells it holds: release 1.0's and the patched copy's
 ECO1_EQCHECK := $(ECO1_DIR)/eqcheck
+ECO1_GUIDE_NETLISTS := $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO1_NETLIST)
 
 .PHONY: eco1-equivalence
 
 eco1-equivalence: $(ECO1_EQCHECK)/result.txt
 
-$(ECO1_EQCHECK)/inputs.sha256: $(ECO1_FLOW)/final.v content-stamp-always
-	$(call content_stamp,$(ECO1_FLOW)/final.v $(ECO1_NETLIST) $(ECO1_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
+$(ECO1_EQCHECK)/inputs.sha256: $(ECO1_FLOW)/final.v $(ECO1_GUIDE_NETLISTS) content-stamp-always
+	$(call content_stamp,$(ECO1_FLOW)/final.v $(ECO1_GUIDE_NETLISTS) $(ECO1_FILES) tools/eqcheck.sh tools/remove_ports.py,layout)
 
 $(ECO1_EQCHECK)/result.txt: $(ECO1_EQCHECK)/inputs.sha256
-	tools/eqcheck.sh $(ECO1_FLOW)/final.v $(@D) $(SYNTH_DIR)/stages 1 $(EQCHECK_LIBS) -- $(ECO1_FILES)
+	tools/eqcheck.sh $(ECO1_FLOW)/final.v $(@D) "$(foreach netlist,$(ECO1_GUIDE_NETLISTS),$(dir $(netlist))stages)" 1 \
+	  $(EQCHECK_LIBS) -- $(ECO1_FILES)
 
 endif

@@ -106,6 +106,26 @@ status=0
 eqcheck --config job.yaml || status=$?
 summary="eqcheck exit $status after $(( $(date +%s) - start )) s"
 echo "$summary"
+# The outcome in the project's words, which a row of the pending list quotes
+# where a run stands as a miss (scripts/listed_miss.py).
+python3 - "$work/report.json" "$status" <<'OUTCOME'
+import json
+import sys
+
+path, status = sys.argv[1], sys.argv[2]
+try:
+    with open(path) as stream:
+        report = json.load(stream)
+except (OSError, ValueError):
+    print(f"equivalence: no report (exit {status})")
+    sys.exit()
+verdicts = {"EQUIVALENT": "proved", "INCONCLUSIVE": "no answer"}
+causes = {"no-proof": "neither proved nor refuted", "budget-exhausted": "budget used up"}
+verdict = report.get("verdict")
+words = verdicts.get(verdict, f"verdict {verdict}")
+found = [causes.get(reason.get("code"), f"cause {reason.get('code')}") for reason in report.get("reasons") or []]
+print(f"equivalence: {words} (exit {status})" + (f": {'; '.join(found)}" if found else ""))
+OUTCOME
 if [ "$status" = 0 ]; then
     echo "$summary" > "$work/result.txt"
 fi
