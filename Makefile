@@ -68,6 +68,7 @@ unit:
 	bash tests/unit/control/run.sh
 	bash tests/unit/test_logic/run.sh
 	sh tests/unit/listed/run.sh
+	$(PYTHON) scripts/check_pending.py signoff/pending --checks $(OWN_PENDING_CHECKS)
 
 # RTL checks of the sign-off command: testbench, mutants and coverage
 design-bench:
@@ -89,6 +90,13 @@ ci: model-test unit bench-sim design-bench eco1-lock rel2-lock rel21-lock rel22-
   rel201-lock rel21-proofs rel22-proofs rel23-proofs mend-ci-proofs rel21-synth \
   rel21-equivalence-synth rel21-ci-flow rel21-early rel21-equivalence-stitched
 
+# The keys under which the own checks read their misses in signoff/pending
+# (scripts/own_pending.py): each release's own equivalence run, 2.1's
+# floorplan check, and the model checks of 2.1, 2.2 and 2.3. make unit fails
+# on an own row under none of them.
+OWN_PENDING_CHECKS = eco1-equivalence $(foreach mend,rel101 rel111 rel201,$(mend)-equivalence) rel22-equivalence \
+  rel23-equivalence $(REL21_FLOORPLAN_KEY) $(REL21_MODEL_KEY) $(REL22_MODEL_KEY) $(REL23_MODEL_KEY)
+
 # own checks on the routed layout
 own-checks: backend-checks
 	python3 scripts/vt_share.py --max-share 0.32 $(FLOW_BUILD)/final.v
@@ -109,14 +117,15 @@ layout-digests: build/flow/final.v build/eco1/flow/final.v
 # release 2.1, then the metal-only changes 2.2 and 2.3, each sign-off run
 # followed by the release's own checks. A failed step does not stop the later
 # ones; build/signoff_steps/summary.txt gives each step's outcome, each
-# sign-off verdict and the listed misses of the own checks, and the target
-# fails if any step failed. Each target can also run alone.
-SIGNOFF_STEPS := signoff-rel1 signoff-eco1 rel101-signoff rel101-checks rel111-signoff rel111-checks \
+# sign-off verdict and the own checks' misses that signoff/pending lists, and
+# the target fails if any step failed. Each target can also run alone.
+SIGNOFF_ALL_STEPS := signoff-rel1 signoff-eco1 rel101-signoff rel101-checks rel111-signoff rel111-checks \
   rel2-signoff rel2-checks rel201-signoff rel201-checks rel21-signoff rel21-checks rel22-signoff rel22-checks \
   rel23-signoff rel23-checks
+SIGNOFF_STEPS := $(SIGNOFF_ALL_STEPS)
 
 signoff:
-	+@MAKE="$(MAKE)" bash scripts/signoff_steps.sh build/signoff_steps $(SIGNOFF_STEPS)
+	+@MAKE="$(MAKE)" PENDING_CHECKS="$(OWN_PENDING_CHECKS)" ALL_STEPS="$(SIGNOFF_ALL_STEPS)" bash scripts/signoff_steps.sh build/signoff_steps $(SIGNOFF_STEPS)
 
 signoff-rel1: backend own-checks
 	$(MAKE) layout-digests

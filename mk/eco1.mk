@@ -137,6 +137,8 @@ eco1-checks: eco1-handoff $(ECO1_BACKEND)/reg_bist_sim.txt $(ECO1_FLOW)/hold_buf
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(ECO1_FLOW)/final.v
 	$(PYTHON) scripts/check_m7_reservation.py $(ECO1_FLOW)/final.def
 	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(ECO1_HANDOFF)/klt_tracker.lef
+	$(PYTHON) scripts/listed_miss.py --pending signoff/pending --key eco1-equivalence -- \
+	  $(MAKE) --no-print-directory eco1-equivalence
 
 # static drop of the ECO's layout on both workloads at every offset of the
 # bump array, as release 1.0's own checks compute it

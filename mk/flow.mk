@@ -74,11 +74,12 @@ check-feed-points: $(FLOW_BUILD)/ir_floorplan.rpt
 	  || { echo "signoff/klt_tracker.power.toml holds other feed points than $(FLOW_BUILD)/ir_sources.toml"; exit 1; }
 	@echo "feed points: signoff/klt_tracker.power.toml matches the floorplan"
 
-# FLOORPLAN_LISTED names a release's listed misses of the check
-FLOORPLAN_LISTED ?=
+# FLOORPLAN_PENDING_KEY names a release's key for the check's misses in the
+# pending list (scripts/own_pending.py)
+FLOORPLAN_PENDING_KEY ?=
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.tcl $(FLOW_SETTINGS) \
-	  $(if $(FLOORPLAN_LISTED),--listed $(FLOORPLAN_LISTED))
+	  $(if $(FLOORPLAN_PENDING_KEY),--pending signoff/pending --key $(FLOORPLAN_PENDING_KEY))
 
 # pictures: the placed layout for the README, the floorplan with its grid, and the drop maps
 PICTURES = build/klt_tracker.png $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/ir_VDD.png $(FLOW_BUILD)/ir_VSS.png

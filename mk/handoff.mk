@@ -12,8 +12,10 @@ HANDOFF_CORNERS = ss ff
 # sign-off bound on the port registers' spread around their mean arrival
 MODEL_TOLERANCE ?= 2.0
 MODEL_PESSIMISM ?= 30.0
-# a release's listed misses of the model check (model, fault, reason), if any
-MODEL_LISTED ?=
+# a release's key for the model check's misses in the pending list, if any:
+# a fault stands as a miss under KEY/MODE_CORNER there (scripts/own_pending.py)
+MODEL_PENDING_KEY ?=
+PENDING_LIST := signoff/pending
 # views that others build into the hand-off folder, such as the TAP instruction table
 HANDOFF_EXTRA ?= $(HANDOFF_DIR)/tap_instructions.rst
 # scripts that write the models and constraints and check the models; another
@@ -115,10 +117,11 @@ $(HANDOFF_CHECK)/$(1)_$(2).netlist: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HAN
 	  || { tail -n 20 $$@.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/$(1)_$(2).netlist $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib \
-  $(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v $(MODEL_LISTED)
+  $(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v $(if $(MODEL_PENDING_KEY),$(PENDING_LIST))
 	@$(BACKEND_ENV) CHECK_ROLE=model CHECK_CORNER=$(2) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc \
 	  CHECK_FIGURES=$$< CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib CHECK_TOLERANCE=$(MODEL_TOLERANCE) CHECK_PESSIMISM=$(MODEL_PESSIMISM) \
-	  CHECK_WRAPPER=$(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v CHECK_REPORT=$$@ CHECK_LISTED=$(MODEL_LISTED) \
+	  CHECK_WRAPPER=$(HANDOFF_CHECK)/$(DESIGN_NAME)_model_top.v CHECK_REPORT=$$@ \
+	  $(if $(MODEL_PENDING_KEY),CHECK_PENDING=$(PENDING_LIST) CHECK_PENDING_KEY=$(MODEL_PENDING_KEY)/$(1)_$(2)) \
 	  $(STA) -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_CHECK_SCRIPT) > $$@.log 2>&1 \
 	  || { grep -v "^Warning" $$@.log | tail -n 25; rm -f $$@; exit 1; }
 	@grep "^MISS" $$@.log || true

@@ -244,7 +244,7 @@ $(1)-checks: $(1)-handoff $(1)-checks-rest
 
 $(1)-checks-rest: $(1)-layout $$($(1)_NETLIST) $$($(1)_HANDOFF)/tap_instructions.rst
 	@status=0; \
-	$$(PYTHON) scripts/listed_miss.py --listed $$(EQUIVALENCE_LISTED) --check $(1)-equivalence -- \
+	$$(PYTHON) scripts/listed_miss.py --pending signoff/pending --key $(1)-equivalence -- \
 	  $$(MAKE) --no-print-directory $(1)-equivalence || { echo "$(1)-checks: $(1)-equivalence failed"; status=1; }; \
 	$$(MAKE) --no-print-directory $(1)-proofs || { echo "$(1)-checks: $(1)-proofs failed"; status=1; }; \
 	$$(MAKE) --no-print-directory $$($(1)_FLOW)/hold_buffer_area.txt $$($(1)_REG_BIST) || status=1; \

@@ -24,10 +24,10 @@ REL21_BACKEND := $(REL21_DIR)/backend
 REL21_HANDOFF := $(REL21_DIR)/handoff
 REL21_CONFIG := signoff/klt_tracker_1ghz_lp.toml
 REL21_VIEWS := views/1ghz_lp
-# misses of the floorplan check that release 2.1 lists, with their reasons
-REL21_FLOORPLAN_LISTED := runs/listed_misses_1ghz_lp.txt
-# misses of the timing-model check that release 2.1 lists
-REL21_MODEL_LISTED := runs/listed_models_1ghz_lp.txt
+# keys of release 2.1's misses of the floorplan and timing-model checks in the
+# pending list
+REL21_FLOORPLAN_KEY := rel21-floorplan
+REL21_MODEL_KEY := rel21-models
 
 .PHONY: rel21-sources rel21-synth rel21-ci-flow rel21-place rel21-stitch rel21-cts rel21-route rel21-layout rel21-handoff \
   rel21-handoff-views rel21-views-commit rel21-checks rel21-checks-rest rel21-ir rel21-timing-paths rel21-picture \
@@ -60,7 +60,7 @@ REL21_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_N
   TAP_BIST_TABLE=$(REL21_HANDOFF)/tap_instructions.rst TRACKING_BENCH="$(REL21_TRACKING_BENCH)" \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
   HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl REPORTS_BUILD=$(REL21_DIR)/reports \
-  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp FLOORPLAN_LISTED=$(REL21_FLOORPLAN_LISTED) MODEL_LISTED=$(REL21_MODEL_LISTED) -o $(REL21_NETLIST)
+  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp FLOORPLAN_PENDING_KEY=$(REL21_FLOORPLAN_KEY) MODEL_PENDING_KEY=$(REL21_MODEL_KEY) -o $(REL21_NETLIST)
 REL21_TRACKING_BENCH = $(addprefix $(REL21_SRC)/,tb/bench_pkg.sv tb/register_master.sv tb/tap_master.sv tb/klt_tracker_tb.sv)
 
 rel21-place: $(REL21_NETLIST)
@@ -120,7 +120,7 @@ rel21-checks-rest: $(REL21_NETLIST)
 	$(PYTHON) scripts/unit_report.py $(REL21_FLOW)/final.v --output $(REL21_FLOW)/unit_report.txt
 	$(PYTHON) scripts/check_m7_reservation.py $(REL21_FLOW)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(REL21_FLOW)/placed.def --settings flow/settings.tcl $(REL21_SETTINGS) \
-	  --listed $(REL21_FLOORPLAN_LISTED)
+	  --pending signoff/pending --key $(REL21_FLOORPLAN_KEY)
 	$(PYTHON) scripts/compare_lef.py views/klt_tracker.lef $(REL21_HANDOFF)/klt_tracker.lef
 	$(MAKE) --no-print-directory rel21-leakage
 

@@ -101,8 +101,8 @@ $(filter-out %.odb,$(REL22_LAYOUT)): $(REL22_FLOW)/final.odb
 rel22-eco: rel22-start
 	$(MAKE) --no-print-directory $(REL22_FLOW)/final.odb
 
-# misses of the timing-model check that release 2.2 lists
-REL22_MODEL_LISTED := runs/listed_models_1ghz_lp_eco1.txt
+# key of release 2.2's misses of the timing-model check in the pending list
+REL22_MODEL_KEY := rel22-models
 
 # the shared hand-off and checks on the ECO's layout
 # The final database is the ECO's, which the nested make takes as given.
@@ -112,7 +112,7 @@ REL22_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_N
   TAP_BIST_TABLE=$(REL22_HANDOFF)/tap_instructions.rst TRACKING_BENCH="$(REL22_TRACKING_BENCH)" \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
   HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl REPORTS_BUILD=$(REL22_DIR)/reports \
-  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp_eco1 FLOORPLAN_LISTED=$(REL21_FLOORPLAN_LISTED) MODEL_LISTED=$(REL22_MODEL_LISTED) \
+  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp_eco1 FLOORPLAN_PENDING_KEY=$(REL21_FLOORPLAN_KEY) MODEL_PENDING_KEY=$(REL22_MODEL_KEY) \
   -o $(REL22_NETLIST)
 REL22_TRACKING_BENCH = $(addprefix $(REL22_SRC)/,tb/bench_pkg.sv tb/register_master.sv tb/tap_master.sv tb/klt_tracker_tb.sv)
 
@@ -168,7 +168,7 @@ rel22-checks-rest: rel22-eco $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.
 	@status=0; \
 	for target in rel22-masks rel22-proofs; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rel22-checks: $$target failed"; status=1; }; done; \
-	$(PYTHON) scripts/listed_miss.py --listed $(EQUIVALENCE_LISTED) --check rel22-equivalence -- \
+	$(PYTHON) scripts/listed_miss.py --pending signoff/pending --key rel22-equivalence -- \
 	  $(MAKE) --no-print-directory rel22-equivalence || { echo "rel22-checks: rel22-equivalence failed"; status=1; }; \
 	$(REL22_SUBMAKE) -k chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking \
 	  || { echo "rel22-checks: a shared check failed"; status=1; }; \

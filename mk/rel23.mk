@@ -133,8 +133,8 @@ $(filter-out %.odb,$(REL23_LAYOUT)): $(REL23_FLOW)/final.odb
 rel23-eco: rel23-start
 	$(MAKE) --no-print-directory $(REL23_FLOW)/final.odb
 
-# misses of the timing-model check that release 2.3 lists
-REL23_MODEL_LISTED := runs/listed_models_1ghz_lp_eco2.txt
+# key of release 2.3's misses of the timing-model check in the pending list
+REL23_MODEL_KEY := rel23-models
 
 # the shared hand-off and checks on the ECO's layout
 # The final database is the ECO's, which the nested make takes as given.
@@ -144,7 +144,7 @@ REL23_SUBMAKE = $(MAKE) --no-print-directory REL21_NESTED=1 REL2_NESTED=1 ECO1_N
   TAP_TABLE_RTL=$(REL23_SRC)/rtl TAP_BIST_TABLE=$(REL23_HANDOFF)/tap_instructions.rst TRACKING_BENCH="$(REL23_TRACKING_BENCH)" \
   HANDOFF_MODEL_SCRIPT=flow/handoff_model_eco1.tcl HANDOFF_SDC_SCRIPT=scripts/handoff_sdc_eco1.py \
   HANDOFF_CHECK_SCRIPT=scripts/check_timing_models_eco1.tcl REPORTS_BUILD=$(REL23_DIR)/reports \
-  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp_eco2 FLOORPLAN_LISTED=$(REL21_FLOORPLAN_LISTED) MODEL_LISTED=$(REL23_MODEL_LISTED) \
+  SIGNOFF_RUN=build/signoff/klt_tracker_1ghz_lp_eco2 FLOORPLAN_PENDING_KEY=$(REL21_FLOORPLAN_KEY) MODEL_PENDING_KEY=$(REL23_MODEL_KEY) \
   -o $(REL23_NETLIST)
 REL23_TRACKING_BENCH = $(addprefix $(REL23_SRC)/,tb/bench_pkg.sv tb/register_master.sv tb/tap_master.sv tb/klt_tracker_tb.sv)
 
@@ -203,7 +203,7 @@ rel23-checks-rest: rel23-eco $(REL23_NETLIST) $(REL23_HANDOFF)/tap_instructions.
 	@status=0; \
 	for target in rel23-masks rel23-proofs; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rel23-checks: $$target failed"; status=1; }; done; \
-	$(PYTHON) scripts/listed_miss.py --listed $(EQUIVALENCE_LISTED) --check rel23-equivalence -- \
+	$(PYTHON) scripts/listed_miss.py --pending signoff/pending --key rel23-equivalence -- \
 	  $(MAKE) --no-print-directory rel23-equivalence || { echo "rel23-checks: rel23-equivalence failed"; status=1; }; \
 	$(REL23_SUBMAKE) -k chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking \
 	  || { echo "rel23-checks: a shared check failed"; status=1; }; \

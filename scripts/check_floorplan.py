@@ -4,7 +4,11 @@ import fnmatch
 import math
 import re
 import subprocess
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from own_pending import PendingError, own_rows, under  # noqa: E402
 
 SETTINGS = [
     "tech_lef", "cell_lefs", "macro_lefs", "target_utilization", "growth_after_placement",
@@ -110,8 +114,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, nargs="+", help="shared settings, then a release's own")
-    parser.add_argument("--listed", help="misses that a release lists, one a line: the fault, a tab, the reason")
+    parser.add_argument("--pending", help="the pending list, whose rows under --key are misses that stand")
+    parser.add_argument("--key", help="the release's key for this check in the pending list")
     args = parser.parse_args()
+    if bool(args.pending) != bool(args.key):
+        parser.error("--pending and --key go together")
 
     try:
         settings = read_settings(args.settings)
@@ -288,23 +295,27 @@ def main():
                 check.fail(f"net {statement.split()[1]} is routed on {layer}")
                 break
 
-    # A miss that the release lists, with the very figure, is reported and
-    # does not stop the flow; any other fault does.
+    # A miss that the pending list gives under the release's key, with the very
+    # figure, is reported and does not stop the flow; any other fault does, and
+    # so does a row whose fault no longer occurs.
     listed = {}
-    if args.listed:
-        for line in open(args.listed):
-            if line.strip() and not line.startswith("#"):
-                fault, _, reason = line.rstrip("\n").partition("\t")
-                if not reason.strip():
-                    print(f"FAIL cannot run: listed miss without a reason in {args.listed}: {fault}")
-                    return 2
-                listed[fault] = reason.strip()
+    if args.pending:
+        try:
+            listed = {figure: (key, reason, number)
+                      for key, figure, reason, number in under(own_rows(args.pending), args.key)}
+        except PendingError as error:
+            print(f"FAIL cannot run: {error}")
+            return 2
     unlisted = [fault for fault in check.faults if fault not in listed]
     for fault in check.faults:
         if fault in listed:
-            print(f"MISS {fault}: listed in {args.listed}: {listed[fault]}")
-    if unlisted:
-        print(f"check_floorplan: {len(check.faults)} faults, {len(unlisted)} not listed")
+            key, reason, _ = listed[fault]
+            print(f'MISS {key}: "{fault}"; {reason}')
+    stale = [(figure, number) for figure, (_, _, number) in listed.items() if figure not in check.faults]
+    for figure, number in stale:
+        print(f"FAIL {args.pending}:{number} lists a fault that no longer occurs: {figure}")
+    if unlisted or stale:
+        print(f"check_floorplan: {len(check.faults)} faults, {len(unlisted)} not listed, {len(stale)} rows that no longer hold")
         return 1
     if check.faults:
         print(f"check_floorplan: {len(check.faults)} faults, each a listed miss")

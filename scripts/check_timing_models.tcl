@@ -167,13 +167,17 @@ file rename -force $report_file.new $report_file
 
 set optimism [tcl::mathfunc::max 0.0 {*}[lmap row $rows {lindex $row end}]]
 puts [format "%s at %s: %d figures, most optimistic %+.2f ps, most pessimistic %+.2f ps, tolerance +%.1f and -%.1f ps, %d latency-free bounds not compared" [file tail $model] [string toupper $corner] $compared $optimism [tcl::mathfunc::min 0.0 {*}[lmap row $rows {lindex $row end}]] $tolerance $pessimism [llength $apart]]
-# A release may list a fault of a model as a miss (CHECK_LISTED, one a line:
-# the model's file name, the fault as printed below, the reason, tab-separated).
-# A listed fault is printed as MISS; one that no longer occurs fails, so that
-# the list is kept true.
+# The pending list may hold a fault of a model as a miss that stands: a row
+# whose key is CHECK_PENDING_KEY or lies under it (the release's key, the
+# model's mode and corner, the port), then the fault in quotes as printed
+# below, then the reason (scripts/own_pending.py). A listed fault is printed
+# as MISS; a row whose fault no longer occurs fails, so that the list is kept
+# true.
 set listed {}
-if {[info exists ::env(CHECK_LISTED)] && $::env(CHECK_LISTED) ne ""} {
-  set listed_file $::env(CHECK_LISTED)
+set listed_file ""
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set listed_file $::env(CHECK_PENDING)
+  set listed_key $::env(CHECK_PENDING_KEY)
   if {![file exists $listed_file]} {
     fail "no file $listed_file"
   }
@@ -181,24 +185,26 @@ if {[info exists ::env(CHECK_LISTED)] && $::env(CHECK_LISTED) ne ""} {
   set number 0
   while {[gets $stream line] >= 0} {
     incr number
-    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    set fields [split $line "\t"]
-    if {[llength $fields] != 3 || [lsearch -exact [lmap field $fields {string trim $field}] ""] >= 0} {
-      fail "$listed_file:$number is not model, fault and reason, tab-separated"
+    set key [lindex [split $line] 0]
+    if {$key ne $listed_key && [string first "$listed_key/" $key] != 0} {
+      continue
     }
-    lassign [lmap field $fields {string trim $field}] listed_model listed_fault reason
-    if {$listed_model eq [file tail $model]} {
-      dict set listed $listed_fault $reason
+    if {![regexp {^(\S+)\s+"([^"]+)"\s+(.*\S)$} $line -> key listed_fault reason] || [llength [regexp -all -inline {\S+} $reason]] < 3} {
+      fail "$listed_file:$number is not KEY \"FAULT\" REASON with a reason of three words or more"
     }
+    dict set listed $listed_fault [list $key $reason]
   }
   close $stream
 }
 set unlisted {}
 foreach fault $faults {
   if {[dict exists $listed $fault]} {
-    puts "MISS [file tail $model] at [string toupper $corner]: $fault; listed in $listed_file: [dict get $listed $fault]"
+    lassign [dict get $listed $fault] key reason
+    puts "MISS $key: \"$fault\"; [file tail $model] at [string toupper $corner]: $reason"
   } else {
     lappend unlisted $fault
   }
@@ -210,7 +216,7 @@ foreach fault [dict keys $listed] {
   }
 }
 foreach fault $stale {
-  puts "Error: listed in $listed_file but not found: $fault"
+  puts "Error: $listed_file lists a fault that no longer occurs: [lindex [dict get $listed $fault] 0]: $fault"
 }
 foreach fault [lrange $unlisted 0 20] {
   puts "Error: $fault"
