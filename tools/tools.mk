@@ -24,9 +24,6 @@ MACRO_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib
 SYNTH_LIBS = $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
 # the layout may add SLVT, scan and lockup cells, so the check reads every flavour
 EQCHECK_LIBS = $(call vt_libs,RVT LVT SLVT) $(MACRO_LIBS)
-# the own equivalence runs that end without an answer, each a listed miss of
-# its release's own checks (check, exit status, verdict, reason)
-EQUIVALENCE_LISTED := tools/listed_equivalence.txt
 
 # the top's units, synthesized apart for their cell counts
 UNIT_MODULES ?= warp_generator sample_lane normal_accumulator cholesky_solver \
