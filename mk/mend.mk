@@ -240,7 +240,9 @@ $(1)-timing-paths: $(1)-layout
 	$$($(1)_SUBMAKE) timing-paths
 
 # own checks on the ECO's layout
-$(1)-checks: $(1)-handoff $(1)-checks-rest
+# after the hand-off, so that no two nested makes work in the flow folder at once
+$(1)-checks: $(1)-handoff
+	$$(MAKE) --no-print-directory $(1)-checks-rest
 
 $(1)-checks-rest: $(1)-layout $$($(1)_NETLIST) $$($(1)_HANDOFF)/tap_instructions.rst
 	@status=0; \

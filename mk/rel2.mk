@@ -125,10 +125,13 @@ rel2-proofs: $(REL2_DESIGN)
 	done
 
 # own checks on the final layout
-rel2-checks: rel2-handoff rel2-checks-rest
+# The own checks run after the hand-off, so that no two nested makes work in
+# the release's flow folder at once under make -j.
+rel2-checks: rel2-handoff
+	$(MAKE) --no-print-directory rel2-checks-rest
 
 # the own checks that do not read the hand-off views
-rel2-checks-rest: $(REL2_NETLIST)
+rel2-checks-rest: rel2-layout $(REL2_NETLIST)
 	$(MAKE) --no-print-directory $(REL2_BACKEND)/reg_bist_sim.txt rel2-equivalence rel2-proofs
 	$(REL2_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL2_FLOW)/final.v

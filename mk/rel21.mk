@@ -111,9 +111,12 @@ rel21-scan-shift-sim:
 	$(REL21_SUBMAKE) -o $(REL21_FLOW)/final.v -o $(REL21_FLOW)/scan_chains.txt scan-shift-sim
 
 # own checks on the final layout
-rel21-checks: rel21-handoff rel21-checks-rest
+# The own checks run after the hand-off, so that no two nested makes work in
+# the release's flow folder at once under make -j.
+rel21-checks: rel21-handoff
+	$(MAKE) --no-print-directory rel21-checks-rest
 
-rel21-checks-rest: $(REL21_NETLIST)
+rel21-checks-rest: rel21-layout $(REL21_NETLIST)
 	$(MAKE) --no-print-directory $(REL21_BACKEND)/reg_bist_sim.txt rel21-equivalence rel21-proofs
 	$(REL21_SUBMAKE) chain-report clock-report hold-buffer-area scan-shift-sim reset-sim tap-bist-sim ir-bist ir-tracking
 	$(PYTHON) scripts/vt_share.py --max-share 0.32 $(REL21_FLOW)/final.v

@@ -162,9 +162,12 @@ $(REL22_FLOW)/masks.txt: $(REL22_FLOW)/final.gds $(REL21_FLOW)/final.gds scripts
 	@cat $@
 
 # own checks on the ECO's layout
-rel22-checks: rel22-handoff rel22-checks-rest
+# The own checks run after the hand-off, so that no two nested makes work in
+# the release's flow folder at once under make -j.
+rel22-checks: rel22-handoff
+	$(MAKE) --no-print-directory rel22-checks-rest
 
-rel22-checks-rest: rel22-eco $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.rst
+rel22-checks-rest: rel22-layout $(REL22_NETLIST) $(REL22_HANDOFF)/tap_instructions.rst
 	@status=0; \
 	for target in rel22-masks rel22-proofs; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rel22-checks: $$target failed"; status=1; }; done; \

@@ -197,9 +197,12 @@ $(REL23_FLOW)/masks.txt: $(REL23_FLOW)/final.gds $(REL22_FLOW)/final.gds scripts
 	@cat $@
 
 # own checks on the ECO's layout
-rel23-checks: rel23-handoff rel23-checks-rest
+# The own checks run after the hand-off, so that no two nested makes work in
+# the release's flow folder at once under make -j.
+rel23-checks: rel23-handoff
+	$(MAKE) --no-print-directory rel23-checks-rest
 
-rel23-checks-rest: rel23-eco $(REL23_NETLIST) $(REL23_HANDOFF)/tap_instructions.rst
+rel23-checks-rest: rel23-layout $(REL23_NETLIST) $(REL23_HANDOFF)/tap_instructions.rst
 	@status=0; \
 	for target in rel23-masks rel23-proofs; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rel23-checks: $$target failed"; status=1; }; done; \
