@@ -2,7 +2,7 @@ Releases
 ========
 
 ``klt_tracker`` has nine releases. They stand side by side in this
-repository, each built and signed off by make targets of its own. Releases
+repository, each built and checked by make targets of its own. Releases
 1.0 and 1.1 are the 900 MHz part. Release 2.0 is the 1 GHz part, with
 release 1.1's function, registers, pins and outline, so that the chip can
 place either part in the same slot. Release 2.1 is the 1 GHz part at lower
@@ -16,6 +16,13 @@ release it mends, as 1.1 was made on 1.0's. Releases 1.0, 1.1, 2.0, 2.1 and
 2.2 keep the defect that the four later releases mend (see Known defects).
 The README's table of targets gives the figures of each release against the
 targets, and the figures below add to it.
+
+None of the releases is signed off as the requirements define it: one
+``make signoff`` from a clean checkout that gives SIGNOFF PASS at every level
+with the project's own scripts passing. No such run has passed all its
+steps, and 18 misses of the own checks stand in ``signoff/pending`` with
+their figures. The column "State" gives each release's sign-off runs and
+the rows that stand against its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -31,23 +38,24 @@ targets, and the figures below add to it.
      - ``release1`` (``make release``, ``1018a94``); rebuilt equal and
        SIGNOFF PASS again in ``r20a`` (``436d851``), ``r20d``
        (``9bab8e3``) and ``r21d`` (``5db189e``)
-     - released, SIGNOFF PASS with the release bars
+     - released: SIGNOFF PASS with the release bars; own checks pass
    * - 1.1
      - 900 MHz
      - functional ECO (memory test from the register port) on 1.0's routed
        database
      - ``rel11`` (``3cfb47c``), ``release11`` (``make release-eco1``,
        ``d9776f8``); rebuilt equal and SIGNOFF PASS again in ``r20a``,
-       ``r20d`` and ``r21d`` (``5db189e``)
-     - released, SIGNOFF PASS with the release bars
+       ``r20d``, ``r21d`` (``5db189e``) and ``pend1`` (``ea1eddc``)
+     - released: SIGNOFF PASS with the release bars; own checks pass
+       (run ``pend1``)
    * - 2.0
      - 1 GHz
      - RTL to GDS anew, 1.1's function, pins and outline
      - layout ``ghz5``, whole run ``rec20b`` (``--record``, ``c7c5085``),
        release run ``rel20b`` (``make release-rel2`` in a clean clone of
        ``dbe051b``, layout rebuilt equal)
-     - released, SIGNOFF PASS with the release bars (``rel20b``: 31
-       passed, nothing pending)
+     - released: SIGNOFF PASS with the release bars (``rel20b``: 31
+       passed, nothing pending); own checks pass
    * - 2.1
      - 1 GHz
      - RTL to GDS anew, 2.0's function with clock gates on idle registers
@@ -55,8 +63,10 @@ targets, and the figures below add to it.
      - RTL run ``rel21_rtl1`` (``ed433d8`` with the RTL of ``f3f096e``),
        layout ``ghz21d``, whole run ``rec21`` (``--record``, ``7038bfa``),
        own checks ``r21c`` (clean clone, ``a71238f``)
-     - released, SIGNOFF PASS with the release bars (``rel21e``: 31
-       passed, nothing pending); two own checks miss
+     - released: SIGNOFF PASS with the release bars (``rel21e``: 31
+       passed, nothing pending); own checks: six rows in
+       ``signoff/pending`` (the five SS models at ``desc_data[47]``, the
+       floorplan check's 54.09%)
    * - 2.2
      - 1 GHz
      - metal-only ECO (clear of ``STALL_MAX``, ``CTRL`` reads 2, IDCODE
@@ -64,8 +74,9 @@ targets, and the figures below add to it.
      - RTL run ``rel22_rtl``, record run ``rec22`` (``--record``,
        ``11559ff``), release run ``rel22r`` (``make release-rel22`` in a
        clean clone of ``9417ea6``, 2.1 and the ECO rebuilt equal)
-     - released, SIGNOFF PASS with the release bars (``rel22r``: 32
-       passed, nothing pending); two own checks miss (``runs/rel22.rst``).
+     - released: SIGNOFF PASS with the release bars (``rel22r``: 32
+       passed, nothing pending); own checks: six rows in
+       ``signoff/pending`` (the five SS models, the equivalence run).
        Has the read defect (Known defects)
    * - 2.3
      - 1 GHz
@@ -74,27 +85,31 @@ targets, and the figures below add to it.
      - RTL run ``rel23_rtl``, record run ``rec23`` (``--record``,
        ``5257a6b``), release run ``rel23r`` (``make release-rel23`` in a
        clean clone of ``315b07c``, 2.1, 2.2 and the ECO rebuilt equal)
-     - released, SIGNOFF PASS with the release bars (``rel23r``:
-       32 passed, nothing pending); two own checks miss
-       (``runs/rel23.rst``)
+     - released: SIGNOFF PASS with the release bars (``rel23r``:
+       32 passed, nothing pending); own checks: six rows in
+       ``signoff/pending`` (the five SS models, the equivalence run)
    * - 1.0.1
      - 900 MHz
      - functional ECO (core read word held through a core reset, IDCODE
        version 4) on 1.0's routed database
-     - sign-off run ``rec101`` (``ce1851a``)
-     - signed off: SIGNOFF PASS, 31 passed (record run); the run with the release bars is not run yet
+     - sign-off run ``rec101`` (``ce1851a``); ``make signoff`` steps of
+       1.0.1 in a clean clone of ``b5f7ff0`` (run ``steps1``)
+     - SIGNOFF PASS, 31 passed (record run) and 32 passed (``steps1``);
+       own checks pass; the run with the release bars has not run
    * - 1.1.1
      - 900 MHz
      - functional ECO (core read word held through a core reset, IDCODE
        version 5) on 1.1's routed database
      - sign-off run ``rec111b`` (``3a1d7e3``)
-     - signed off: SIGNOFF PASS, 31 passed (record run ``rec111b``); the run with the release bars is not run yet
+     - SIGNOFF PASS, 31 passed (record run ``rec111b``); own checks pass
+       (run ``pend1``); the run with the release bars has not run
    * - 2.0.1
      - 1 GHz
      - functional ECO (core read word held through a core reset, IDCODE
        version 6) on 2.0's routed database
      - sign-off run ``rec201`` (``80f1906``)
-     - signed off: SIGNOFF PASS, 31 passed (record run); the run with the release bars is not run yet
+     - SIGNOFF PASS, 31 passed (record run); own checks pass (run
+       ``pend1``); the run with the release bars has not run
 
 Building and sign-off
 ---------------------
@@ -111,20 +126,22 @@ sign-off; then the ECO of release 1.1 on 1.0's database with its own checks
 step does not stop the later ones; a sign-off step passes only with
 ``SIGNOFF PASS``; ``build/signoff_steps/summary.txt`` gives each step's
 outcome, and the target fails if any step failed. An own check whose miss
-is listed prints ``MISS`` with the figure and the reason and does not fail;
-any other miss fails, and so does a listed one that no longer occurs. The
-lists: ``tools/listed_equivalence.txt`` (the own equivalence runs of 1.1.1,
-2.0.1, 2.2 and 2.3, which give no answer), ``runs/listed_models_1ghz_lp.txt``
-and its ``_eco1`` and ``_eco2`` copies (the SS models' hold at
-``desc_data[47]`` in 2.1, 2.2 and 2.3) and ``runs/listed_misses_1ghz_lp.txt``
-(2.1's floorplan check). ``SIGNOFF_FLAGS`` gives the sign-off runs their
+stands in ``signoff/pending`` prints ``MISS`` with the row's key, figure and
+reason and does not fail; any other miss fails, and so does a row whose
+figure no longer occurs. The rows: the own equivalence runs of 2.2 and
+2.3, which give no answer (``rel22-equivalence``, ``rel23-equivalence``),
+the SS models' hold at ``desc_data[47]``
+in 2.1, 2.2 and 2.3 (``rel21-models/func_ss/desc_data[47]`` and so on), and
+2.1's floorplan check (``rel21-floorplan/utilization``). The summary's last
+line says "not signed off" while a step failed, a row stands, or only some
+steps ran. ``SIGNOFF_FLAGS`` gives the sign-off runs their
 flags, and ``ECO1_SIGNOFF_FLAGS``, ``REL2_SIGNOFF_FLAGS`` and
 ``REL21_SIGNOFF_FLAGS``, where set, give the later releases' runs flags of
 their own (run ``rel11`` used ``ECO1_SIGNOFF_FLAGS=--record``). ``make release`` and ``make record`` are
 ``make signoff`` with ``--release`` and with ``--record``; a record run
 renews ``runs/signoff.csv`` and is made apart from a release run. Release
 1.0 was released by ``make release`` at a commit that held no other
-release. Alone, each release is signed off with the release bars by
+release. Alone, each release's sign-off runs with the release bars by
 ``make signoff-rel1 SIGNOFF_FLAGS=--release``, ``make release-eco1``,
 ``make release-rel2``, ``make release-rel21``, ``make release-rel22``,
 ``make release-rel23``, ``make release-rel101``, ``make release-rel111``
@@ -280,9 +297,10 @@ configuration is ``signoff/klt_tracker_rel111.toml``, under release 1.1's
 limits, with a ``[frozen]`` table against 1.1's database before fill. Its
 faults are 1.1's on the 1.1.1 copy and layout, 1.1's register port and
 the mend's reset input taken with the wrong sense. The views are committed
-in ``views/rel111``. The own equivalence run of the final netlist gives no
-answer, with the stages of 1.0's, 1.1's and 1.1.1's synthesis as hints, and
-stands as a listed miss of ``make rel111-checks``. What the section on
+in ``views/rel111``. The own equivalence run of the final netlist, with the
+stages of 1.0's, 1.1's and 1.1.1's synthesis as hints, proved it in 91 s at
+four threads in run ``pend1``; on an earlier session's machine it gave no
+answer after 236 s (run ``steps1``). What the section on
 release 1.1 lists as open holds for 1.1.1 as well.
 
 Release 2.0.1
@@ -306,10 +324,13 @@ of 2.0. The sign-off configuration is ``signoff/klt_tracker_rel201.toml``,
 under release 2.0's locked limits, with a ``[frozen]`` table against 2.0's
 database before fill. Its faults are 2.0's on the 2.0.1 copy and layout,
 2.0's register port and the mend's reset input taken with the wrong sense. The views are committed in
-``views/rel201``. The own equivalence run of the final netlist gives no
-answer, with the stages of 2.0's and 2.0.1's synthesis as hints (625 s) and
-with the TAP reset named as well (the budget's share used up at 2,365 s,
-run ``eqhint``), and stands as a listed miss of ``make rel201-checks``.
+``views/rel201``. The own equivalence run of the final netlist, with the
+stages of 2.0's and 2.0.1's synthesis as hints, proved it at four threads
+in run ``pend1`` (85 s, and 115 s twice more), and gave no answer there at
+one thread (543 s). On the machines of earlier sessions the same inputs
+gave no answer at four threads (625 to 736 s, runs ``eqhint`` and
+``steps1``), and with the TAP reset named as well the search's share of
+the budget was used up at 2,365 s.
 What the section on release 2.0 lists as open or weak holds for 2.0.1 as
 well.
 
@@ -504,8 +525,8 @@ and its figures below add to the README's table.
 Open in 2.1:
 
 - The model check misses on the five SS models at ``desc_data[47]``
-  (33.78 ps pessimistic against 30 ps), a listed miss
-  (``runs/listed_models_1ghz_lp.txt``). The floorplan check reads 54.09%
+  (33.78 ps pessimistic against 30 ps), five rows of ``signoff/pending``
+  (``rel21-models/...``). The floorplan check reads 54.09%
   with the budgeted growth against 54%, and the final layout stands at
   53.8% (run ``rec21``).
 - The skew of ``core_clk`` rose from 16.9 ps in release 2.0 to 33.2 ps in
@@ -627,7 +648,7 @@ much as in 1.0 (specification, section "Floorplan").
      - all eleven pass, SS at most 18.6 ps pessimistic, FF 9.3 ps
      - own model check (``make rel2-checks``)
 
-Release 2.0 is signed off. Run ``rel20b`` (``make release-rel2`` in a
+Release 2.0's sign-off runs pass. Run ``rel20b`` (``make release-rel2`` in a
 clean clone of ``dbe051b`` whose build folder began empty) rebuilt the
 layout equal to ``ghz5`` and ended in SIGNOFF PASS with the release bars.
 There 31 checks passed and nothing was pending, the four planted faults were
@@ -733,9 +754,11 @@ and design checks, and its bench, with every other check, runs in
 ``make signoff``. Open or weak in 1.1:
 
 - The project's own equivalence run of the ECO's netlist against the
-  patched RTL (``make eco1-equivalence``) ends without a proof, also with
-  the stages of 1.0's and 1.1's synthesis as hints (run ``eqhint``), so
-  sign-off's ``rtl`` and ``equiv`` stand alone there.
+  patched RTL (``make eco1-equivalence``, part of ``make eco1-checks``
+  since run ``pend1``), with the stages of 1.0's and 1.1's synthesis as
+  hints, proved it in 80 s at four threads in run ``pend1``. On an earlier
+  session's machine the same hints gave no answer (186 s, run ``eqhint``),
+  so the proof depends on the machine it runs on.
 - A core reset that falls at the pin in the last four cycles before a BIST
   run's end, whichever source armed the run, reaches the BIST only after
   the run has ended, and the TAP copies the run whenever a ``tck`` rise

@@ -692,6 +692,18 @@ are the sign-off command's. Area is standard-cell area without fill.
      - 
      - 
      - ``steps1.rst``
+   * - pend1
+     - ``7e1cc19`` to ``ea1eddc``, clean clones
+     - own checks of 1.1, 1.1.1, 2.0.1, 2.1, 2.2 and 2.3 against the rows of
+       ``signoff/pending``; 1.1's whole sign-off (SIGNOFF PASS, 32 passed);
+       the own equivalence at one, four and eight threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``pend1.rst``
 
 The floorplan IR run, the testbench's four-state reset failure, the scan
 stitch failure, the mutant survivors and the static drop on the BIST
@@ -707,4 +719,5 @@ recorded for the ECO of release 1.1, those of run ``rec20b`` for release
 release 2.2, those of run ``rec23`` for release 2.3, and those of runs
 ``rec101``, ``rec111`` and ``rec201`` for releases 1.0.1, 1.1.1 and 2.0.1.
 ``steps1.rst`` holds the runs of ``make signoff``'s steps and of the own
-equivalence of the ECOs.
+equivalence of the ECOs, and ``pend1.rst`` those that checked the own
+checks' rows in ``signoff/pending``.

@@ -340,11 +340,11 @@ Two own checks missed:
 - The floorplan check. Placement reached 51.99% of the fixed core, and
   with the budgeted growth 54.09%, 0.09 points over the check's band of
   2 points around 52%. The spare islands add 0.37 points. The final layout
-  stands at 53.8% (sign-off), inside the band. The miss is listed with its
-  figure and reason in ``runs/listed_misses_1ghz_lp.txt``, which the check
-  reads for release 2.1 (commit after ``edf46a0``): it prints the miss and
-  lets the flow and CI go on, and fails on any fault or figure that the
-  list does not name.
+  stands at 53.8% (sign-off), inside the band. The miss stands with its
+  figure and reason in ``signoff/pending`` (``rel21-floorplan/utilization``;
+  until ``7e1cc19`` in a list of its own), which the check reads for release
+  2.1: it prints the miss and lets the flow and CI go on, and fails on any
+  fault or figure that the list does not name.
 
 The clock report at SS gives ``core_clk`` insertion 290.4 to 323.6 ps (mean
 304.5) over 12,568 sinks, skew 33.2 ps and a clock-pin slew of 56.1 ps; the

@@ -393,9 +393,9 @@ What stays open
 
 - The own equivalence runs above gave no answer. Guided by the stages of
   the base's and the mend's synthesis, 1.0.1's is proved (120 s) and
-  1.1.1's and 2.0.1's still give no answer, listed misses of their own
-  checks (``steps1.rst``); there sign-off's ``rtl`` and ``equiv`` stand
-  alone, as for 1.1, 2.2 and 2.3.
+  1.1.1's and 2.0.1's still give no answer, rows of ``signoff/pending``
+  that their own checks read (``steps1.rst``, ``pend1.rst``); there
+  sign-off's ``rtl`` and ``equiv`` stand alone, as for 1.1, 2.2 and 2.3.
 - The ECO replaces whole cones and their hold buffers, so it adds 372 to
   472 hold buffers where a hand-made change would need one gate. The stage
   keeps the start's slack, and the hold-buffer share rises by 0.07 to

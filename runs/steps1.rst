@@ -61,18 +61,20 @@ proved nothing that the hints alone did not.
 Listed misses
 -------------
 
-The own checks now hold a failure to the release's listed misses. The own
-equivalence run goes through ``scripts/listed_miss.py`` against
-``tools/listed_equivalence.txt``, which lists 1.1.1, 2.0.1, 2.2 and 2.3 with
+At the commits of this record the own checks held a failure to the
+release's listed misses, kept in lists of the project's own; since
+``90fc4d3`` the rows stand in ``signoff/pending`` (``pend1.rst``). The own
+equivalence run went through ``scripts/listed_miss.py`` against
+``tools/listed_equivalence.txt``, which listed 1.1.1, 2.0.1, 2.2 and 2.3 with
 the exit status of no answer and the verdict that each of their runs
-prints (no relation between the registers found). The timing-model check takes
+printed (no relation between the registers found). The timing-model check took
 ``runs/listed_models_1ghz_lp.txt`` (2.1) and its ``_eco1`` (2.2) and
 ``_eco2`` (2.3) copies, each listing the five SS models' hold at
 ``desc_data[47]``: 33.78 ps more pessimistic than the netlist (model slack
 -12.84 ps, netlist 20.94 ps in 2.1; -12.85 and 20.93 ps in 2.2 and 2.3),
-against the 30 ps allowance. A listed fault prints ``MISS`` with the figure
-and reason; any other fault fails, and so does a listed one that no longer
-occurs. ``make signoff`` runs its 16 steps through
+against the 30 ps allowance. A listed fault printed ``MISS`` with the figure
+and reason; any other fault failed, and so did a listed one that no longer
+occurred. ``make signoff`` runs its 16 steps through
 ``scripts/signoff_steps.sh``: a failed step no longer stops the later ones,
 a sign-off step passes only with ``SIGNOFF PASS``, and the target fails if
 any step failed.
