@@ -305,7 +305,7 @@ Release 1.1
 Release 1.1 adds memory test from the register port, so that software can
 test the ten macros at every start-up, where the TAP is not reachable. It is
 a functional ECO on the routed database of release 1.0, and 1.0 stays
-buildable and signed off as it was.
+buildable, its layout and its sign-off run unchanged.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

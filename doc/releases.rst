@@ -93,23 +93,29 @@ the rows that stand against its own checks.
      - functional ECO (core read word held through a core reset, IDCODE
        version 4) on 1.0's routed database
      - sign-off run ``rec101`` (``ce1851a``); ``make signoff`` steps of
-       1.0.1 in a clean clone of ``b5f7ff0`` (run ``steps1``)
-     - SIGNOFF PASS, 31 passed (record run) and 32 passed (``steps1``);
-       own checks pass; the run with the release bars has not run
+       1.0.1 in a clean clone of ``b5f7ff0`` (run ``steps1``); release run
+       in ``pend1`` (``make release-rel101`` in a clean clone of
+       ``79357bd``, 1.0 and 1.0.1 rebuilt equal)
+     - released: SIGNOFF PASS with the release bars (``pend1``: 32 passed,
+       nothing pending); own checks pass (run ``steps1``)
    * - 1.1.1
      - 900 MHz
      - functional ECO (core read word held through a core reset, IDCODE
        version 5) on 1.1's routed database
-     - sign-off run ``rec111b`` (``3a1d7e3``)
-     - SIGNOFF PASS, 31 passed (record run ``rec111b``); own checks pass
-       (run ``pend1``); the run with the release bars has not run
+     - sign-off run ``rec111b`` (``3a1d7e3``); release run in ``pend1``
+       (``make release-rel111`` in a clean clone of ``ea1eddc``, 1.0, 1.1
+       and 1.1.1 rebuilt equal)
+     - released: SIGNOFF PASS with the release bars (``pend1``: 32 passed,
+       nothing pending); own checks pass (run ``pend1``)
    * - 2.0.1
      - 1 GHz
      - functional ECO (core read word held through a core reset, IDCODE
        version 6) on 2.0's routed database
-     - sign-off run ``rec201`` (``80f1906``)
-     - SIGNOFF PASS, 31 passed (record run); own checks pass (run
-       ``pend1``); the run with the release bars has not run
+     - sign-off run ``rec201`` (``80f1906``); release run in ``pend1``
+       (``make release-rel201`` in a clean clone of ``cf98cd5``, 2.0 and
+       2.0.1 rebuilt equal)
+     - released: SIGNOFF PASS with the release bars (``pend1``: 32 passed,
+       nothing pending); own checks pass (run ``pend1``)
 
 Building and sign-off
 ---------------------

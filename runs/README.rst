@@ -696,7 +696,8 @@ are the sign-off command's. Area is standard-cell area without fill.
      - ``7e1cc19`` to ``ea1eddc``, clean clones
      - own checks of 1.1, 1.1.1, 2.0.1, 2.1, 2.2 and 2.3 against the rows of
        ``signoff/pending``; 1.1's whole sign-off (SIGNOFF PASS, 32 passed);
-       the own equivalence at one, four and eight threads
+       runs with the release bars of 1.0.1, 1.1.1 and 2.0.1 (SIGNOFF PASS,
+       32 passed each); the own equivalence at one, four and eight threads
      - 
      - 
      - 

@@ -7,7 +7,8 @@ each miss of the project's own scripts. The own checks' misses stood in four
 lists of the project's own, ``tb/pending`` was empty, and the README called
 the releases signed off. This record holds the runs that checked the move
 of the rows into ``signoff/pending`` (``90fc4d3``, ``ee6f145``,
-``ea1eddc``).
+``ea1eddc``), and the first runs with the release bars of the mends 1.0.1,
+1.1.1 and 2.0.1.
 
 The rows
 --------
@@ -86,6 +87,37 @@ Clean clones, build folders begun empty, ``make -j 4``:
        misses; 2.1's equivalence proved in 25 s, 2.2's and 2.3's no answer
        after 527 and 477 s
 
+Runs with the release bars of the mends, one sign-off run at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Command
+     - Outcome
+   * - clone b, ``ea1eddc``
+     - ``make release-rel111``
+     - 1.0, 1.1 and 1.1.1 equal to their digests; SIGNOFF PASS
+       klt_tracker_rel111, 32 passed (6 of 6 faults caught)
+   * - clone c, ``cf98cd5``
+     - ``make release-rel201``
+     - SIGNOFF FAIL: every check passed but ``faults``, whose six runs could
+       not copy the project, as the disk was full (build folders of this and
+       earlier runs); those folders were removed and the run made again
+   * - clone c, ``cf98cd5``
+     - ``make release-rel201``, again
+     - 2.0 and 2.0.1 equal to their digests; SIGNOFF PASS
+       klt_tracker_rel201, 32 passed (6 of 6 faults caught)
+   * - clone d, ``79357bd``
+     - ``make rel101-layout-digests``, then ``make release-rel101``
+     - 1.0 and 1.0.1 equal to their digests; SIGNOFF PASS
+       klt_tracker_rel101, 32 passed (5 of 5 faults caught)
+
+CI (``.ci/run`` in a clean clone of ``cf98cd5``, with ``env -i``, the
+system PATH and an empty HOME) passed in 967 s: ``make unit`` ran the 20
+cases and read the 18 own rows, each under a check's key, and 2.1's
+floorplan check in the flow through placement printed its row as a miss.
+
 The equivalence runs
 --------------------
 
@@ -154,3 +186,4 @@ Not run
   sign-off runs, one at a time, over eight hours).
 - The sign-off runs of 1.0, 2.0, 2.1, 2.2 and 2.3 did not run again; their
   configurations, limits and layouts did not change.
+- The own checks of 1.0, 1.0.1 and 2.0 did not run again.
